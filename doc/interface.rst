@@ -318,7 +318,8 @@ Offset   Name        Type  Reset      Function
 
 Any other offset returns ``pslverr`` = 1 and ``prdata`` = 0, and a write
 there changes nothing. A write to a read-only register changes nothing and
-gives no error. The counters are 32 bits and wrap. ``GROUPS`` and ``LOOKUPS`` count at the
+gives no error. The counters are 32 bits and wrap, and are reset by ``rst_n``, not by
+``presetn``. ``GROUPS`` and ``LOOKUPS`` count at the
 accepting edge. ``LINES``, ``FUSED`` and ``OPS`` count a line at the edge at
 which it leaves F4, whether it enters the queue or is dropped, and ``DROPS``
 counts at that edge too. ``HITS`` counts at edge n+2 of a lookup, and

@@ -1,0 +1,108 @@
+.. ============================================================================
+.. design_review.rst    review findings of the plan and their cover
+.. ============================================================================
+
+==================================
+Boerne-UCF design review
+==================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. Each finding came with a failing case, and
+the plan was then fixed. Rows 1 to 9 are the findings of that review. Rows A1
+to A4 are further cases found afterwards, whose fixes are now part of the
+Boerne-UCF interface specification. A run named ``test=NAME`` is the testbench
+run selected by that plusarg.
+
+The table gives each case, its severity, its fix and the run that covers it.
+
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| No.  | Failing case                           | Severity | Fix or reason for none                 | Covered by               |
++======+========================================+==========+========================================+==========================+
+| 1    | A taken branch ended the older group,  | high     | Ops of the newer group are taken only  | ``test=branches``        |
+|      | yet the line went on into the target   |          | when it follows the older group in     |                          |
+|      | block and held an op of another block, |          | sequence and no taken branch ended the |                          |
+|      | so the next line started one op late.  |          | older group.                           |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| 2    | With a group and a lookup in every     | high     | A line that meets a full queue is      | ``test=workload``        |
+|      | cycle no fill ever reached the arrays, |          | dropped and counted, and ``dg_ready``  |                          |
+|      | the queue filled after about 70 cycles |          | never falls for a full queue. The fill |                          |
+|      | and decode stalled at about 0.07       |          | queue and replacement gates stay on    |                          |
+|      | groups per cycle.                      |          | while the queue holds lines.           |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| 3    | The registered ``dg_ready`` admitted   | high     | Removed with finding 2. The testbench  | ``test=fullqueue``       |
+|      | two groups more than the queue had     |          | asserts that F4 never writes into a    |                          |
+|      | room for, so one line's tag was paired |          | full queue and that every dropped line |                          |
+|      | with another line's data.              |          | is counted.                            |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| 4    | Tag valid bits were never cleared, so  | high     | A 256-cycle invalidation sweep after   | ``test=reset_clk``,      |
+|      | the first lookup after power-on gave   |          | every ``clk`` reset and on command,    | ``test=sweep``,          |
+|      | an unknown hit and lines from before a |          | with both ready signals low. The       | four-state reset         |
+|      | warm reset were served. The shipped    |          | project's own models for all three     | simulation               |
+|      | macro models OR a write into the old   |          | macros. Clock gates on during reset.   |                          |
+|      | word.                                  |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| 5    | The lookup port could not refuse a     | medium   | A registered ``lk_ready`` on the west  | ``test=reset_clk``,      |
+|      | transfer, so a lookup next to the      |          | edge, low in reset and during a sweep, | ``test=reset_min``       |
+|      | reset release was served or lost for   |          | timed as the line outputs.             |                          |
+|      | the same stimulus.                     |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| 6    | A fused branch unit forced early cuts  | medium   | A branch unit that would fall in slots | ``test=branches``,       |
+|      | in branchy code, and fewer ops were    |          | 0 to 3 moves to slot 4, the skipped    | ``test=fusion``          |
+|      | cached with fusion on than off.        |          | slots stay empty and each line carries |                          |
+|      |                                        |          | a slot valid mask.                     |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| 7    | An APB counter read while ``rst_n``    | medium   | The ``clk`` reset state is             | ``test=reset_clk``,      |
+|      | was held low never got its             |          | synchronized into ``pclk``, and a      | ``test=apb``             |
+|      | acknowledge, and ``pready`` stayed low |          | counter read while it is set ends at   |                          |
+|      | for the whole reset.                   |          | once with ``pslverr``.                 |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| 8    | An early SRAM clock branch shrinks at  | high     | SRAM clock pins balanced or at most    | first full sign-off run  |
+|      | FF, and a flop driving a macro input   |          | about 40 ps early, and delay cells on  | (FF hold), not yet run   |
+|      | directly missed the macros' 50 ps hold |          | every flop-driven macro input, counted |                          |
+|      | by 10 to 21 ps (estimate).             |          | against the 10% hold buffer limit.     |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| 9    | The window depth moves only about      | medium   | A cell budget per unit from the trial  | trial synthesis record   |
+|      | 2,000 cells, so a trial synthesis far  |          | synthesis. W is set within 8 to 12 to  | in runs/, not yet run    |
+|      | from 50,000 cells cannot be brought    |          | come nearest, and a remaining gap      |                          |
+|      | back by W.                             |          | corrects the planned size.             |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| A1   | A group whose ops were all taken by    | high     | No line is cut when the older group    | ``test=fusion``,         |
+|      | the previous line left a line with no  |          | holds no untaken micro-op.             | ``test=random``          |
+|      | micro-ops.                             |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| A2   | The per-slot valid mask was not stored | high     | The mask is stored in the tag word and | ``test=branches``,       |
+|      | in the arrays, so a line read back     |          | returned on ``ln_slot_valid``.         | ``test=random``          |
+|      | could not show its empty slots.        |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| A3   | Lines built under old pattern enables  | medium   | The sweep empties the whole fill path, | ``test=sweep``           |
+|      | were still in the fill path during a   |          | from F1 to the staging register B,     |                          |
+|      | commanded sweep and were written after |          | before its first write.                |                          |
+|      | it.                                    |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| A4   | A registered ready signal was still    | high     | The ready flops are reset one cycle    | ``test=reset_clk``,      |
+|      | high in the first cycle of reset and   |          | before the logic behind them, in both  | ``test=reset_apb``,      |
+|      | accepted a transfer into logic that    |          | domains.                               | ``test=reset_min``       |
+|      | was being reset.                       |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+
+Findings 8 and 9 are open. The first full sign-off run, which checks hold at
+FF with the delay cells in place, and the trial synthesis, whose record gives
+the cell count for each W tried, have not been made yet. Until then their
+fixes rest on the estimates in the Boerne-UCF design specification, sections
+11 and 13.
+
+2. Checked and found sound
+==========================
+
+The review also worked through the items below and found no fault: the macro
+area and the 2:1 outline at 52% utilization, the width of the data row, the
+pin counts on each edge against the routing pitches, channel and over-macro
+routing of the two 384-bit buses, the port budgets of 656, 521 and 576 ps,
+the three-cycle lookup latency, a fill and a lookup to one set in adjacent
+cycles, the insertion delay at SS, which is tight against 350 ps, and the paths from
+``dg_valid`` and ``lk_valid`` to the clock gates near the root. The read cycle
+came to 900 to 950 ps with the tags at the west end, which moved the tags
+above the middle data chunk.

@@ -1,0 +1,503 @@
+.. ============================================================================
+.. specification.rst    design specification of the ucf block
+.. ============================================================================
+
+====================================
+Boerne-UCF design specification
+====================================
+
+1. Design
+=========
+
+Boerne-UCF is the micro-op cache and fusion fill unit of one core. It builds
+cache lines from the decoders' groups, fusing pairs and triples of micro-ops
+on the way, and serves lookups from the branch predictor's fetch addresses to
+rename. The block is one flat design named ``ucf`` in ASAP7, with about 50,000
+placed cells and 22 SRAM macros. The RTL is SystemVerilog. Synthesis runs in
+OpenROAD-flow-scripts, and every later stage is the project's own Tcl.
+
+The main clock ``clk`` runs at 900 MHz (1.111 ns) from the core spine. The
+APB clock ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. The block
+has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz and the scan chains shift.
+
+Everything seen at the ports and registers is defined in the Boerne-UCF
+interface specification. Where this document and that one differ, the
+interface specification holds.
+
+2. Units
+========
+
+Each unit below is one module. Memories, clock gates and synchronizers are
+reached only through their wrappers.
+
+=====================  =======================================================
+Module                 Function
+=====================  =======================================================
+``ucf``                top level, port registers, wiring
+``ucf_window``         scan window of two groups and the taken count
+``ucf_match``          one matcher per candidate start, five fusion kinds
+``ucf_select``         earliest-first selection, slot placement, line cut
+``ucf_pack``           field merge, W-to-6 crossbar, offsets, hint
+``ucf_fill_queue``     64-line queue, data in six macros, metadata in flops
+``ucf_fill_write``     port arbitration, staging, victim choice, sweep
+``ucf_lookup``         lookup pipeline, tag compare, way select
+``ucf_tag_array``      four 256x64 tag macros
+``ucf_data_array``     twelve 256x128 data macros
+``ucf_replace``        tree pseudo-LRU, 3 bits for each of 256 sets
+``ucf_counters``       event counters and snapshot in the ``clk`` domain
+``ucf_apb``            APB register block in the ``pclk`` domain
+``ucf_sync``           two-flop synchronizer
+``ucf_reset_sync``     three-flop reset synchronizer
+``ucf_clock_gate``     clock gate with test enable
+``ucf_sram_256x128``   data macro wrapper
+``ucf_sram_256x64``    tag macro wrapper
+``ucf_rf_64x64``       fill queue macro wrapper
+=====================  =======================================================
+
+3. Fill path
+============
+
+3.1 Stages
+----------
+
+A decode group accepted at edge a passes the stages below. The cycles follow
+the Boerne-UCF interface specification, section 4.4.
+
+=====  ==========  ===========================================================
+Stage  Cycle       Work
+=====  ==========  ===========================================================
+F1     a+1         decode port register, matching of the group's own
+                   candidates and of those that straddle it and the newer
+                   group
+F2     a+2, a+3    scan window, holding the group as the newer group N and
+                   then as the older group O, when selection, slot placement,
+                   the line cut, the next taken count and the block end are
+                   decided
+F3     a+4         field merge, crossbar into six slots, length, slot valid,
+                   entry and exit offsets, hint bits
+F4     a+5         line and hint registers, with the line entering the fill
+                   queue at edge a+5
+=====  ==========  ===========================================================
+
+Matcher flags are registered with the window, so no matcher is inside the
+selection loop. Each flag uses the ``FUSE_EN`` value of the cycle in which its
+last micro-op is in F1.
+
+3.2 Line building
+-----------------
+
+The window advances by one group every cycle and takes an empty group when no
+group was accepted, so it needs no variable shifter. A line is cut only when
+O holds a micro-op that the previous line did not take. The op list is the
+untaken part of O, followed by all of N when N follows O in sequence.
+Selection is earliest first, and a fused unit takes one slot. A branch unit
+that would land in slots 0 to 3 moves to slot 4 and the slots it skips stay
+empty, so every line carries a slot valid mask. The micro-ops of N that the
+line places become the next taken count t. The exact rules, the merged fields
+and the hint are given in the Boerne-UCF interface specification, sections 3
+and 4.
+
+The window depth W bounds the op list to the first W of the window's twelve
+slots. It is planned at 12 and may be set from 8 to 12 after the trial
+synthesis (section 13).
+
+3.3 Fill queue and staging
+--------------------------
+
+The fill queue holds up to 64 lines in order. The 384 data bits of a line are
+split over six 64x64 register file macros, one for each slot, with both macro
+clocks tied to ``clk``. The metadata of each entry is kept in flops, 65 bits
+for every entry: set and tag 42, entry 6, exit 8, length 3 and slot valid 6.
+A line that leaves F4 into a full queue is dropped and counted, because a
+skipped fill costs only a later miss while a held decoder costs the core.
+``dg_ready`` is therefore never low for a full queue.
+
+Behind the queue are the read register A and the staging register B. The
+head line is read ahead into A and moved on into B, so that it waits at the
+arrays and the write is decided from L1 alone, never from a port input. B
+drives the array macros' inputs and writes tag and data of the victim way in
+one cycle, without a probe, at any edge at which L1 is empty and no sweep is
+armed or running. Lookups therefore have priority on the arrays' single port.
+The decision order at each edge is given in the Boerne-UCF interface
+specification, section 5.
+
+3.4 Invalidation sweep
+----------------------
+
+The tag macros power up with random contents. A sweep writes an all-zero tag
+word to the four ways of one set per cycle for 256 cycles. It follows every
+``clk`` reset and can be started by the ``CTRL`` register. A commanded sweep
+first empties the whole fill path (F1, the window, the taken count, the hint
+collection, F3, F4, the queue, A and B), so that no line built under the old
+pattern enables is written afterwards. ``dg_ready`` and ``lk_ready`` are low
+while a sweep is armed or running.
+
+4. Lookup path
+==============
+
+A lookup accepted at edge n passes the stages below. Its result is on the
+``ln_*`` ports in cycle n+3, within the four cycles that rename allows.
+
+=====  =====  ================================================================
+Stage  Cycle  Work
+=====  =====  ================================================================
+L1     n+1    lookup port register near the west edge, which drives the set
+              index to all sixteen array macros for capture at edge n+1
+L2     n+2    read cycle with the tag compare of four ways (valid, tag and
+              entry offset), the lowest hit way and the 384-bit way select
+              into the line register, and the replacement touch, all at
+              edge n+2
+L3     n+3    line register drives ``ln_*``
+=====  =====  ================================================================
+
+A lookup searches only the arrays, so a line still in the queue, A or B
+misses.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+The macro set is fixed. The table gives each macro's use and organization.
+
+=====================  =====  ==========  =====================================
+Macro                  Count  Use         Organization
+=====================  =====  ==========  =====================================
+``fakeram_256x128``    12     data array  4 ways by 3 chunks, chunk c
+                                          holding slots 2c and 2c+1
+``fakeram_256x64``     4      tag array   one per way, one tag word per set
+``fakeregfile_64x64``  6      fill queue  one per slot, one line per entry
+=====================  =====  ==========  =====================================
+
+Every macro has a typical-only timing view with 218 ps clock-to-output and
+50 ps setup and hold, so every figure that rests on it is an estimate and
+carries a 10% derate. The shipped simulation models OR a write into the old
+word, and the register file model does not match its LEF, so the wrappers use
+the project's own models for all three types.
+
+5.2 Tag word
+------------
+
+Each tag macro holds one 64-bit word for each set and way. The table gives
+its layout.
+
+=======  ===============  ====================================================
+Bits     Field            Meaning
+=======  ===============  ====================================================
+63       valid            the way holds a line
+62:29    tag              fetch address bits 47:14
+28:23    entry            entry offset of the line
+22:15    exit             exit offset of the line
+14:12    length           number of placed units, 1 to 6
+11:6     slot valid       bit s set where slot s holds a unit
+5:0      zero             written 0, ignored on read
+=======  ===============  ====================================================
+
+The sweep writes the whole word as 0. The slot valid field is returned on
+``ln_slot_valid``.
+
+6. Clocks, resets and crossings
+===============================
+
+The block has the clocks and resets below and no others. Both resets are
+active low.
+
+=============  ===========  ==================================================
+Name           Period       Function
+=============  ===========  ==================================================
+``clk``        1.111 ns     everything but the APB block
+``pclk``       10 ns        APB block and its synchronizers
+``rst_n``      reset        ``clk`` domain, three-flop synchronizer
+``presetn``    reset        ``pclk`` domain, three-flop synchronizer
+=============  ===========  ==================================================
+
+ASAP7 scan flops have no asynchronous reset, so both resets are synchronized
+and then applied synchronously. The ready flops (``dg_ready``, ``lk_ready``
+and the APB outputs) are reset one cycle before the logic behind them, so no
+port accepts a transfer into logic that is in reset. Clock gates are enabled
+while their domain is in reset, so the reset reaches every gated flop. A reset
+of one domain alone leaves the other working. Minimum lengths are 32 ``clk``
+cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``, and the block is
+ready 256 cycles after ``rst_n`` ends. The reasons are given in the Boerne-UCF
+interface specification, section 10.
+
+Every crossing uses a two-flop synchronizer in the receiving clock, except
+the counter snapshot, which crosses as held data qualified by the
+acknowledge. The crossings are listed below.
+
+=====================  ============  =========================================
+Signal                 Direction     Form
+=====================  ============  =========================================
+``FUSE_EN``            pclk to clk   quasi-static, 5 bits
+sweep command          pclk to clk   toggle
+snapshot request       pclk to clk   four-phase handshake
+snapshot acknowledge   clk to pclk   four-phase handshake
+``clk`` in reset       clk to pclk   level
+sweep running          clk to pclk   level
+snapshot data          clk to pclk   256 bits held under the handshake
+=====================  ============  =========================================
+
+The crossing paths and both asynchronous resets are constrained with a
+maximum delay of 1.0 ns.
+
+7. Clock gating
+===============
+
+Clock gates are placed close to the root, one for each large register group,
+and each has ``scan_en`` as its test enable. With no decode group, no lookup
+and an empty fill queue every gate is off, which is how idle standard-cell
+power is kept under 15% of full load. The gates and their enables are listed
+below. Every gate is also on while ``clk`` is in reset and while a sweep is
+armed or running.
+
+=================  ===========================  ==============================
+Gate               Registers                    Enabled while
+=================  ===========================  ==============================
+fill pipeline      F1, window, F3, F4, hints    ``dg_valid`` at the pin, or a
+                                                stage holds a group, a line
+                                                or a hint
+lookup             L1, line register            ``lk_valid`` at the pin, or a
+                                                lookup or result is in flight
+fill queue         queue metadata, A, B         F4, the queue, A or B holds a
+                                                line
+replacement        pseudo-LRU state             a fill or a hit is in flight,
+                                                or the queue holds lines
+counters           counters, snapshot           a counted event or a snapshot
+                                                request
+=================  ===========================  ==============================
+
+The port valid and ready flops, the synchronizers, the sweep control and the
+``pclk`` domain stay on the ungated tree.
+
+8. Scan
+=======
+
+Every flop is a scan flop (SDFH, QN output). There are 32 chains, stitched by
+placement, each of at most about 320 flops. Chains 0 to 30 are in ``clk`` and
+chain 31 is in ``pclk``, so no chain crosses a clock. No chain ends on a
+synchronizer's first stage. ``scan_mode`` holds the reset synchronizer outputs
+inactive during shift, and ``scan_en`` forces every clock gate on. The
+ports are ``scan_in[31:0]`` and ``scan_out[31:0]`` on the east edge.
+
+9. Floorplan
+============
+
+The block is dominated by its macros. The sketch shows the floorplan, north
+up.
+
+::
+
+                  north: dg_* in, hint_* out, clk at centre
+      +----------+------------------------------------------+--------+
+      | lookup   | F1  window  match  select  pack  F3  F4  | APB,   |
+    w | L1,      |                                          | count- | e
+    e | index    | tag macros x4, PLRU    fill queue x6     | ers    | a
+    s | drivers  |                                          |        | s
+    t +----------+------------------------------------------+--------+ t
+      | chunk 0: 4 data macros | chunk 1: 4 macros | chunk 2: 4 macros|
+      | 2 facing pairs         | 2 facing pairs    | 2 facing pairs   |
+      +------------------------+-------------------+------------------+
+                  south: ln_* out below each chunk
+
+The twelve data macros stand in one row along the south edge, in R0 and MY
+only. The four ways of a chunk form two pairs whose pin edges face a shared
+channel of about 16 um, where that chunk's way select and write data buffers
+are placed, and the two pairs abut back to back. The line register bits of
+chunk c sit at the channel mouths and leave on the south edge below chunk c.
+The tag macros stand in the north band above the middle chunk with the
+replacement flops beside them, so that the way hits reach the far chunks over
+about 150 um rather than 340 um. The fill queue macros sit between the packer
+and the data row. The packer's crossbar therefore stays in the north band and
+the way select bus in the south row, and the two do not compete for tracks.
+
+The macro areas follow from the LEF sizes, as listed below.
+
+=====================  =====  ===============  ===========  ===========
+Macro                  Count  Size (um)        Each (um2)   Total (um2)
+=====================  =====  ===============  ===========  ===========
+``fakeram_256x128``    12     16.72 x 84.00    1,404.48     16,853.76
+``fakeram_256x64``     4      16.72 x 42.00      702.24      2,808.96
+``fakeregfile_64x64``  6       8.36 x 28.00      234.08      1,404.48
+all macros             22                                   21,067.20
+=====================  =====  ===============  ===========  ===========
+
+The outline is a 2:1 rectangle at a starting utilization u = 0.52. With A_m
+the macro area and A_s the standard-cell area from the trial synthesis, the
+outline area, width and height are
+
+.. math::
+
+   A = \frac{A_m + A_s}{u}, \qquad w = \sqrt{2A}, \qquad h = \frac{w}{2}
+
+The figures below are filled in from the trial synthesis and fixed at RTL
+freeze.
+
+================================  =================================
+Quantity                          Value
+================================  =================================
+A_s, standard-cell area           (from the trial synthesis) um2
+A, outline area                   (from the trial synthesis) um2
+w, width                          (from the trial synthesis) um
+h, height                         (from the trial synthesis) um
+================================  =================================
+
+For the planning estimate of 6,600 um2 (50,000 cells with about 7,600 scan
+flops), the outline is about 326 um by 163 um. The data row is
+3 x 2 x (2 x 16.72 + 16) = 296.6 um wide without halos, which fits that
+width, and 84 um tall, which leaves about 79 um for the north band.
+
+10. Power grid
+==============
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1
+rails, straps on M5 and M6 over the logic and the macros, which join the
+macros' M4 supply pins, M7 straps, and an M8 and M9 mesh. The M9 straps are
+the block's supply pins and are fed from the core's grid. The static drop
+limit is 3% per rail, which is 19 mV at 0.63 V.
+
+Macro power is taken from the figures below, which are estimates.
+
+=====================  =====  ==========  ==========
+Macro                  Count  Each (mW)   Total (mW)
+=====================  =====  ==========  ==========
+``fakeram_256x128``    12     3           36
+``fakeram_256x64``     4      1            4
+``fakeregfile_64x64``  6      1            6
+all macros             22                 46
+=====================  =====  ==========  ==========
+
+11. Clock tree
+==============
+
+The ``clk`` tree has an insertion delay of at most 350 ps to every flop and
+SRAM clock pin, to match decode and rename on the same spine, and at most
+80 ps of skew. The clock gates near the root add delay under that cap.
+
+The SRAM clock pins are taken off the register tree and hung on it again
+after the tree is built, balanced with the flops or up to about 40 ps early
+at SS. An early branch shrinks to about 22 ps at FF, where the macros' 50 ps
+hold, the 10 ps hold uncertainty and OCV need about 43 ps beyond the
+launching flop's clock-to-output. The rest of the hold is met by delay cells
+on every macro input that a flop drives with no logic between. These are
+about 450 inputs at two to three cells each, near 1.5% of cell area, counted
+with the scan hold buffers against the 10% limit. All of these hold figures
+are estimates.
+
+12. Timing budgets
+==================
+
+The budgets are taken at SS with 5% OCV and 35 ps setup uncertainty, from the
+mean clock arrival at the registers.
+
+12.1 Ports
+----------
+
+Each port budget is the period less the external delay and the setup
+uncertainty, as listed below.
+
+==========================  =========================  ========
+Path                        Derivation (ns)            Budget
+==========================  =========================  ========
+``dg_*`` to F1              1.111 - 0.420 - 0.035      656 ps
+``lk_*`` to L1              1.111 - 0.555 - 0.035      521 ps
+line register to ``ln_*``   1.111 - 0.500 - 0.035      576 ps
+``lk_ready`` to the pin     1.111 - 0.500 - 0.035      576 ps
+``hint_*``, ``dg_ready``    1.111 - 0.450 - 0.035      626 ps
+APB in and out              10.0 - 4.0 - 0.035         5,965 ps
+==========================  =========================  ========
+
+The paths from ``dg_valid`` and ``lk_valid`` to the clock gates near the root
+lose from these budgets the amount by which the gates' clock arrives ahead of
+the registers' mean arrival.
+
+12.2 Read cycle
+---------------
+
+The L2 read cycle has 1.076 ns after setup uncertainty. It holds the SRAM
+clock-to-output (218 ps, 240 ps with the derate), the tag compare, the
+distribution of the way hits to the three chunks, a 128-bit AND-OR way select
+in each chunk and the line register setup. The estimate for the whole is
+about 750 ps with the tags above the middle chunk. With the tags at the west
+end the estimate is 900 to 950 ps, so they stand above the middle chunk. The L1 cycle
+carries the set index from the west edge to every macro, whose 50 ps setup
+and early clock both count against it.
+
+12.3 Selection loop
+-------------------
+
+The F2 selection loop must close in one cycle, because the next window
+depends on it. It runs from the taken count t through the start of the op
+list, the earliest-first selection over W positions with the registered
+matcher flags, the slot placement with the branch rule and the count of N's
+placed micro-ops, back to t. Its depth grows with W, and its delay is taken
+from the trial synthesis.
+
+13. Cell budget
+===============
+
+Placed cells are planned at 50,000. The window depth W moves only the
+crossbar, the field merge, the F2 to F3 register and the selector, about
+2,000 cells between W = 8 and W = 12. The fill queue metadata and the
+replacement state do not scale with it. W is set within 8 to 12 to come
+nearest 50,000, and a remaining gap corrects the planned size here rather
+than being padded or cut. The table gives the cells of each unit.
+
+========================  ======  ============================
+Unit                      With W  Cells
+========================  ======  ============================
+``ucf`` port registers    no      (from the trial synthesis)
+``ucf_window``            yes     (from the trial synthesis)
+``ucf_match``             yes     (from the trial synthesis)
+``ucf_select``            yes     (from the trial synthesis)
+``ucf_pack``              yes     (from the trial synthesis)
+``ucf_fill_queue``        no      (from the trial synthesis)
+``ucf_fill_write``        no      (from the trial synthesis)
+``ucf_lookup``            no      (from the trial synthesis)
+``ucf_replace``           no      (from the trial synthesis)
+``ucf_counters``          no      (from the trial synthesis)
+``ucf_apb``               no      (from the trial synthesis)
+wrappers                  no      (from the trial synthesis)
+total                             (from the trial synthesis)
+chosen W                          (from the trial synthesis)
+========================  ======  ============================
+
+SLVT cells are used only where LVT misses timing.
+
+14. Targets
+===========
+
+The block is signed off against the targets below, at SS (0.63 V, 100 C)
+with OCV, and for hold also at FF. They are held in
+``signoff/ucf.limits.toml``.
+
+==============================  ==============================================
+Target                          Value
+==============================  ==============================================
+``clk``                         900 MHz from the core spine
+``pclk``                        100 MHz APB, asynchronous
+Modes                           ``func`` and ``shift`` (100 MHz), full scan,
+                                clock gating
+Uncertainty                     setup 35 ps, hold 10 ps
+Input delay                     decode group 420 ps, lookup address 555 ps,
+                                APB 4 ns
+Output delay                    line 500 ps, hints 450 ps, APB 4 ns
+Skew within ``clk``             80 ps
+Insertion delay                 at most 350 ps to every flop and SRAM clock
+                                pin
+Hold buffers                    under 10% of cell area
+Idle standard-cell power        at most 15% of full load
+SLVT share                      at most 35% of cells
+Outline                         2:1 rectangle, 52% starting utilization
+Edges                           decode and hints north, lookup west, line
+                                south, APB and scan east
+Layers                          signals M1 to M7, power M8 and M9
+Static IR drop                  3% per rail
+Throughput                      one group in and one line out per cycle
+Lookup latency                  at most 4 cycles, port to port
+==============================  ==============================================
+
+Idle means ``clk`` running with no decode groups or lookups. The workload run
+of the testbench measures groups and lines per cycle over a sustained window,
+and both must reach 1.0.
