@@ -352,7 +352,8 @@ Every signal that crosses between ``clk`` and ``pclk`` goes through two flops
 of the receiving clock. A change in one domain at an edge is seen by the
 other domain's logic in the cycle after its second flop takes it, so two or
 three receiving edges later. The crossings are ``FUSE_EN`` (quasi-static),
-the sweep command (a toggle), the snapshot request, and, into ``pclk``, the
+the sweep request (held until its acknowledge is seen, so that a ``pclk``
+reset alone never starts a sweep), the snapshot request, and, into ``pclk``, the
 snapshot acknowledge, ``clk`` in reset and sweep running. The snapshot
 counters cross as held data qualified by the acknowledge.
 
@@ -366,8 +367,8 @@ all four ways of set k at its k-th edge, k = 0 to 255. A sweep follows every
 After reset, let R be the first cycle out of reset. The sweep writes set k at
 edge R+k, and ``dg_ready`` and ``lk_ready`` are 1 from cycle R+256.
 
-For a command, let S be the cycle in which the synchronized toggle is first
-seen. ``dg_ready`` and ``lk_ready`` are 0 from cycle S+1. At edge S+1 the fill
+For a command, let S be the cycle in which the synchronized request is first
+seen high. ``dg_ready`` and ``lk_ready`` are 0 from cycle S+1. At edge S+1 the fill
 path is emptied: F1, both window groups, t, the hint collection, F3, F4, the
 fill queue, A and B. Lines in F3 or F4 at that edge are discarded and not
 counted. The sweep writes set k at edge S+2+k, and both ready
