@@ -59,7 +59,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=fusion"
+      "+test=fusion",
+      "+test=branches",
+      "+test=workload",
+      "+test=fullqueue",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_min",
+      "+test=sweep",
+      "+test=apb",
+      "+test=replacement",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
