@@ -99,8 +99,10 @@ and the hint are given in the Boerne-UCF interface specification, sections 3
 and 4.
 
 The window depth W bounds the op list to the first W of the window's twelve
-slots. It is planned at 12 and may be set from 8 to 12 after the trial
-synthesis (section 13).
+slots. It was planned at 12, could be set from 8 to 12 after the trial
+synthesis, and is 8 (section 13). A line can then take at most two micro-ops
+of the newer group, which still covers every candidate that straddles the two
+groups.
 
 3.3 Fill queue and staging
 --------------------------
@@ -439,29 +441,33 @@ from the trial synthesis.
 
 Placed cells are planned at 50,000. The window depth W moves only the
 crossbar, the field merge, the F2 to F3 register and the selector, about
-2,000 cells between W = 8 and W = 12. The fill queue metadata and the
+3,100 cells between W = 8 and W = 12 in the trial synthesis. The fill queue metadata and the
 replacement state do not scale with it. W is set within 8 to 12 to come
 nearest 50,000, and a remaining gap corrects the planned size here rather
-than being padded or cut. The table gives the cells of each unit.
+than being padded or cut. The table gives the cells of each unit at the chosen depth.
 
-========================  ======  ============================
+========================  ======  ========
 Unit                      With W  Cells
-========================  ======  ============================
-``ucf`` port registers    no      (from the trial synthesis)
-``ucf_window``            yes     (from the trial synthesis)
-``ucf_match``             yes     (from the trial synthesis)
-``ucf_select``            yes     (from the trial synthesis)
-``ucf_pack``              yes     (from the trial synthesis)
-``ucf_fill_queue``        no      (from the trial synthesis)
-``ucf_fill_write``        no      (from the trial synthesis)
-``ucf_lookup``            no      (from the trial synthesis)
-``ucf_replace``           no      (from the trial synthesis)
-``ucf_counters``          no      (from the trial synthesis)
-``ucf_apb``               no      (from the trial synthesis)
-wrappers                  no      (from the trial synthesis)
-total                             (from the trial synthesis)
-chosen W                          (from the trial synthesis)
-========================  ======  ============================
+========================  ======  ========
+``ucf`` and wrappers      no      116
+``ucf_window``            yes     2,347
+``ucf_match``             yes     1,058
+``ucf_select``            yes     1,054
+``ucf_pack``              yes     7,785
+``ucf_fill_queue``        no      24,425
+``ucf_fill_write``        no      130
+``ucf_lookup``            no      3,707
+``ucf_replace``           no      7,289
+``ucf_counters``          no      2,154
+``ucf_apb``               no      645
+total                             50,710
+========================  ======  ========
+
+The counts are those of the trial synthesis at W = 8 (runs, trial synthesis
+record), which came nearest the plan. The fill queue is the largest unit, because
+its 4,160 metadata flops (against about 3,700 planned) each carry a
+write-enable mux and its 65-bit read mux has 64 inputs. The planned size of 50,000 placed cells
+stands, since the total at W = 8 lies within 2% of it.
 
 SLVT cells are used only where LVT misses timing.
 

@@ -271,7 +271,7 @@ module ucf (
   );
 
   ucf_fill_path #(
-    .W (12)
+    .W (8)
   ) u_fill_path (
     .clk             (fill_clk),
     .flush           (fill_flush),

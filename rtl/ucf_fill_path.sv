@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ucf_fill_path #(
-  parameter int W = 12
+  parameter int W = 8
 ) (
   input  logic         clk,
   input  logic         flush,

@@ -5,7 +5,7 @@
 module ucf_match
   import ucf_pkg::*;
 #(
-  parameter int W = 12
+  parameter int W = 8
 ) (
   input  logic [4:0]     fuse_en,
   input  logic [5:0][5:0] f1_opc,

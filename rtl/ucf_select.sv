@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ucf_select #(
-  parameter int W = 12
+  parameter int W = 8
 ) (
   input  logic [W-1:0]       in_list,
   input  logic [W-1:0]       pair,

@@ -5,7 +5,7 @@
 module ucf_window
   import ucf_pkg::*;
 #(
-  parameter int W = 12
+  parameter int W = 8
 ) (
   input  logic               clk,
   input  logic               flush,
