@@ -188,13 +188,13 @@ its layout.
 =======  ===============  ====================================================
 Bits     Field            Meaning
 =======  ===============  ====================================================
-63       valid            the way holds a line
-62:29    tag              fetch address bits 47:14
-28:23    entry            entry offset of the line
-22:15    exit             exit offset of the line
-14:12    length           number of placed units, 1 to 6
-11:6     slot valid       bit s set where slot s holds a unit
-5:0      zero             written 0, ignored on read
+0        valid            the way holds a line
+34:1     tag              fetch address bits 47:14
+40:35    entry            entry offset of the line
+48:41    exit             exit offset of the line
+51:49    length           number of placed units, 1 to 6
+57:52    slot valid       bit s set where slot s holds a unit
+63:58    zero             written 0, ignored on read
 =======  ===============  ====================================================
 
 The sweep writes the whole word as 0. The slot valid field is returned on

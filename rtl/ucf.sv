@@ -61,6 +61,7 @@ module ucf (
   logic              apb_reset_late;
   logic              clk_reset;
 
+  logic              f1_clk;
   logic              fill_clk;
   logic              lookup_clk;
   logic              queue_clk;
@@ -68,7 +69,6 @@ module ucf (
   logic              counter_clk;
 
   logic              dg_accept;
-  logic              lk_accept;
   logic              fill_flush;
   logic              fill_busy;
 
@@ -216,23 +216,31 @@ module ucf (
   end
 
   assign dg_accept  = dg_valid & dg_ready;
-  assign lk_accept  = lk_valid & lk_ready;
   assign fill_flush = sweep_armed | reset_late;
 
   // ==========================================================================
   // Clock gates
   // ==========================================================================
 
-  ucf_clock_gate u_fill_gate (
+  // F1 takes its own gate, placed beside it, because its enable comes from
+  // dg_valid at the port and a gate near the root would see an early clock
+  ucf_clock_gate u_f1_gate (
     .clk       (clk),
     .enable    (dg_accept | fill_busy | fill_flush),
+    .scan_en   (scan_en),
+    .gated_clk (f1_clk)
+  );
+
+  ucf_clock_gate u_fill_gate (
+    .clk       (clk),
+    .enable    (fill_busy | fill_flush),
     .scan_en   (scan_en),
     .gated_clk (fill_clk)
   );
 
   ucf_clock_gate u_lookup_gate (
     .clk       (clk),
-    .enable    (lk_accept | l1_valid | l2_valid | ln_valid | reset_late),
+    .enable    (l1_valid | l2_valid | ln_valid | reset_late),
     .scan_en   (scan_en),
     .gated_clk (lookup_clk)
   );
@@ -274,6 +282,7 @@ module ucf (
     .W (8)
   ) u_fill_path (
     .clk             (fill_clk),
+    .f1_clk          (f1_clk),
     .flush           (fill_flush),
     .fuse_en         (fuse_en),
     .dg_accept       (dg_accept),
@@ -382,6 +391,7 @@ module ucf (
 
   ucf_lookup u_lookup (
     .clk           (lookup_clk),
+    .port_clk      (clk),
     .reset         (reset_late),
     .lk_valid      (lk_valid),
     .lk_ready      (lk_ready),

@@ -6,6 +6,7 @@ module ucf_fill_path #(
   parameter int W = 8
 ) (
   input  logic         clk,
+  input  logic         f1_clk,
   input  logic         flush,
   input  logic [4:0]   fuse_en,
   input  logic         dg_accept,
@@ -48,6 +49,7 @@ module ucf_fill_path #(
     .W (W)
   ) window (
     .clk              (clk),
+    .f1_clk           (f1_clk),
     .flush            (flush),
     .fuse_en          (fuse_en),
     .dg_accept        (dg_accept),

@@ -4,6 +4,7 @@
 
 module ucf_lookup (
   input  logic              clk,
+  input  logic              port_clk,
   input  logic              reset,
 
   // Lookup port
@@ -47,7 +48,8 @@ module ucf_lookup (
   logic [7:0]        exit_next;
 
   // L1 port register
-  always_ff @(posedge clk) begin
+  // L1 runs on the free clock, so that lk_valid reaches no clock gate enable
+  always_ff @(posedge port_clk) begin
     if (reset) begin
       l1_valid <= 1'b0;
     end else begin
@@ -55,7 +57,7 @@ module ucf_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     l1_addr <= lk_addr;
   end
 

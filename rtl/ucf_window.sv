@@ -8,6 +8,7 @@ module ucf_window
   parameter int W = 8
 ) (
   input  logic               clk,
+  input  logic               f1_clk,
   input  logic               flush,
   input  logic [4:0]         fuse_en,
   input  logic               dg_accept,
@@ -38,12 +39,12 @@ module ucf_window
   logic [5:0]   f1_slot_valid;
   logic [47:0]  f1_addr;
 
-  always_ff @(posedge clk) begin
+  // F1 has a clock gate of its own, opened by the accept, so the port data
+  // loads on every gated edge with no enable mux behind dg_valid
+  always_ff @(posedge f1_clk) begin
     f1_slot_valid <= (dg_accept & ~flush) ? dg_slot_valid : '0;
-    if (dg_accept) begin
-      f1_uop <= dg_uop;
-      f1_addr <= dg_addr;
-    end
+    f1_uop <= dg_uop;
+    f1_addr <= dg_addr;
   end
 
   // ==========================================================================
