@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile : flow stages, checks and tests of the ucf block
+# ============================================================================
+
+DESIGN_JSON ?= design.json
+BUILD       ?= build/ucf
+THREADS     ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+
+export FLOW_HOME
+
+ROOT      := $(CURDIR)
+RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+ORFS_WORK := $(abspath $(BUILD))/orfs
+ORFS_OUT  := $(ORFS_WORK)/results/asap7/ucf/base
+LOGS      := $(BUILD)/logs
+STAMPS    := $(BUILD)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+# DFFHQx4 has no scan twin, so synthesis must not map flops to it.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L
+
+SDC       := $(wildcard constraints/*.sdc)
+STAGE_SETUP := flow/stage.tcl flow/settings.tcl $(SDC)
+
+.PHONY: all synth floorplan macro_place pin_place tapcell power_grid scan_insert \
+        global_place scan_stitch repair detail_place check-floorplan check-floorplan-case \
+        early rtl-checks test clean
+.DELETE_ON_ERROR:
+
+all: detail_place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its inputs changes, so that
+# a stage reruns on an edit and not on a mere touch
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+INPUTS_synth := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/ucf_func.sdc
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(LOGS)
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	  UCF_ROOT=$(ROOT) UCF_RTL="$(addprefix $(ROOT)/,$(RTL))" NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" $(ORFS_OUT)/1_2_yosys.v > $(LOGS)/synth.log 2>&1 \
+	  || (tail -30 $(LOGS)/synth.log; exit 1)
+	cp $(ORFS_WORK)/reports/asap7/ucf/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	cp $(ORFS_OUT)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement stages
+# ----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before it and saves its own
+define stage
+INPUTS_$(1) := flow/$(1).tcl $(STAGE_SETUP)
+
+$(1): $(BUILD)/$(1).odb
+
+$(BUILD)/$(1).odb: $(2) $(STAMPS)/$(1).md5
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(1).tcl \
+	  > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call stage,macro_place,$(BUILD)/floorplan.odb))
+$(eval $(call stage,pin_place,$(BUILD)/macro_place.odb))
+$(eval $(call stage,tapcell,$(BUILD)/pin_place.odb))
+$(eval $(call stage,power_grid,$(BUILD)/tapcell.odb))
+$(eval $(call stage,scan_insert,$(BUILD)/power_grid.odb))
+$(eval $(call stage,global_place,$(BUILD)/scan_insert.odb))
+$(eval $(call stage,scan_stitch,$(BUILD)/global_place.odb))
+$(eval $(call stage,repair,$(BUILD)/scan_stitch.odb))
+$(eval $(call stage,detail_place,$(BUILD)/repair.odb))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/detail_place.odb
+	UCF_BUILD=$(BUILD) UCF_CHECK_DB=$(BUILD)/detail_place.odb \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/check_floorplan.tcl \
+	  2>&1 | tee $(LOGS)/check_floorplan.log
+
+# A damaged copy of the placed database must fail the check, on each of the
+# damages that tests/cases/floorplan_damage.tcl makes
+check-floorplan-case: $(BUILD)/detail_place.odb
+	UCF_BUILD=$(BUILD) UCF_CHECK_DB=$(BUILD)/detail_place.odb \
+	  UCF_CHECK_CASE=tests/cases/floorplan_damage.tcl \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_case.log 2>&1 && exit 1 || true
+	grep 'FAIL' $(LOGS)/check_floorplan_case.log
+	grep -q 'is in R90' $(LOGS)/check_floorplan_case.log
+	grep -q 'ln_uops\[0\] is on the north edge' $(LOGS)/check_floorplan_case.log
+	grep -q 'breaks after' $(LOGS)/check_floorplan_case.log
+	grep -q 'is not on VDD' $(LOGS)/check_floorplan_case.log
+	grep -q 'settings route signals to M8' $(LOGS)/check_floorplan_case.log
+
+early: $(BUILD)/detail_place.odb
+	$(SIGNOFF) run signoff/ucf.toml --early $(BUILD)/detail_place.odb
+
+rtl-checks:
+	$(SIGNOFF) run signoff/ucf.toml --only lock,design,bench,mutants
+
+test: rtl-checks check-floorplan early
+
+clean:
+	rm -rf $(BUILD)

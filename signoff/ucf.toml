@@ -1,0 +1,82 @@
+# ============================================================================
+# ucf.toml : sign-off configuration of the ucf block
+# ============================================================================
+
+include = "signoff/ucf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ucf/synth.v"
+odb   = "build/ucf/final.odb"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ucf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ucf_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The shipped models OR a write into the old word, and the register file's
+# has other ports than its LEF
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched by placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.fuse_en", "u_apb.sweep_request", "u_apb.snapshot_request"]
+reason = "pattern enables (quasi-static), sweep command toggle and snapshot request, pclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["sweep_acknowledge", "u_counters.snapshot_acknowledge", "clk_reset", "sweep_busy"]
+reason = "sweep and snapshot acknowledges, clk reset state and sweep running, clk to pclk"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_counters.snapshot"]
+gated_by = ["u_apb.u_clk_sync.out"]
+reason   = "counter snapshot held under the four-phase handshake and read only once the acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its three-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "scan_mode holds the synchronized resets inactive during shift, so the reset pins reach no register through them"
