@@ -1,0 +1,26 @@
+.. ============================================================================
+.. README.rst    table of flow runs of the ucf block
+.. ============================================================================
+
+==========
+Flow runs
+==========
+
+Each row is one run of the flow, named by its build folder at the time. The
+timing is func mode at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup
+uncertainty, scan flops and clock gates, and ideal clocks before the clock
+tree. Area is the standard-cell design area that OpenROAD reports, macros
+included. A dash means that the run did not reach the stage that gives the
+figure. The records beside this file explain the runs that decided something.
+
+=====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
+Run    RTL         Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC    Area (um2)  Record
+=====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
+P1     c631a5c     placement   -276.8    -10.0       -      -         -      28,694      placement.rst
+P2     c631a5c     placement   +7.4      0.0         -      -         -      28,889      placement.rst
+P3     101d7d4     placement   +24.1     0.0         -      -         -      28,420      placement.rst
+=====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
+
+P1 and P2 were made at W = 12 and P3 at W = 8 (trial synthesis record).
+Hold is not judged before the clock tree, and overflow and DRC only exist
+after routing.

@@ -1,0 +1,66 @@
+.. ============================================================================
+.. placement.rst    first placements and the fixes they called for
+.. ============================================================================
+
+=====================
+Placement runs P1-P3
+=====================
+
+1. P1: ripple counters
+======================
+
+The first run synthesized with the platform's adder map, which builds every
+adder from full and half adder cells in a ripple chain. The 32-bit counters
+missed the clock by far, and repair could not recover them.
+
+.. code-block:: text
+
+   0* | -337.078 | -133001.0 | -29908.1 | 468 | u_counters.count\[159\]$_SDFF_PP0_/D
+   final | -274.570 | ... | 73 | u_counters.count\[159\]$_SDFF_PP0_/D
+   worst slack max -274.6
+
+The adder map was set empty in ``flow/config.mk``, so that Yosys builds its
+own carry lookahead. No RTL change was needed.
+
+2. P2: port valids on clock gate enables
+========================================
+
+With the adder map off, placement met timing (+7.4 ps, TNS 0), but the worst
+path ran from ``dg_valid`` at 420 ps through about 300 ps of buffer tree to
+some 450 loads, then into the load-enable mux of all 384 F1 data bits. The
+same port drove the enable of the fill path's clock gate (+15.7 ps), which
+sits near the root and would see an early clock once the tree is built, and
+``lk_valid`` drove the lookup gate in the same way.
+
+The RTL was changed (101d7d4): F1 has a clock gate of its own, opened by the
+accept and placed beside F1, and loads the port data on every gated edge with
+no enable mux. The root fill gate now opens on registered state alone. The
+lookup port register L1 runs on the free clock, so ``lk_valid`` reaches no
+gate enable.
+
+3. P3: window depth 8
+=====================
+
+P3 took the change above and the window depth of 8 from the trial synthesis
+record. Placement met timing with 24 ps to spare, and placed 48,845
+standard cells without taps (53,210 at W = 12 in P2), 2.3% under the planned
+50,000.
+
+.. code-block:: text
+
+   detail_place: worst slack max 24.1, tns max 0.0
+   Design area 28420 um^2 54% utilization.
+   outline 332.100 x 166.050 um, starting utilization 0.5192, placed 0.5361
+
+The worst paths are now the staging register's set through the victim
+choice to a data macro's enable (+24.1 ps), and a tag macro through the
+compare to the replacement state (+24.9 ps). The replacement flops settle at
+the west edge, about 80 um from the tag macros, where the plan puts them
+beside the tags. An inclusive placement region did not move them, and a
+fence has not been tried yet, so that part of the floorplan is open.
+
+.. image:: images/placed_w8.png
+
+The picture (``flow/placement_picture.py``) colours the flops of each unit:
+fill path blue, fill queue orange, lookup green, replacement red, APB and
+counters violet. Combinational cells are brown, macros grey.

@@ -1,0 +1,72 @@
+# Boerne-UCF
+
+Boerne-UCF is the micro-op cache and fusion fill unit of one server core. It
+takes one decode group of six micro-ops per cycle, fuses compare-branch,
+page-add, shift-ALU and constant-build sequences across two groups, packs
+lines of six slots into a 256-set, 4-way cache of 384-bit lines, and serves
+one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
+`ucf`, at 900 MHz, with about 49,000 placed cells and 22 SRAM macros.
+
+![Placement, run P3](runs/images/placed_w8.png)
+
+The block is **not signed off**. It has reached detailed placement (run P3);
+clock tree, routing and a whole sign-off run are open.
+
+## Targets and results
+
+The targets are the specification's (`signoff/ucf.limits.toml`,
+`doc/specification.rst`). Figures come from run P3 at commit 101d7d4 unless
+the row says otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Decode groups per cycle | 1.0 | 1.0 | bench, test=workload |
+| Lines out per cycle | 1.0 | 1.0 | bench, test=workload |
+| Setup, func, SS, clk 1.111 ns | WNS >= 0 | +24.1 ps (placed, ideal clocks) | P3 |
+| Setup and hold at SS and FF, both modes | >= 0 | not yet measured | |
+| Clock insertion delay | <= 350 ps | not yet measured | |
+| Clock skew within clk | <= 80 ps | not yet measured | |
+| Hold buffers | < 10% of cell area | not yet measured | |
+| Idle standard-cell power | <= 15% of full load | not yet measured | |
+| SLVT cells | <= 35% | 0% (LVT only) | P3 |
+| Outline | 2:1 at 52% start | 332.10 x 166.05 um, 51.9% | P3 |
+| Placed cells | 50,000 planned | 48,845 | P3 |
+| Static IR drop | <= 3% per rail | not yet measured | |
+| Signal layers | M1 to M7 | M1 to M7 set | flow settings |
+
+## Use
+
+The tools are the machine's: OpenROAD, Yosys, OpenROAD-flow-scripts (in
+`$FLOW_HOME`), Verilator, KLayout and the `signoff` command, which is the
+project's sign-off and is needed for the tests.
+
+    make test          # the test command: bench with mutants, flow to placement, floorplan check, early sign-off
+    make detail_place  # synthesis and every stage up to detailed placement, in build/ucf
+    python3 model/gen_cases.py   # regenerate the testbench vectors from the reference model
+
+`build/` may be a link to a cache folder. Each stage saves a database and
+reruns only when the content of its inputs changes.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface specification, design review, integration notes |
+| `rtl/`, `models/` | SystemVerilog RTL and the macro simulation models |
+| `model/`, `tests/cases/` | reference model, vector generator and generated vectors |
+| `tb/` | self-checking testbench and its pending list |
+| `constraints/` | SDC by mode, clock and interface |
+| `flow/` | synthesis settings and the Tcl stages |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `runs/` | run table, run records and pictures |
+
+## Status
+
+Closed: specification and review table, reference model, full RTL at W = 8,
+testbench of twelve runs (all pass, mutants within the bars), constraints
+for func and shift, flow through detailed placement with placed timing met.
+
+Open: the replacement flops are not yet beside the tag macros; clock tree,
+routing, GDS and a whole `signoff run`; hold at FF; the project's own checks
+for clock, power, hold-buffer area, scan shift and the four-state reset
+simulation; hand-off views.
