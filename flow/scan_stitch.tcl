@@ -136,6 +136,10 @@ foreach chain $chains {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
     odb::dbInst_destroy $tie
+  } elseif {$tie_net ne "NULL"} {
+    # A tie net that keeps other loads still carries the port's name, which
+    # a written netlist would read as the port bit itself
+    $tie_net rename "[$tie_net getName]_tie"
   }
 
   puts [format "chain %2d  %-4s  %4d flops" $index \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -12,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ucf_model import (  # noqa: E402
     f_len, f_off, ALU, ADDI, SHIFT, CMP, TST, BCC, B, ADRP, MOVZ, MOVK, BR, CMPBR, TSTBR,
-    MASK48, COUNTER_NAMES, ClkInputs, PclkInputs, Group, Ucf, make_op)
+    MASK48, COUNTER_NAMES, ClkInputs, PclkInputs, Group, Ucf, make_op, plru_touch, plru_victim)
 
 # ============================================================================
 # Clocks as the testbench generates them (ps)
@@ -1067,22 +1068,132 @@ def run_sweep(r):
     return clk, pclk
 
 
-def half_hits(rng, state, half, flip):
-    """A hit in one half, then one in the other, so that the root points at
-    the first half and the victim shows the first hit's tree bit. With flip
-    the first hit changes that bit, otherwise its way is drawn."""
-    b1, b2 = state >> 1 & 1, state >> 2 & 1
-    if flip:
-        high, low = (3 if b2 else 2), (1 if b1 else 0)
+# ============================================================================
+# Replacement faults
+# ============================================================================
+
+# A fault of one set's touch logic, as a mutant of the RTL would make it: a
+# tree bit that a hit or a fill leaves alone ("off"), that every touch
+# writes instead of only touches of its half ("any"), or that takes a
+# constant.
+TOUCH_BITS = {"root": 0, "low": 1, "high": 2}
+TOUCH_FAULTS = [(event, bit, kind) for event in ("hit", "fill") for bit in TOUCH_BITS
+                for kind in ("off", "any", "val0", "val1") if not (bit == "root" and kind == "any")]
+
+
+def touch(state, way, event, fault):
+    good = plru_touch(state, way)
+    if fault is None or fault[0] != event:
+        return good
+    _, bit, kind = fault
+    index = TOUCH_BITS[bit]
+    written = bit == "root" or (bit == "low") == (way < 2)
+    old = state >> index & 1
+    if kind == "off":
+        value = old
+    elif kind == "any":
+        value = 0 if way & 1 else 1
     else:
-        high, low = rng.choice((2, 3)), rng.choice((0, 1))
-    return (high, low) if half == "high" else (low, high)
+        value = (1 if kind == "val1" else 0) if written else old
+    return good & ~(1 << index) | value << index
+
+
+class SetMachine:
+    """Replacement state and contents of one set, with or without a fault.
+    It counts as detected once a lookup would give another result."""
+
+    def __init__(self, fault=None):
+        self.fault = fault
+        self.state = 0
+        self.ways = [None] * 4
+        self.detected = False
+        self.evicted = None
+
+    def copy(self):
+        m = SetMachine(self.fault)
+        m.state, m.ways, m.detected, m.evicted = self.state, list(self.ways), self.detected, self.evicted
+        return m
+
+    def lookup(self, addr, hit):
+        way = self.ways.index(addr) if addr in self.ways else None
+        if (way is not None) != hit:
+            self.detected = True
+        elif way is not None:
+            self.state = touch(self.state, way, "hit", self.fault)
+        return way
+
+    def fill(self, addr):
+        victim = plru_victim(self.state)
+        evicted = self.ways[victim]
+        self.ways[victim] = addr
+        self.state = touch(self.state, victim, "fill", self.fault)
+        return evicted
+
+
+def touch_plan(rng, lookahead=3):
+    """Steps after four fills of an empty set that show every fault of
+    TOUCH_FAULTS: a way number is a hit on that way, "fill" a fill, and
+    "probe" a lookup of the line that the fill before it evicted. Each
+    choice looks a few steps ahead for the most faults seen per array
+    access. A random start of up to three hits and fills, and rng breaking
+    ties, make the plans differ between sets."""
+    steps = [0, 1, 2, 3, "fill", ("fill", "probe")]
+    good = SetMachine()
+    faulty = [SetMachine(f) for f in TOUCH_FAULTS]
+    serial = [0]
+
+    def apply(good, faulty, step):
+        if step == "fill":
+            serial[0] += 1
+            good.evicted = good.fill(serial[0])
+            for m in faulty:
+                m.fill(serial[0])
+        elif step == "probe":
+            for m in faulty:
+                m.lookup(good.evicted, False)
+        else:
+            addr = good.ways[step]
+            good.lookup(addr, True)
+            for m in faulty:
+                m.lookup(addr, True)
+
+    for _ in range(4):
+        apply(good, faulty, "fill")
+    plan = [rng.choice((0, 1, 2, 3, "fill")) for _ in range(rng.randrange(4))]
+    for step in plan:
+        apply(good, faulty, step)
+    while not all(m.detected for m in faulty):
+        left = sum(not m.detected for m in faulty)
+        best = None
+        for length in range(1, lookahead + 1):
+            for choice in itertools.product(steps, repeat=length):
+                choice = [a for step in choice for a in (step if isinstance(step, tuple) else (step,))]
+                g = good.copy()
+                f = [m.copy() for m in faulty]
+                for step in choice:
+                    apply(g, f, step)
+                seen = left - sum(not m.detected for m in f)
+                key = (seen / len(choice), rng.random())
+                if seen and (best is None or key > best[0]):
+                    best = (key, choice)
+        # no short step shows a fault from this state, so move it at random
+        choice = best[1] if best else [rng.choice((0, 1, 2, 3, "fill"))]
+        for step in choice:
+            apply(good, faulty, step)
+        plan += choice
+        assert len(plan) < 60, "the replacement faults are not all shown"
+    return plan, good.state
 
 
 def run_replacement(r):
-    """Victim choice and hit touches in every set, each state bit at both values."""
+    """Every touch of every set, by hits and fills, each seen in a victim.
+    Each set follows one of several plans from touch_plan, so that a fault
+    of one set's touch logic changes a lookup result, and so that the sets
+    hit different ways at one time."""
     rng = r.rng
     sets = list(range(256))
+    plans = sorted((touch_plan(rng) for _ in range(20)), key=lambda plan: len(plan[0]))[:8]
+    chosen = {s: plans[rng.randrange(len(plans))] for s in sets}
 
     def clk(r):
         yield from clk_start(r)
@@ -1095,25 +1206,36 @@ def run_replacement(r):
             prog.pc = tag << 14 | set_index << 6 | rng.choice((0, 4, 12, 20))
             return prog.group()
 
+        # four fills per set
         yield from feed_groups(r, [group_for(s) for _ in range(4) for s in sets])
         yield from drain(r)
 
-        # two hits per set, then one fill whose victim shows both hit touches
-        for round_index in range(5):
-            addresses = []
-            for s in sets:
-                half = ("high", "low")[(round_index + s) % 2]
-                ways = half_hits(rng, r.m.plru[s], half, round_index < 2)
-                addresses += [r.m.tags[s][w].lookup_addr() for w in ways]
-            yield from lookup_list(r, addresses)
+        # one step of every set's plan at a time
+        evicted = {}
+        for index in range(max(len(plan) for plan, _ in plans)):
+            lookups, groups = [], []
+            order = list(sets)
+            rng.shuffle(order)
+            for s in order:
+                plan = chosen[s][0]
+                if index >= len(plan):
+                    continue
+                step = plan[index]
+                if step == "fill":
+                    evicted[s] = r.m.tags[s][plru_victim(r.m.plru[s])]
+                    groups.append(group_for(s))
+                elif step == "probe":
+                    lookups.append(evicted[s].lookup_addr())
+                else:
+                    lookups.append(r.m.tags[s][step].lookup_addr())
+            yield from lookup_list(r, lookups)
+            yield from feed_groups(r, groups)
             yield from drain(r)
-            yield from feed_groups(r, [group_for(s) for s in sets])
-            yield from drain(r)
+        assert all(r.m.plru[s] == chosen[s][1] for s in sets), "a set left its touch plan"
 
-        # fills alone, so that each victim shows an earlier fill's touch
-        yield from feed_groups(r, [group_for(s) for _ in range(2) for s in sets])
-        yield from drain(r)
-        addresses = [t.lookup_addr() for s in sets for t in r.m.tags[s] if t is not None]
+        # a share of the sets read back whole
+        addresses = [t.lookup_addr() for s in sets[::8] for t in r.m.tags[s]]
+        rng.shuffle(addresses)
         yield from lookup_list(r, addresses)
         r.flags["clk_end"] = 1
         yield from drain(r, 20)

@@ -80,3 +80,17 @@ scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "scan_mode holds the synchronized resets inactive during shift, so the reset pins reach no register through them"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# The acknowledge of a counter read falls about 3 ns after its request, so
+# it is seen low in pclk before the next read decides, and WAIT_LOW is never
+# entered with the specified clocks. The entry into WAIT_LOW and its reset
+# arm stay listed, because their lines read the same as reached lines of
+# the response logic and a text would take those out too.
+[[coverage.exclude]]
+module = "ucf_apb"
+text   = ["WAIT_LOW: begin", "end else if (!snapshot_seen) begin"]
+reason = "a counter read never starts while the previous acknowledge is still seen, at the specified clk and pclk periods"

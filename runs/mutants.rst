@@ -1,0 +1,112 @@
+.. ============================================================================
+.. mutants.rst    mutant draws, their survivors and the replacement run
+.. ============================================================================
+
+==================
+Mutant survivors
+==================
+
+1. Runs
+=======
+
+The mutant check was run on three draws, each from the project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/ucf.toml --only mutants
+   signoff run signoff/ucf.toml --only mutants --seed 1
+   signoff run signoff/ucf.toml --only mutants --seed 2
+
+The bars are 26 of 30 mutants over all modules and 14 of 20 in control logic.
+Every draw passed them before the change below, but five of its seven
+survivors sat in the touch logic of the replacement state, one set at a time.
+The table gives the caught counts before and after the replacement run was
+rewritten.
+
+======  ===============  ===============  ===============  ===============
+Seed    All, before      Control, before  All, after       Control, after
+======  ===============  ===============  ===============  ===============
+0       28 of 30         18 of 20         29 of 30         20 of 20
+1       30 of 30         19 of 20         30 of 30         20 of 20
+2       29 of 30         19 of 20         30 of 30         20 of 20
+======  ===============  ===============  ===============  ===============
+
+2. Replacement survivors
+========================
+
+The survivors before the change, all in ``ucf_replace`` and each for one
+unrolled set, were these:
+
+.. code-block:: text
+
+   survivor 105 (control): rtl/ucf_replace.sv:46: 'hit_valid && hit_set == 8'(set)'
+       stuck at 0 as the condition of 'if (...)', in the logic of u_replace.root_hit
+   survivor 19 (all): rtl/ucf_replace.sv:49: '~hit_way[0]' stuck at 0, in the logic
+       of u_replace.high_hit
+   survivor 97 (control): rtl/ucf_replace.sv:49: u_lookup.hit_way[1] stuck at 0 as
+       the condition of 'high_hit[set] = ~hit_way[0];', in the logic of u_replace.low_hit
+   survivor 111 (control, seed 1): the same as 97 in another set
+   survivor 95 (control, seed 2): the condition of line 46 stuck at 0, in the logic
+       of u_replace.high_hit
+
+The old replacement run gave each set two random hits and a fill per round.
+A hit whose touch leaves a tree bit unchanged, or a fill whose victim does not
+read the bit that a mutant spoils, shows nothing, so a mutant in one set of
+256 was caught only by chance. The run now gives every set a planned sequence.
+The generator runs a copy of one set's replacement logic under each of 22
+faults: for a hit and for a fill, each of b0, b1 and b2 left unchanged,
+written by a touch of the other half, or set to 0 or to 1. After four fills of
+an empty set it chooses hits on given ways, fills, and lookups of the line
+that a fill evicted, looking three steps ahead for the most faults seen per
+array access, until every fault has changed a lookup result. The eight
+shortest of twenty such plans, each from a random start of up to three steps,
+are dealt out to the 256 sets,
+and the sets take one step each at a time, in shuffled order. A single plan
+for all sets was tried first: it caught the five survivors but let a new one
+through (line 46 inverted in the logic of ``high_hit``), because the same hit
+in every other set wrote the faulty set's bit to the expected value.
+
+The next table compares the two versions of the run.
+
+=========================  ===========  ===========
+Figure                     Before       After
+=========================  ===========  ===========
+clk cycles                 7,443        6,957
+Fills                      2,816        2,890
+Lookups                    3,584        2,921
+Replacement mutants seen   by chance    all 22 per set
+=========================  ===========  ===========
+
+All twelve runs take 3.8 s of simulation together, and the vectors take
+5.3 MB. The run is bounded by the drift of ``pclk`` against ``clk`` in the
+generator, which allows about 7,800 clk cycles per run.
+
+3. Remaining survivors
+======================
+
+Two survivors remain, both within the bars.
+
+Seed 0, mutant 14, ``rtl/ucf_fill_path.sv:109``: ``u_fill_path.busy`` stuck
+at 1. The busy flag only enables the clock gates of F1 and the fill path.
+Held at 1, the window and the packer clock in empty groups, which cut no line
+and end no block, so no output changes. The proof did not finish within its
+time. No test can show it.
+
+Seed 2, mutant 8, ``rtl/ucf.sv:243``: ``reset_late`` inverted in the enable of
+the lookup clock gate. In reset the lookup registers then take a clock only
+while a lookup is in flight. From any state that a test reaches, and from the
+all-ones start of the mutant runs, the line register is already zero when no
+lookup is in flight, so nothing is left to clear. It would matter only for a
+power-up state with the lookup valids at 0 and other bits set, which no bench
+run can produce. The four-state reset simulation (Icarus) does not show it
+either, because an unknown gated clock still gives a rising edge there. The
+run after the change set this mutant aside by rule instead of leaving it a
+survivor.
+
+4. Not checked
+==============
+
+Mutants that stick a set's hit condition at 1, or invert it, are outside the
+planned fault list, since they act through hits on other sets. The mixed
+plans caught every such mutant in the three draws, but they are covered by
+the spread of ways and timing across sets and not by the plan itself.
