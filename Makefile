@@ -30,7 +30,7 @@ STAGE_SETUP := flow/stage.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth floorplan macro_place pin_place tapcell power_grid scan_insert \
         global_place scan_stitch repair detail_place check-floorplan check-floorplan-case \
-        early rtl-checks test clean
+        early rtl-checks four-state scan-shift test clean
 .DELETE_ON_ERROR:
 
 all: detail_place
@@ -122,7 +122,15 @@ early: $(BUILD)/detail_place.odb
 rtl-checks:
 	$(SIGNOFF) run signoff/ucf.toml --only lock,design,bench,mutants
 
-test: rtl-checks check-floorplan early
+# Four-state reset simulation in Icarus, and a scan shift through every
+# chain of the stitched netlist
+four-state:
+	bash tests/four_state/run.sh
+
+scan-shift: $(BUILD)/detail_place.odb
+	bash tests/scan_shift/run.sh $(BUILD)/detail_place.odb
+
+test: rtl-checks four-state check-floorplan early
 
 clean:
 	rm -rf $(BUILD)
