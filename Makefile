@@ -30,7 +30,8 @@ STAGE_SETUP := flow/stage.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth floorplan macro_place pin_place tapcell power_grid scan_insert \
         global_place scan_stitch repair detail_place check-floorplan check-floorplan-case \
-        early rtl-checks four-state scan-shift test clean
+        early rtl-checks four-state scan-shift check-targets check-targets-case \
+        check-power check-power-case test clean
 .DELETE_ON_ERROR:
 
 all: detail_place
@@ -121,6 +122,38 @@ early: $(BUILD)/detail_place.odb
 
 rtl-checks:
 	$(SIGNOFF) run signoff/ucf.toml --only lock,design,bench,mutants
+
+include flow/back_end.mk
+
+# ----------------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# ----------------------------------------------------------------------------
+
+TARGETS_DB ?= $(BUILD)/detail_place.odb
+
+check-targets: $(TARGETS_DB)
+	UCF_CHECK_DB=$(TARGETS_DB) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/check_targets.tcl 2>&1 | tee $(LOGS)/check_targets.log
+
+# A damaged copy must fail both the hold buffer and the SLVT check
+check-targets-case: $(TARGETS_DB)
+	UCF_CHECK_DB=$(TARGETS_DB) UCF_CHECK_CASE=tests/targets/damage.tcl \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/check_targets.tcl \
+	  > $(LOGS)/check_targets_case.log 2>&1 && exit 1 || true
+	grep -q 'FAIL  hold buffers take' $(LOGS)/check_targets_case.log
+	grep -q 'FAIL  SLVT cells are' $(LOGS)/check_targets_case.log
+
+check-power: $(TARGETS_DB)
+	POWER_OUT=$(BUILD)/power tests/power/run.sh $(TARGETS_DB)
+
+# Idle power against a limit below the measured ratio must fail
+check-power-case: check-power
+	UCF_CHECK_DB=$(TARGETS_DB) UCF_IDLE_LIMIT_PCT=5 \
+	  UCF_POWER_FULL_VCD=$(BUILD)/power/full_pins.vcd UCF_POWER_IDLE_VCD=$(BUILD)/power/idle_pins.vcd \
+	  $(OPENROAD) -no_init -exit -threads 4 flow/check_power.tcl \
+	  > $(LOGS)/check_power_case.log 2>&1 && exit 1 || true
+	grep -q 'FAIL  idle standard-cell power' $(LOGS)/check_power_case.log
+
 
 # Four-state reset simulation in Icarus, and a scan shift through every
 # chain of the stitched netlist

@@ -1,0 +1,125 @@
+# ============================================================================
+# back_end.tcl : corners, modes and databases of the back-end stages
+# ============================================================================
+
+source flow/stage.tcl
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set clock_buffers     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_layers      M4-M7
+set hold_margin       15
+set hold_pad_cell     BUFx2_ASAP7_75t_L
+set latency_limit     350
+set skew_limit        80
+set clock_slew_limit  60
+set sram_early_limit  40
+
+set fill_cells {
+  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_L
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The macros have a typical view only, so the same file serves both corners
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+    if {![string match */fake* $lib]} {
+      regsub {_SS_} $lib {_FF_} lib
+    }
+    read_liberty -corner fast $lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+proc read_mode {mode} {
+  set sdc constraints/ucf_$mode.sdc
+  sta::redirect_string_begin
+  read_sdc $sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[regexp {not found} $messages]} {
+    error "$sdc names an object that does not exist"
+  }
+}
+
+# Constraints of one mode replace those of the other, so the clocks and
+# their propagation are cleared first
+proc switch_mode {mode} {
+  sta::remove_constraints
+  read_mode $mode
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc set_back_end_parasitics {} {
+  set_parasitics
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::clock_layers
+}
+
+proc open_back_end {name {mode func}} {
+  read_corner_libraries
+  read_db $::build/$name.odb
+  read_mode $mode
+  set_back_end_parasitics
+  set_dont_use $::dont_use_cells
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_corners {stage} {
+  set reports $::build/reports
+  file mkdir $reports
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      puts [format "%s %s %-5s wns %8.1f ps  tns %10.1f ps" $stage $corner $check \
+        [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+    report_checks -path_delay max -scenes $corner -group_path_count 10 \
+      -fields {slew cap fanout} -digits 1 > $reports/$stage.$corner.setup.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 \
+      -fields {slew cap fanout} -digits 1 > $reports/$stage.$corner.hold.rpt
+  }
+  report_design_area
+}
+
+# Area of the buffers that hold repair added, against the standard cells
+proc report_hold_buffers {} {
+  set hold 0.0
+  set cells 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set cells [expr {$cells + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+    }
+  }
+  puts [format "hold buffers %.1f um2 of %.1f um2 cell area (%.2f%%)" \
+    $hold $cells [expr {100.0 * $hold / $cells}]]
+}

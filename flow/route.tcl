@@ -1,0 +1,61 @@
+# ============================================================================
+# route.tcl : global route with repair, then detailed route
+# ============================================================================
+
+source flow/back_end.tcl
+set ::clock_tree_built 1
+
+set step $::env(UCF_ROUTE)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+if {$step eq "global"} {
+  open_back_end cts
+  set_propagated_clock [all_clocks]
+
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  pin_access
+  global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $build/reports/global_route.congestion.rpt \
+    -verbose
+
+  estimate_parasitics -global_routing
+  report_corners global_route_initial
+
+  # Repair on routed parasitics; moved cells are routed again in place
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $build/reports/global_route.incremental.rpt
+  global_connect
+
+  estimate_parasitics -global_routing
+  report_corners global_route
+  report_hold_buffers
+  save_stage global_route
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+if {$step eq "detail"} {
+  open_back_end global_route
+  set_propagated_clock [all_clocks]
+
+  detailed_route \
+    -output_drc $build/reports/detail_route.drc.rpt \
+    -drc_report_iter_step 10 \
+    -save_guide_updates \
+    -verbose 1
+
+  set violations [detailed_route_num_drvs]
+  puts "detail_route violations: $violations"
+  save_stage detail_route
+}

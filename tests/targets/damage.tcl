@@ -1,0 +1,25 @@
+# ============================================================================
+# damage.tcl : SLVT swaps and renamed hold buffers in memory
+# ============================================================================
+
+# SLVT twins for two cells in five
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set db [ord::get_db]
+set index 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  if {[incr index] % 5 >= 2} continue
+  set twin [$db findMaster [string range $name 0 end-1]SL]
+  if {$twin ne "NULL"} { $inst swapMaster $twin }
+}
+
+# One standard cell in four renamed as hold repair names its buffers
+set index 0
+foreach inst [$block getInsts] {
+  if {![is_standard_cell [$inst getMaster]]} continue
+  if {[incr index] % 4 == 0} {
+    $inst rename hold_[$inst getName]
+  }
+}
