@@ -11,7 +11,7 @@ PLATFORM   := $(FLOW_HOME)/platforms/asap7
 
 BACK_END_SETUP := flow/back_end.tcl $(STAGE_SETUP)
 
-.PHONY: cts global_route detail_route finish gds clock_report clock_report_case
+.PHONY: cts global_route detail_route finish gds layout_image clock_report clock_report_case
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -57,7 +57,7 @@ INPUTS_finish := flow/finish.tcl $(BACK_END_SETUP)
 
 finish: $(BUILD)/final.odb
 
-$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/detail_route.odb $(STAMPS)/finish.md5
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/detail_route.odb $(STAMPS)/finish.md5
 	@mkdir -p $(LOGS)
 	UCF_BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl \
 	  > $(LOGS)/finish.log 2>&1 || (tail -30 $(LOGS)/finish.log; exit 1)
@@ -93,6 +93,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
 	  || (tail -30 $(LOGS)/gds.log; rm -f $@; exit 1)
+
+layout_image: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/final.gds
+	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM)/KLayout/asap7.lyp -rd png=$@ \
+	  -r flow/layout_image.py
 
 # ----------------------------------------------------------------------------
 # Clock report

@@ -17,8 +17,11 @@ if {[info exists ::env(UCF_MODE)] && $::env(UCF_MODE) eq "shift"} {
   estimate_parasitics -placement
   report_corners cts_shift_initial
 
-  # scan_en is constant in functional mode, so only this mode buffers it
+  # Case analysis holds scan_en and scan_mode in both modes, which hides
+  # their 9,200 loads from repair, so they are freed for the electrical repair
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12
   detailed_placement
   check_placement -verbose
@@ -28,7 +31,7 @@ if {[info exists ::env(UCF_MODE)] && $::env(UCF_MODE) eq "shift"} {
   report_corners cts_shift
   report_hold_buffers
   save_stage cts
-  return
+  exit
 }
 
 open_back_end detail_place

@@ -19,8 +19,10 @@ Run    RTL         Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC    Are
 P1     c631a5c     placement   -276.8    -10.0       -      -         -      28,694      placement.rst
 P2     c631a5c     placement   +7.4      0.0         -      -         -      28,889      placement.rst
 P3     101d7d4     placement   +24.1     0.0         -      -         -      28,420      placement.rst
+P4     bf7ff08     gl. route   +0.9      0.0         -65.0  0         -      29,242      clock_tree.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12 and P3 at W = 8 (trial synthesis record).
 Hold is not judged before the clock tree, and overflow and DRC only exist
-after routing.
+after routing. P4's hold is the FF figure after the tree's repair, before
+the repair at global route ended, and its area is read after the tree.

@@ -56,8 +56,15 @@ The worst paths are now the staging register's set through the victim
 choice to a data macro's enable (+24.1 ps), and a tag macro through the
 compare to the replacement state (+24.9 ps). The replacement flops settle at
 the west edge, about 80 um from the tag macros, where the plan puts them
-beside the tags. An inclusive placement region did not move them, and a
-fence has not been tried yet, so that part of the floorplan is open.
+beside the tags. An inclusive placement region did not move them. Two
+exclusive fences just north of the tag macros, 92 x 10 um and then 96 x 16 um
+for the 760 replacement flops, each made global placement diverge
+(GPL-0305, then GPL-0307), so that part of the floorplan is open.
+
+.. code-block:: text
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation ...
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing ...
 
 .. image:: images/placed_w8.png
 
