@@ -66,6 +66,29 @@ for the 760 replacement flops, each made global placement diverge
    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation ...
    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing ...
 
+A third attempt set the 760 flops by script in every other row just north
+of the tag macros, held them while the rest was placed, and then released
+them to detailed placement (a scratch run, not in the flow). Global
+placement converged (+16.7 ps), but detailed placement ended at -2.0 ps
+against P3's +24.1 ps. The worst path moved to the victim choice: the
+staging register's set drives the 256-to-1 read of the replacement state,
+now in the north band, and the victim then runs back south to the enables
+of the data macros.
+
+.. code-block:: text
+
+   Startpoint: u_fill_queue.b_meta[1]$_DFFE_PP_
+   Endpoint: u_data_array.g_way[2].g_chunk[2].u_data.u_macro
+      4   20.3  196.0  118.1  753.6 v _48985_/Y (OR3x1_ASAP7_75t_L)
+      3   14.7  219.8  179.2  932.8 ^ _48988_/Y (NAND2x1_ASAP7_75t_L)
+                             -2.0   slack (VIOLATED)
+
+The replacement state thus serves two paths that pull it apart, the hit
+update from the tags and the victim choice into the data row. Placing it
+beside the tags needs the victim taken one cycle earlier, when a line moves
+from A into B, with later hit updates to that set applied to it. That is an RTL
+change for the next pass, and the flow keeps P3's placement until then.
+
 .. image:: images/placed_w8.png
 
 The picture (``flow/placement_picture.py``) colours the flops of each unit:
