@@ -299,22 +299,22 @@ then the fill. The fill's victim is taken from the state before that edge.
 The register block follows APB3 in the ``pclk`` domain. Addresses are byte
 addresses, bits 1:0 are ignored.
 
-=======  ==========  ====  =========  ==============================================
-Offset   Name        Type  Reset      Function
-=======  ==========  ====  =========  ==============================================
-0x000    ``ID``      RO    0x55434601 block identifier
-0x004    ``FUSE_EN`` RW    0x0000001F bit k enables fusion kind k, bits 31:5 read 0
-0x008    ``CTRL``    WO    0          writing 1 to bit 0 starts an invalidation sweep; reads 0
-0x00C    ``STATUS``  RO    -          bit 0 ``clk`` domain in reset, bit 1 sweep running
-0x010    ``GROUPS``  RO    0          decode groups accepted
-0x014    ``LINES``   RO    0          lines cut
-0x018    ``DROPS``   RO    0          lines dropped at a full queue
-0x01C    ``FUSED``   RO    0          fused units placed in lines
-0x020    ``OPS``     RO    0          micro-ops placed in lines
-0x024    ``LOOKUPS`` RO    0          lookups accepted
-0x028    ``HITS``    RO    0          lookups that hit
-0x02C    ``FILLS``   RO    0          lines written to the arrays
-=======  ==========  ====  =========  ==============================================
+=======  ============  ====  ==========  ==========================================================
+Offset   Name          Type  Reset       Function
+=======  ============  ====  ==========  ==========================================================
+0x000    ``ID``        RO    0x55434601  block identifier
+0x004    ``FUSE_EN``   RW    0x0000001F  bit k enables fusion kind k, bits 31:5 read 0
+0x008    ``CTRL``      WO    0           writing 1 to bit 0 starts an invalidation sweep, reads 0
+0x00C    ``STATUS``    RO    -           bit 0 ``clk`` domain in reset, bit 1 sweep running
+0x010    ``GROUPS``    RO    0           decode groups accepted
+0x014    ``LINES``     RO    0           lines cut
+0x018    ``DROPS``     RO    0           lines dropped at a full queue
+0x01C    ``FUSED``     RO    0           fused units placed in lines
+0x020    ``OPS``       RO    0           micro-ops placed in lines, a fused pair as two
+0x024    ``LOOKUPS``   RO    0           lookups accepted
+0x028    ``HITS``      RO    0           lookups that hit
+0x02C    ``FILLS``     RO    0           lines written to the arrays
+=======  ============  ====  ==========  ==========================================================
 
 Any other offset returns ``pslverr`` = 1 and ``prdata`` = 0, and a write
 there changes nothing. A write to a read-only register changes nothing and
@@ -324,7 +324,10 @@ accepting edge. ``LINES``, ``FUSED`` and ``OPS`` count a line at the edge at
 which it leaves F4, whether it enters the queue or is dropped, and ``DROPS``
 counts at that edge too. ``HITS`` counts at edge n+2 of a lookup, and
 ``FILLS`` at the write edge. ``STATUS`` bit 1 is 1 while a sweep is armed or
-running, including the sweep after reset.
+running, including the sweep after reset. The ``clk`` reset state behind
+``STATUS`` bit 0 changes at the edge at which the ``clk`` registers take
+their reset values, and again at the edge that ends the last reset cycle.
+``prdata`` is 0 when a write completes.
 
 8.1 Transfer timing
 -------------------
@@ -398,8 +401,8 @@ not reset.
 The ``pclk`` domain keeps working. ``STATUS`` bit 0 shows the ``clk`` reset.
 A counter read that starts while that bit is seen as 1 ends with ``pslverr``
 = 1. A counter read that is waiting when the reset is seen ends with
-``pslverr`` = 1, unless the acknowledge was seen first, when it returns the
-snapshot taken before the reset.
+``pslverr`` = 1, unless the acknowledge was seen first or in the same
+``pclk`` cycle, when it returns the snapshot taken before the reset.
 
 ``rst_n`` must be low for at least 32 ``clk`` cycles (35.6 ns). That covers
 the three synchronizer flops, the one-cycle reset of the pipeline, and more
@@ -412,8 +415,11 @@ block is ready 256 cycles after the reset ends (section 9).
 
 ``presetn`` passes three ``pclk`` flops in the same way: the APB output
 registers are reset one cycle before the register logic, so a transfer never
-completes into logic that is in reset. ``FUSE_EN`` returns to 0x1F and a
-waiting counter read is abandoned with no response. The ``clk`` domain keeps
+completes into logic that is in reset. ``FUSE_EN`` returns to 0x1F, a
+waiting counter read is abandoned with no response, and ``presetn`` never
+starts a sweep. The master must end a transfer that was open when
+``presetn`` fell before ``presetn`` rises, because the block answers a
+transfer that is still held after the release, with extra wait states. The ``clk`` domain keeps
 working, and sees the new ``FUSE_EN`` through its synchronizers. ``presetn``
 must be low for at least 4 ``pclk`` cycles (40 ns), which covers the
 synchronizer, the one-cycle reset and the fall of the snapshot request.

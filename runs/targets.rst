@@ -25,13 +25,13 @@ the activity into ``flow/check_power.tcl``.
 
 The table gives each figure against its limit.
 
-==========================  ============  ==============  ======
-Target                      Limit         Placed design   Result
-==========================  ============  ==============  ======
-Hold buffer area            under 10 %    0.00 % (none)   pass
+==========================  ============  ====================  ======
+Target                      Limit         Placed design         Result
+==========================  ============  ====================  ======
+Hold buffer area            under 10 %    0.00 % (none)         pass
 SLVT cells                  at most 35 %  0.00 % (0 of 48,845)  pass
-Idle over full-load power   at most 15 %  7.07 %          pass
-==========================  ============  ==============  ======
+Idle over full-load power   at most 15 %  7.07 %                pass
+==========================  ============  ====================  ======
 
 .. code-block:: text
 
