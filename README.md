@@ -72,7 +72,8 @@ Closed: specification and review table, reference model, full RTL at W = 8,
 testbench of twelve runs (all pass, mutants within the bars, coverage 99.0%
 of lines and 98.8% of branches), constraints for func and shift, flow
 through detailed placement with placed timing met, scan chains (32, at most
-293 flops) that flush in simulation.
+293 flops) that flush in simulation, and the bench passing on the
+synthesized netlist from every start that sign-off draws.
 
 Open: the replacement flops are not yet beside the tag macros (two fence
 attempts made global placement diverge); a clock tree that meets 350 ps and
