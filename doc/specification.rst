@@ -121,6 +121,15 @@ arrays and the write is decided from L1 alone, never from a port input. B
 drives the array macros' inputs and writes tag and data of the victim way in
 one cycle, without a probe, at any edge at which L1 is empty and no sweep is
 armed or running. Lookups therefore have priority on the arrays' single port.
+
+The victim way is not read from the 256 sets when B writes. When a line moves
+from A into B, the three replacement bits of its set are copied into a
+register beside the state, and every later hit or fill to that set updates
+the copy as it updates the state. The copy thus equals the state of B's set
+at the write, and the victim leaves a register. The 256-to-1 read ends in a
+register too, so the replacement state can stand beside the tag macros
+without a path from it to the data macros' enables.
+
 The decision order at each edge is given in the Boerne-UCF interface
 specification, section 5.
 

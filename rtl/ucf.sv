@@ -113,6 +113,8 @@ module ucf (
   logic [5:0]        b_slot_valid;
   logic [383:0]      b_data;
   logic [1:0]        victim;
+  logic              b_load;
+  logic [7:0]        a_set;
 
   logic              l1_valid;
   logic [7:0]        l1_set;
@@ -254,7 +256,7 @@ module ucf (
 
   ucf_clock_gate u_replace_gate (
     .clk       (clk),
-    .enable    (l2_valid | b_write | reset_late),
+    .enable    (l2_valid | b_write | b_load | reset_late),
     .scan_en   (scan_en),
     .gated_clk (replace_clk)
   );
@@ -321,6 +323,8 @@ module ucf (
     .full            (queue_full),
     .active          (queue_active),
     .b_write         (b_write),
+    .b_load          (b_load),
+    .a_set           (a_set),
     .b_valid         (b_valid),
     .b_set           (b_set),
     .b_tag           (b_tag),
@@ -364,6 +368,8 @@ module ucf (
     .hit_way    (hit_way),
     .fill_valid (b_write),
     .fill_set   (b_set),
+    .load_valid (b_load),
+    .load_set   (a_set),
     .victim     (victim)
   );
 

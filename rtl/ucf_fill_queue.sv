@@ -22,6 +22,8 @@ module ucf_fill_queue (
 
   // Staging register B
   input  logic         b_write,
+  output logic         b_load,
+  output logic [7:0]   a_set,
   output logic         b_valid,
   output logic [7:0]   b_set,
   output logic [33:0]  b_tag,
@@ -132,5 +134,9 @@ module ucf_fill_queue (
   end
 
   assign {b_slot_valid, b_len, b_exit, b_entry, b_tag, b_set} = b_meta;
+
+  // Move from A into B, with A's set, for the victim choice ahead of the write
+  assign b_load = a_to_b;
+  assign a_set  = a_meta[7:0];
 
 endmodule

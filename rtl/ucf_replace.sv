@@ -11,9 +11,11 @@ module ucf_replace (
   input  logic [7:0] hit_set,
   input  logic [1:0] hit_way,
 
-  // Fill
+  // Fill from staging register B, and the move of a line from A into B
   input  logic       fill_valid,
   input  logic [7:0] fill_set,
+  input  logic       load_valid,
+  input  logic [7:0] load_set,
   output logic [1:0] victim
 );
 
@@ -30,12 +32,43 @@ module ucf_replace (
   logic         victim_root;
   logic         victim_low;
   logic         victim_high;
+  logic [7:0]   staged_set;
+  logic [2:0]   staged_base;
+  logic [2:0]   staged_hit;
+  logic [2:0]   staged_next;
 
-  // Victim of the fill set
-  assign victim_root = tree_root[fill_set];
-  assign victim_low  = tree_low[fill_set];
-  assign victim_high = tree_high[fill_set];
-  assign victim      = {victim_root, victim_root ? victim_high : victim_low};
+  // Victim of the fill set, from a copy of that set's three bits
+  // The copy {root, low, high} is read from the state when a line moves
+  // from A into B, and takes every later update to its set, so that it
+  // equals tree_root/low/high[fill_set] while B holds the line. The
+  // 256-to-1 read thus ends in a register, and the victim leaves one.
+  assign victim = {victim_root, victim_root ? victim_high : victim_low};
+
+  assign staged_set  = load_valid ? load_set : fill_set;
+  assign staged_base = load_valid ? {tree_root[load_set], tree_low[load_set], tree_high[load_set]}
+                                  : {victim_root, victim_low, victim_high};
+
+  always_comb begin
+    staged_hit = staged_base;
+    if (hit_valid && hit_set == staged_set) begin
+      staged_hit[2] = ~hit_way[1];
+      if (hit_way[1]) begin
+        staged_hit[0] = ~hit_way[0];
+      end else begin
+        staged_hit[1] = ~hit_way[0];
+      end
+    end
+
+    staged_next = staged_hit;
+    if (fill_valid && fill_set == staged_set) begin
+      staged_next[2] = ~victim[1];
+      if (victim[1]) begin
+        staged_next[0] = ~victim[0];
+      end else begin
+        staged_next[1] = ~victim[0];
+      end
+    end
+  end
 
   // Touch by the hit, then by the fill
   always_comb begin
@@ -76,6 +109,19 @@ module ucf_replace (
       tree_root <= root_next;
       tree_low  <= low_next;
       tree_high <= high_next;
+    end
+  end
+
+  // Copy of the staged set's bits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      victim_root <= 1'b0;
+      victim_low  <= 1'b0;
+      victim_high <= 1'b0;
+    end else begin
+      victim_root <= staged_next[2];
+      victim_low  <= staged_next[1];
+      victim_high <= staged_next[0];
     end
   end
 
