@@ -31,7 +31,7 @@ STAGE_SETUP := flow/stage.tcl flow/settings.tcl $(SDC)
 .PHONY: all synth floorplan macro_place pin_place tapcell power_grid scan_insert \
         global_place scan_stitch repair detail_place check-floorplan check-floorplan-case \
         early rtl-checks four-state scan-shift check-targets check-targets-case \
-        check-power check-power-case test clean
+        check-power check-power-case test clean signoff
 .DELETE_ON_ERROR:
 
 all: detail_place
@@ -160,8 +160,28 @@ check-power-case: check-power
 four-state:
 	bash tests/four_state/run.sh
 
-scan-shift: $(BUILD)/detail_place.odb
-	bash tests/scan_shift/run.sh $(BUILD)/detail_place.odb
+SCAN_DB ?= $(BUILD)/detail_place.odb
+
+scan-shift: $(SCAN_DB)
+	bash tests/scan_shift/run.sh $(SCAN_DB)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every own check runs even when an earlier one fails, then the sign-off
+# command, and the target fails if any of them did
+OWN_CHECKS := check-floorplan four-state clock_report clock_report_case \
+              scan-shift check-targets check-targets-case check-power check-power-case
+
+signoff: $(BUILD)/final.gds views
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final.odb TARGETS_DB=$(BUILD)/final.odb \
+	    || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run signoff/ucf.toml || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 test: rtl-checks four-state check-floorplan early
 

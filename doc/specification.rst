@@ -256,8 +256,10 @@ maximum delay of 1.0 ns.
 7. Clock gating
 ===============
 
-Clock gates are placed close to the root, one for each large register group,
-and each has ``scan_en`` as its test enable. With no decode group, no lookup
+The RTL has one clock gate for each large register group, and each has
+``scan_en`` as its test enable. In the layout each gate is cloned into leaf
+gates of at most 16 registers that lie together, and every clone is placed
+among its registers (section 11). With no decode group, no lookup
 and an empty fill queue every gate is off, which is how idle standard-cell
 power is kept under 15% of full load. The gates and their enables are listed
 below. Every gate is also on while ``clk`` is in reset and while a sweep is
@@ -385,6 +387,18 @@ all macros             22                 46
 The ``clk`` tree has an insertion delay of at most 350 ps to every flop and
 SRAM clock pin, to match decode and rename on the same spine, and at most
 80 ps of skew. The clock gates near the root add delay under that cap.
+
+A gate at the root with thousands of registers behind it needs a tree of
+five to seven levels below it, and the tree builder balances such trees
+against each other only coarsely. The tree is therefore built with the gates
+at its leaves. Each RTL gate is cloned into groups of at most 16 registers,
+found by bisecting its registers' positions, and each clone (ICGx5) stands
+at the middle of its group and drives it without a buffer. About 560 leaf
+gates and the free registers then hang on one tree of BUFx24, BUFx16f and
+BUFx12, with repeaters at least every 60 um. Branches that arrive early at SS
+are padded with delay buffers towards the latest one. An enable is thus
+timed at a gate whose clock comes one gate delay before its registers', and
+no enable path loses the depth of a tree.
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, balanced with the flops or up to about 40 ps early

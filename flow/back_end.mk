@@ -11,7 +11,7 @@ PLATFORM   := $(FLOW_HOME)/platforms/asap7
 
 BACK_END_SETUP := flow/back_end.tcl $(STAGE_SETUP)
 
-.PHONY: cts global_route detail_route finish gds layout_image clock_report clock_report_case
+.PHONY: cts global_route detail_route finish gds layout_image clock_report clock_report_case views
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -114,3 +114,15 @@ clock_report_case: $(BUILD)/final.odb
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/clock_report.tcl \
 	  > $(LOGS)/clock_report_case.log 2>&1 && exit 1 || true
 	grep -q 'FAIL .* latency' $(LOGS)/clock_report_case.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+views: $(BUILD)/views/ucf_slow.lib $(BUILD)/views/ucf_fast.lib
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/views/
+	cp constraints/*.sdc $(BUILD)/views/
+
+$(BUILD)/views/ucf_%.lib: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl
+	UCF_BUILD=$(BUILD) UCF_VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -30 $(LOGS)/views_$*.log; exit 1)

@@ -8,12 +8,13 @@ source flow/stage.tcl
 # Settings
 # ----------------------------------------------------------------------------
 
-set clock_buffers     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
 set clock_layers      M4-M7
 set hold_margin       15
 set hold_pad_cell     BUFx2_ASAP7_75t_L
+set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set latency_limit     350
 set skew_limit        80
 set clock_slew_limit  60

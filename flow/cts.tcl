@@ -22,7 +22,9 @@ if {[info exists ::env(UCF_MODE)] && $::env(UCF_MODE) eq "shift"} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12
+  set_dont_use $hold_cells
   detailed_placement
   check_placement -verbose
   global_connect
@@ -109,92 +111,195 @@ proc mean_arrival {pins corner} {
   expr {$sum / $count}
 }
 
-# One clock buffer ahead of a pin, placed on top of its cell until the
-# next legalization
-proc insert_delay {iterm} {
+# One clock buffer ahead of a group of pins on one net, placed at their
+# middle until the next legalization
+proc insert_delay {iterms} {
   set block  [ord::get_db_block]
   set index  [incr ::delay_count]
   set master [[ord::get_db] findMaster $::clock_delay_buffer]
   set buffer [odb::dbInst_create $block $master clock_delay_$index]
   set net    [odb::dbNet_create $block clock_delay_$index]
   $net setSigType CLOCK
-  set driver_net [$iterm getNet]
-  $iterm disconnect
+  set driver_net [[lindex $iterms 0] getNet]
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
   $buffer setPlacementStatus PLACED
 }
 
-# Buffers ahead of each branch's input pin, until the branch's mean arrival
-# at SS reaches the target. A delay buffer adds about 25 ps, and a second
-# round corrects the count.
-proc pad_branches {branches target} {
-  set block [ord::get_db_block]
+# Buffers ahead of each branch's pins, until the branch's mean arrival at SS
+# comes within padding_tolerance of the target. A buffer's step is taken as
+# padding_step, and later rounds add what the first left short, so that no
+# branch is padded beyond the target.
+proc pad_branches {branches target {early {}}} {
   set added {}
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set means {}
-    dict for {input sinks} $branches {
-      dict set means $input [mean_arrival $sinks slow]
+    dict for {key iterms} $branches {
+      dict set means $key [mean_arrival [branch_sinks $iterms] slow]
+    }
+    if {$round == 0} {
+      set order [lsort -real -decreasing -stride 2 -index 1 $means]
+      foreach {key mean} [lrange $order 0 15] {
+        puts [format "latest branch %-48s %.1f ps" $key $mean]
+      }
     }
     if {$round == 2} break
     set changed 0
-    dict for {input mean} $means {
-      set count [expr {int(($target - $mean + 8.0) / 25.0)}]
+    dict for {key mean} $means {
+      set goal $target
+      if {[dict exists $early $key]} { set goal [expr {$target - [dict get $early $key]}] }
+      set count [expr {$goal - $mean > $::padding_tolerance ? int(($goal - $mean) / $::padding_step) : 0}]
+      if {$count == 0 && $goal - $mean > $::padding_tolerance} { set count 1 }
       for {set i 0} {$i < $count} {incr i} {
-        insert_delay [$block findITerm $input]
+        insert_delay [dict get $branches $key]
       }
       if {$count > 0} {
-        dict incr added $input $count
+        dict incr added $key $count
         set changed 1
       }
     }
     if {!$changed} break
   }
-  dict for {input mean} $means {
-    set count [expr {[dict exists $added $input] ? [dict get $added $input] : 0}]
-    puts [format "%-40s %2d delay buffers, mean arrival %.1f ps" $input $count $mean]
+  set spread {}
+  dict for {key mean} $means {
+    set count [expr {[dict exists $added $key] ? [dict get $added $key] : 0}]
+    if {$count > 0} {
+      puts [format "%-48s %2d delay buffers, mean arrival %.1f ps" $key $count $mean]
+    }
+    lappend spread $mean
   }
+  puts [format "branch means after padding: %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+}
+
+# Register and macro clock pins below a branch's pins
+proc branch_sinks {iterms} {
+  set sinks {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[is_clock_cell $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks [$iterm getName]
+    }
+  }
+  return $sinks
 }
 
 # ----------------------------------------------------------------------------
-# Root clock gates
+# Clock gates at the leaves
 # ----------------------------------------------------------------------------
 
-# The gates sit in one row just inside the core below the clk pin, so that
-# the ungated trunk stays short and each gated tree starts at the root
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box   [$clock_pin getBBox]
-set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set core      [$block getCoreArea]
-set row_y     [expr {[$core yMax] - 4 * 270}]
+# Synthesis gives one gate to each enable, up to 4,700 registers behind one
+# gate. A tree below each such gate is five to seven levels deep, and the
+# builder balances those trees against each other only coarsely (P4: 145 to
+# 380 ps, 235 ps of skew). Each gate is therefore cloned into groups of at
+# most gate_group registers that lie together, and each clone is placed
+# among its registers. The register tree then has the clones as its leaves,
+# one tree for all, and every enable is timed at a leaf gate whose clock
+# comes a gate delay before its registers'.
+set gate_group  16
+set gate_master ICGx5_ASAP7_75t_L
 
-# The F1 gate opens on the decode port's valid, so it stays beside F1 where
-# its clock arrives with the flops' own, and only the other gates go to the root
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
+# Recursive bisection along the longer side into parts of nearly equal size,
+# none over limit
+proc split_points {points limit} {
+  set count [llength $points]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$parts <= 1} { return [list $points] }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {int(round(double($count) * $first_parts / $parts))}]
+  concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+         [split_points [lrange $sorted $cut end] $limit]
+}
+
+proc centre_of {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]
-      && ![string match u_f1_gate* [$inst getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
-set gate_x [expr {$pin_x - [llength $gates] * 2000}]
+
+set leaf_gates {}
 foreach gate $gates {
-  $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-  $gate setLocation $gate_x $row_y
-  $gate setPlacementStatus PLACED
-  incr gate_x 4000
+  set gate_name [$gate getName]
+  set clock_in  [[$gate findITerm CLK] getNet]
+  set enable    [[$gate findITerm ENA] getNet]
+  set test      [[$gate findITerm SE] getNet]
+  set output    [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend points [iterm_point $iterm]
+  }
+  set groups [split_points $points $gate_group]
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone_name [string map {. _ \\ {} [ _ ] _} $gate_name]_clone_$index
+      set clone [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] $clone_name]
+      set clone_net [odb::dbNet_create $block ${clone_name}_gclk]
+      $clone_net setSigType CLOCK
+      [$clone findITerm CLK] connect $clock_in
+      [$clone findITerm ENA] connect $enable
+      [$clone findITerm SE] connect $test
+      [$clone findITerm GCLK] connect $clone_net
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+    }
+    lassign [centre_of $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend leaf_gates $clone
+    incr index
+  }
+  puts [format "%-28s %5d registers, %3d leaf gates" $gate_name [llength $points] [llength $groups]]
 }
 detailed_placement
-
-# The tree builder moves clock gates to the middle of their registers, so
-# they are held where they are
-foreach gate $gates {
-  $gate setPlacementStatus FIRM
-}
-puts "root clock gates: [llength $gates]"
+puts "leaf clock gates: [llength $leaf_gates]"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -218,10 +323,19 @@ puts "SRAM clock pins: [llength $sram_pins]"
 # Register trees
 # ----------------------------------------------------------------------------
 
+# Only the clk and pclk nets get a tree: each leaf gate drives its registers
+# directly, where the builder would add two buffer levels below it. The
+# builder takes the gates for macros, so their clusters are set by the macro
+# options. Left at its defaults it drew 100 to 150 um leaf wires without a
+# repeater, which made the far corners 100 ps late.
 clock_tree_synthesis \
+  -clk_nets {clk pclk} \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
+  -macro_clustering_size 10 \
+  -macro_clustering_max_diameter 40 \
+  -distance_between_buffers 60 \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -229,63 +343,104 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Trunk
+# Branch balance
 # ----------------------------------------------------------------------------
 
-# The builder buffers the five gates beside the pin in up to two levels and
-# delays the ungated flops to match. The pin drives the gates directly
-# instead, and every branch is then padded to the latest one.
-set trunk {}
-set loads {}
-foreach iterm [$clock_net getITerms] {
-  lappend loads $iterm
-}
-while {[llength $loads]} {
-  set loads [lassign $loads iterm]
-  if {[$iterm isOutputSignal]} continue
-  set inst [$iterm getInst]
-  set name [[$inst getMaster] getName]
-  if {![string match BUF* $name] || [string match *regs* [$inst getName]]} continue
-  set output_net [[$inst findITerm Y] getNet]
-  if {$output_net eq "NULL"} {
-    odb::dbInst_destroy $inst
-    continue
+# The branches are the leaf gates and the groups of free registers on one
+# tree net. Their mean arrivals at SS are read, and every branch more than
+# a delay buffer early is padded towards the latest.
+# Free registers: those reached from the clk port through buffers only
+proc free_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name] || [string match INV* $name]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend found {*}[free_registers $output] }
+    } elseif {![string match ICG* $name] && ![[$inst getMaster] isBlock]} {
+      lappend found $iterm
+    }
   }
-  lappend trunk $inst
-  foreach load [$output_net getITerms] {
-    lappend loads $load
-  }
+  return $found
 }
-puts "trunk buffers removed: [llength $trunk]"
-foreach inst $trunk {
-  bypass_buffer $inst
-}
-estimate_parasitics -placement
 
+estimate_parasitics -placement
 set branches {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  set inst [$iterm getInst]
-  if {![is_clock_cell $inst]} continue
-  set output_net "NULL"
-  foreach other [$inst getITerms] {
-    if {[$other isOutputSignal]} { set output_net [$other getNet] }
-  }
-  if {$output_net eq "NULL"} continue
-  dict set branches [$iterm getName] [clock_sinks $output_net]
+foreach gate $leaf_gates {
+  dict set branches [[$gate findITerm CLK] getName] [list [$gate findITerm CLK]]
+}
+foreach iterm [free_registers $clock_net] {
+  dict lappend branches free_[[$iterm getNet] getName] $iterm
 }
 
 set latest 0.0
-dict for {input sinks} $branches {
-  set mean [mean_arrival $sinks slow]
-  puts [format "%-40s %5d sinks, mean arrival %.1f ps" $input [llength $sinks] $mean]
-  set latest [expr {max($latest, $mean)}]
+set earliest 1e9
+dict for {key iterms} $branches {
+  set mean [mean_arrival [branch_sinks $iterms] slow]
+  set latest   [expr {max($latest, $mean)}]
+  set earliest [expr {min($earliest, $mean)}]
+}
+puts [format "branches: %d, mean arrivals %.1f to %.1f ps" [dict size $branches] $earliest $latest]
+
+# Registers that capture a clk input port
+# The port budgets count from the mean register arrival with a hold budget
+# of 0, so a capturing register later than the mean needs hold buffers on
+# every bit of the port (P5: 512 port bits, -32 ps at FF after repair). Their
+# branches are set early by input_lead instead, which costs the port paths
+# no setup, since they have over 500 ps to spare.
+proc capture_registers {patterns} {
+  set found {}
+  set frontier {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend frontier [$bterm getNet] }
+    }
+  }
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {![string match ICG* [[$inst getMaster] getName]]} { dict set found [$inst getName] 1 }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
 }
 
-set clock_delay_buffer BUFx8_ASAP7_75t_L
+set input_lead 25.0
+set capture [capture_registers {dg_* lk_*}]
+set early {}
+dict for {key iterms} $branches {
+  foreach sink [branch_sinks $iterms] {
+    regsub {/CLK$} $sink {} instance
+    if {[dict exists $capture $instance]} {
+      dict set early $key $input_lead
+      break
+    }
+  }
+}
+puts "registers capturing clk inputs: [dict size $capture], in [dict size $early] branches"
+
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set padding_step      28.0
+set padding_tolerance 12.0
 set delay_count 0
-pad_branches $branches $latest
+pad_branches $branches $latest $early
 write_db $build/cts_registers.odb
+report_clock_latency -clocks clk > $build/reports/cts_registers.latency.rpt
+if {[info exists ::env(UCF_CTS_PROBE)]} { exit }
 
 # ----------------------------------------------------------------------------
 # SRAM branch
@@ -309,6 +464,12 @@ proc new_clock_net {name} {
   $net setSigType CLOCK
   return $net
 }
+
+# The branch root stands just inside the core below the clk pin
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box   [$clock_pin getBBox]
+set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set row_y     [expr {[[$block getCoreArea] yMax] - 4 * 270}]
 
 set sram_net    [new_clock_net sram_clk]
 set root_buffer [clock_buffer sram_clk_root $clock_net $sram_net [expr {$pin_x + 12000}] $row_y]
@@ -358,11 +519,11 @@ dict for {band entries} $bands {
       set macro [lindex $entry 2]
       set name  [string map {. _ \\ {} [ _ ] _} [$macro getName]]
       set macro_net [new_clock_net clk_$name]
-      clock_buffer clkbuf_$name $section_net $macro_net {*}[lrange $entry 0 1]
+      set macro_buffer [clock_buffer clkbuf_$name $section_net $macro_net {*}[lrange $entry 0 1]]
       foreach pin [dict get $macros $macro] {
         [lindex $pin 2] connect $macro_net
-        dict lappend sram_groups clkbuf_$name/A [[lindex $pin 2] getName]
       }
+      dict set sram_groups clkbuf_$name [list [$macro_buffer findITerm A]]
     }
     puts "SRAM clock section $section_count: [llength $section] macros"
     incr section_count
@@ -375,9 +536,7 @@ $root_buffer setPlacementStatus FIRM
 # distances from the root
 set sram_target [expr {$latest - 30}]
 pad_branches $sram_groups $sram_target
-foreach inst [concat $gates [list $root_buffer]] {
-  $inst setPlacementStatus PLACED
-}
+$root_buffer setPlacementStatus PLACED
 
 detailed_placement
 estimate_parasitics -placement
@@ -400,9 +559,13 @@ repair_timing -setup -repair_tns 100 -skip_last_gasp
 
 # A hold miss that the buffer budget cannot cover is left for the routed
 # database, so the limit is reported rather than stopping the stage
+# The kit's delay cells give four times a BUFx2's delay in about twice its
+# area, so they are freed for hold repair alone
+unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12} message]} {
   puts "hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect

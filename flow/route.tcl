@@ -29,7 +29,9 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -skip_last_gasp
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12
+  set_dont_use $hold_cells
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $build/reports/global_route.incremental.rpt

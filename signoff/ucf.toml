@@ -8,6 +8,7 @@ design  = "design.json"
 [files]
 synth = "build/ucf/synth.v"
 odb   = "build/ucf/final.odb"
+gds   = "build/ucf/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -48,6 +49,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched by placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "address bits 1:0 are ignored, and FUSE_EN bits 4:0 and CTRL bit 0 are the only writable bits (Boerne-UCF interface specification, section 8)"
 
 # ----------------------------------------------------------------------------
 # Crossings
