@@ -137,9 +137,9 @@ proc insert_delay {iterms} {
 }
 
 # Buffers ahead of each branch's pins, until the branch's mean arrival at SS
-# comes within padding_tolerance of the target. A buffer's step is taken as
-# padding_step, and later rounds add what the first left short, so that no
-# branch is padded beyond the target.
+# is near the target. A buffer adds 25 to 40 ps, so one is added only where
+# it leaves the branch at most about 15 ps late. Later rounds add what the
+# first left short.
 proc pad_branches {branches target {early {}}} {
   set added {}
   for {set round 0} {$round < 3} {incr round} {
@@ -159,8 +159,7 @@ proc pad_branches {branches target {early {}}} {
     dict for {key mean} $means {
       set goal $target
       if {[dict exists $early $key]} { set goal [expr {$target - [dict get $early $key]}] }
-      set count [expr {$goal - $mean > $::padding_tolerance ? int(($goal - $mean) / $::padding_step) : 0}]
-      if {$count == 0 && $goal - $mean > $::padding_tolerance} { set count 1 }
+      set count [expr {max(0, int(floor(($goal - $mean) / $::padding_step + 0.3)))}]
       for {set i 0} {$i < $count} {incr i} {
         insert_delay [dict get $branches $key]
       }
@@ -434,10 +433,10 @@ dict for {key iterms} $branches {
 puts "registers capturing clk inputs: [dict size $capture], in [dict size $early] branches"
 
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set padding_step      28.0
-set padding_tolerance 12.0
+set padding_step      32.0
+set padding_target    [expr {$latest - 10.0}]
 set delay_count 0
-pad_branches $branches $latest $early
+pad_branches $branches $padding_target $early
 write_db $build/cts_registers.odb
 report_clock_latency -clocks clk > $build/reports/cts_registers.latency.rpt
 if {[info exists ::env(UCF_CTS_PROBE)]} { exit }

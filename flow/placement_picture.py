@@ -30,7 +30,8 @@ with open(boxes) as source:
         x0, y0, x1, y1 = (float(value) for value in corners)
         box = pya.DBox(x0, y0, x1, y1)
         if unit == "die":
-            top.shapes(layers[unit]).insert(pya.DPolygon(box).to_itype(layout.dbu).to_simple_polygon() if False else pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1), pya.DPoint(x0, y1), pya.DPoint(x0, y0)], 0.6))
+            outline = [pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1), pya.DPoint(x0, y1), pya.DPoint(x0, y0)]
+            top.shapes(layers[unit]).insert(pya.DPath(outline, 0.6))
         else:
             top.shapes(layers[unit]).insert(box)
 

@@ -89,8 +89,38 @@ beside the tags needs the victim taken one cycle earlier, when a line moves
 from A into B, with later hit updates to that set applied to it. That is an RTL
 change for the next pass, and the flow keeps P3's placement until then.
 
-.. image:: images/placed_w8.png
+4. P5: victim from a register
+=============================
 
-The picture (``flow/placement_picture.py``) colours the flops of each unit:
+P5 took the RTL change of commit 44331bb. The three replacement bits of a
+line's set are copied into a register when the line moves from A into B, and
+that copy takes every later hit and fill to its set, so the victim leaves a
+register and the 256-to-1 read ends in one. The bench and the mutant check
+pass on it, and the flow now sets the replacement flops in rows north of the
+tag macros before global placement, as the third attempt above did.
+
+=====================  ==========  ==========
+Figure                 P3          P5
+=====================  ==========  ==========
+global placement WNS   +16.7 ps    +44.0 ps
+detailed placement WNS +24.1 ps    +37.6 ps
+TNS                    0           0
+=====================  ==========  ==========
+
+The worst path is now the tag compare into the replacement state, with the
+flops beside the tags.
+
+.. code-block:: text
+
+   Startpoint: u_tag_array.g_way[2].u_tag.u_macro
+   Endpoint: u_replace.tree_root[221]$_SDFFE_PP0P_
+     1    2.0    7.7  239.8  239.8 ^ u_tag_array.g_way[2].u_tag.u_macro/rd_out[5] (fakeram_256x64)
+     1    1.9   28.7   46.6 1014.5 v _63179_/Y (OA211x2_ASAP7_75t_L)
+                               37.6   slack (MET)
+
+.. image:: images/placed_p5.png
+
+The picture of P5 (``flow/placement_picture.py``, P3's is
+``images/placed_w8.png``) colours the flops of each unit:
 fill path blue, fill queue orange, lookup green, replacement red, APB and
 counters violet. Combinational cells are brown, macros grey.
