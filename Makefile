@@ -121,7 +121,7 @@ early: $(BUILD)/detail_place.odb
 	$(SIGNOFF) run signoff/ucf.toml --early $(BUILD)/detail_place.odb
 
 rtl-checks:
-	$(SIGNOFF) run signoff/ucf.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ucf.toml --only lock,design,bench,coverage,mutants
 
 include flow/back_end.mk
 

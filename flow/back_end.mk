@@ -11,7 +11,7 @@ PLATFORM   := $(FLOW_HOME)/platforms/asap7
 
 BACK_END_SETUP := flow/back_end.tcl $(STAGE_SETUP)
 
-.PHONY: cts global_route detail_route finish gds layout_image clock_report clock_report_case views
+.PHONY: cts global_route detail_route eco finish gds layout_image clock_report clock_report_case views
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -50,6 +50,21 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.md5
 	  flow/route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -30 $(LOGS)/detail_route.log; exit 1)
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Repair on extracted parasitics of the routed database, with only the
+# touched nets routed again; a clean database passes through unchanged
+INPUTS_eco := flow/eco.tcl $(BACK_END_SETUP)
+
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.md5
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco.tcl \
+	  > $(LOGS)/eco.log 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
+
+# ----------------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------------
 
@@ -57,7 +72,7 @@ INPUTS_finish := flow/finish.tcl $(BACK_END_SETUP)
 
 finish: $(BUILD)/final.odb
 
-$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/detail_route.odb $(STAMPS)/finish.md5
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco.odb $(STAMPS)/finish.md5
 	@mkdir -p $(LOGS)
 	UCF_BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl \
 	  > $(LOGS)/finish.log 2>&1 || (tail -30 $(LOGS)/finish.log; exit 1)

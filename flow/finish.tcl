@@ -4,7 +4,7 @@
 
 source flow/back_end.tcl
 set ::clock_tree_built 1
-open_back_end detail_route
+open_back_end eco
 set_propagated_clock [all_clocks]
 
 proc count_taps {} {
@@ -44,6 +44,7 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $build/final.v
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner {slow fast} {

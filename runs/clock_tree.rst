@@ -1,9 +1,9 @@
 .. ============================================================================
-.. clock_tree.rst    first clock tree and global route of the ucf block
+.. clock_tree.rst    clock trees and global routes of the ucf block
 .. ============================================================================
 
 =================================
-Clock tree and global route, P4
+Clock tree and global route
 =================================
 
 1. Run
@@ -73,3 +73,76 @@ shorts on M2, and was stopped.
 - Hold repair after that, with the scan paths ordered by tree to avoid
   crossing branches.
 - M2 pin access and the end-of-line rule before the next detailed route.
+
+5. P5: clock gates at the leaves
+================================
+
+P5 starts from the placement of commit 44331bb (placement record, P5). Each
+RTL clock gate is cloned into leaf gates (ICGx5) of at most 16 registers,
+grouped by bisecting the registers' positions, and each clone stands at the
+middle of its group and drives it without a buffer. The tree builder is run
+on ``clk`` and ``pclk`` only, so that it builds one tree to the 565 leaf
+gates and the free registers. It takes the gates for macros, so the leaf
+clusters are set by its macro options.
+
+Probes on P3's database, stopped after the tree, set the options. With the
+defaults the far corners came 100 ps late, because the builder drew 100 to
+150 um leaf wires without a repeater.
+
+.. code-block:: text
+
+   2   13.0   17.5   36.7  216.0 ^ clkbuf_4_8_0_clk/Y (BUFx24_ASAP7_75t_L)
+   4   19.0   27.7  105.4  357.2 ^ clkbuf_leaf_134_clk/Y (BUFx24_ASAP7_75t_L)
+  16   11.1   34.6   47.6  404.8 ^ u_lookup_gate_u_gate_clone_27/GCLK (ICGx5_ASAP7_75t_L)
+
+=====================================================  ====================
+Tree options                                            Latest branch at SS
+=====================================================  ====================
+groups of 32, ICGx4, BUFx12 and BUFx8                   457 ps
+groups of 16, ICGx5, BUFx24, BUFx16f and BUFx12         406 ps
+the same, repeaters every 60 um                         390 ps
+the same, macro clusters of 10 within 40 um             312 ps
+=====================================================  ====================
+
+The groups of 32 behind an ICGx4 also gave 128 ps of clock slew at the
+registers, against the 60 ps limit. The last row went into ``flow/cts.tcl``.
+
+After the tree the branches are padded with BUFx4 towards 10 ps under the
+latest branch. The branches that hold a register capturing a ``dg_`` or
+``lk_`` input are padded 25 ps earlier. The port budgets count from the mean
+register arrival with a hold budget of 0, so without that lead every bit of
+the decode port needed hold buffers: the first full run (P5a) stopped hold
+repair at its buffer limit with all of its worst endpoints on ``dg_uop``.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 7115 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   Startpoint: dg_uop[324] (input port clocked by clk)
+   Endpoint: u_fill_path.window.f1_uop[324]$_DFF_P_
+                             -32.2   slack (VIOLATED)
+
+P5b set the capture branches 40 ps early and freed the kit's delay cells
+(HB1xp67 to HB4xp67) for hold repair alone. Hold was met, but the free
+synchronizer registers ended 70 ps before the mean, and the SS skew was
+98 ps. P5 lowered the lead to 25 ps and padded more finely.
+
+=========================  ==========  ==========  ==========
+Figure (placement RC)      P5a         P5b         P5
+=========================  ==========  ==========  ==========
+flops at SS                -           239-337 ps  269-337 ps
+flops at FF                -           157-231 ps  178-231 ps
+SRAM clock pins at SS      -           276-289 ps  276-289 ps
+SS setup after repair      +29.6 ps    +27.3 ps    +12.3 ps
+SS hold after repair       -21.0 ps    +15.9 ps    +15.5 ps
+FF hold after repair       -32.2 ps    +10.1 ps    +10.1 ps
+hold buffers               7,115       6,678       6,688
+hold buffer area           6.5%        8.4%        8.4%
+=========================  ==========  ==========  ==========
+
+The shift pass then met hold in ``shift`` at both corners (FF +15.5 ps) with
+8.25% of the cell area in hold buffers. Of the 1,804 hold endpoints at FF
+before P5a's repair, 638 were scan inputs, 492 register data inputs and the
+rest macro inputs. The chains were stitched by placement
+before the tree and cross leaf groups. Stitching the chains again in the
+order of the tree would save most of those buffers, and is not done.
