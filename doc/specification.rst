@@ -530,3 +530,22 @@ Lookup latency                  at most 4 cycles, port to port
 Idle means ``clk`` running with no decode groups or lookups. The workload run
 of the testbench measures groups and lines per cycle over a sustained window,
 and both must reach 1.0.
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit 44331bb, the change that takes the victim way
+from a register (section 3.3). From then on an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
+The 52% starting utilization of the trial netlist gave the die outline
+below. It is the outline of every run since P3, and it can join the limits.
+
+==================  ================
+Figure              Value
+==================  ================
+Width               332.10 um
+Height              166.05 um
+Die area            55,145.2 um2
+Core                2.16 um inside each edge
+==================  ================

@@ -20,9 +20,12 @@ P1     c631a5c     placement   -276.8    -10.0       -      -         -      28,
 P2     c631a5c     placement   +7.4      0.0         -      -         -      28,889      placement.rst
 P3     101d7d4     placement   +24.1     0.0         -      -         -      28,420      placement.rst
 P4     bf7ff08     gl. route   +0.9      0.0         -65.0  0         -      29,242      clock_tree.rst
+P5     44331bb     placement   +37.6     0.0         -      -         -      28,420      placement.rst
+P5     44331bb     gl. route   +5.5      0.0         +14.8  0         -      29,624      clock_tree.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
-P1 and P2 were made at W = 12 and P3 at W = 8 (trial synthesis record).
+P1 and P2 were made at W = 12, P3 to P5 at W = 8 (trial synthesis record).
+P5's clock tree and global route ran with the flow of commit a774bff.
 Hold is not judged before the clock tree, and overflow and DRC only exist
 after routing. P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.
