@@ -135,9 +135,9 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        not yet measured
-standard cells, idle             not yet measured, limit 15% of full load
-leakage                          not yet measured
+standard cells, full load        22.9 mW at TT, estimate (run P5)
+standard cells, idle             4.3 mW at TT, estimate, limit 15% of full
+                                 load (run P5)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
@@ -163,23 +163,28 @@ clock report          ``clk`` and ``pclk`` arrival at every port register and
                       every macro clock pin, at SS and FF
 ====================  ========================================================
 
+``make views`` writes all but the clock report into ``build/ucf/views``.
+``make clock_report`` writes the clock tables, one for each mode, corner and
+clock, into ``build/ucf/reports``. Each timing model is written in a session
+with its corner alone, and with the clock ports driven ideally.
+
 8. Measured figures
 ===================
 
-The figures below are filled in from the sign-off run.
+The figures below come from the first full pass (run P5), on the extracted
+final layout. Figures that rest on the SRAM models are estimates.
 
-==========================  ========================  ================
+==========================  ========================  ==========================
 Figure                      Target                    Measured
-==========================  ========================  ================
-outline                     2:1, 52% start            not yet measured
-placed cells                planned 50,000            not yet measured
-insertion delay, ``clk``    at most 350 ps            not yet measured
-skew, ``clk``               at most 80 ps             not yet measured
-worst setup slack, SS       0 ps or more              not yet measured
-worst hold slack, FF        0 ps or more              not yet measured
-static IR drop              at most 3% per rail       not yet measured
-hold buffer area            under 10% of cells        not yet measured
-SLVT share                  at most 35% of cells      not yet measured
-idle standard-cell power    at most 15% of full load  not yet measured
-groups and lines per cycle  1.0 each                  not yet measured
-==========================  ========================  ================
+==========================  ========================  ==========================
+outline                     2:1, 52% start            332.10 x 166.05 um, 51.9%
+logic cells                 planned 50,000            45,013
+insertion delay, ``clk``    at most 350 ps            253.8 to 315.4 ps at SS
+skew, ``clk``               at most 80 ps             61.6 ps at SS
+worst setup slack, SS       0 ps or more              -8.1 ps
+worst hold slack, FF        0 ps or more              -31.9 ps
+hold buffer area            under 10% of cells        8.61%
+SLVT share                  at most 35% of cells      0%
+idle standard-cell power    at most 15% of full load  18.73%
+groups and lines per cycle  1.0 each                  1.0 each
+==========================  ========================  ==========================

@@ -39,6 +39,17 @@ if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
   exit
 }
 
+# The repair below is run only on request. On P5 its incremental detailed
+# route took up every net again (922,807 violations at 30% of the first
+# iteration, against 22,710 for the whole first route), so a miss is
+# reported and the routed database is kept until the repair converges.
+if {![info exists ::env(UCF_ECO_REPAIR)] || !$::env(UCF_ECO_REPAIR)} {
+  puts [format "eco: setup %.1f ps, hold %.1f ps; repair not requested, the routed database is kept" \
+    [expr {1e12 * [worst_slack max]}] [expr {1e12 * [worst_slack min]}]]
+  save_stage eco
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -31,5 +31,4 @@ write_timing_model -library_name ucf_$corner $views/ucf_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ucf.lef
-  write_sdc -no_timestamp $views/ucf_func.sdc
 }

@@ -85,12 +85,6 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into its three-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "scan_mode holds the synchronized resets inactive during shift, so the reset pins reach no register through them"
-
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------

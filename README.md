@@ -7,51 +7,59 @@ lines of six slots into a 256-set, 4-way cache of 384-bit lines, and serves
 one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
 `ucf`, at 900 MHz, with about 49,000 placed cells and 22 SRAM macros.
 
-![Placement, run P3](runs/images/placed_w8.png)
+![Layout, run P5](runs/images/layout_p5.png)
 
-The block is **not signed off**. Placement meets timing (run P3). The first
-clock tree and global route (run P4) miss the insertion, skew and FF hold
-targets, and detailed routing, GDS and a whole sign-off run are open. The
-open items stand in `signoff/pending`.
+The block is **not signed off**. The first full pass (run P5) reached GDS
+and a whole `signoff run`. Its open misses are hold at FF on flop-driven
+macro inputs (-31.9 ps), setup at SS on leaf clock gate enables (-8.1 ps),
+clock slew, 8 M2 shapes missing from the GDS, and idle power. They stand in
+`signoff/pending` and in `runs/first_pass.rst`. The RTL is frozen at commit
+44331bb.
 
 ## Targets and results
 
 The targets are the specification's (`signoff/ucf.limits.toml`,
-`doc/specification.rst`). Figures come from run P3 at commit 101d7d4 unless
-the row says otherwise.
+`doc/specification.rst`). Figures come from run P5 (RTL 44331bb, back end as
+in `runs/first_pass.rst`) on the extracted final layout unless the row says
+otherwise. SRAM paths and power rest on abstract macro models and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Decode groups per cycle | 1.0 | 1.0 | bench, test=workload |
 | Lines out per cycle | 1.0 | 1.0 | bench, test=workload |
-| Setup, func, SS, clk 1.111 ns | WNS >= 0 | +24.1 ps (placed, ideal clocks) | P3 |
-| Setup at SS after global route | WNS >= 0 | +0.9 ps (global-route parasitics) | P4, bf7ff08 |
-| Hold at FF | >= 0 | -65.0 ps (after the tree) | P4, bf7ff08 |
-| Clock insertion delay | <= 350 ps | 145 to 380 ps at SS (placement parasitics) | P4, bf7ff08 |
-| Clock skew within clk | <= 80 ps | about 235 ps | P4, bf7ff08 |
-| Hold buffers | < 10% of cell area | 6.54%, repair unfinished | P4, bf7ff08 |
-| Idle standard-cell power | <= 15% of full load | 7.07% (TT, placed, estimate) | P3, `make check-power` |
-| Routing overflow | 0 | 0 at global route | P4, bf7ff08 |
-| SLVT cells | <= 35% | 0% (LVT only) | P3 |
-| Outline | 2:1 at 52% start | 332.10 x 166.05 um, 51.9% | P3 |
-| Placed cells | 50,000 planned | 48,845 | P3 |
-| Static IR drop | <= 3% per rail | not yet measured | |
-| Signal layers | M1 to M7 | M1 to M7 set | flow settings |
+| Setup, func, SS, clk 1.111 ns | WNS >= 0 | -8.1 ps, 11 endpoints (gate enables) | P5, signoff |
+| Hold, func, FF | >= 0 | -31.9 ps, 297 endpoints (macro inputs) | P5, signoff |
+| Hold, shift, FF | >= 0 | -31.9 ps, 300 endpoints | P5, signoff |
+| Clock insertion delay | <= 350 ps | 253.8 to 315.4 ps at SS | P5, `make clock_report` |
+| Clock skew within clk | <= 80 ps | 61.6 ps at SS, 58.1 ps at FF | P5, `make clock_report` |
+| Clock pin slew at TT | <= 60 ps | up to 197.6 ps, 116 pins over | P5, signoff |
+| Hold buffers | < 10% of cell area | 8.61% | P5, `make check-targets` |
+| Idle standard-cell power | <= 15% of full load | 18.73% (TT, estimate) | P5, `make check-power` |
+| Routing overflow | 0 | 0 | P5 global route |
+| Detailed route violations | 0 | 0 | P5 |
+| SLVT cells | <= 35% | 0% (LVT only) | P5 |
+| Outline | 2:1 at 52% start | 332.10 x 166.05 um, 51.9% | P3 and P5 |
+| Placed cells | 50,000 planned | 45,013 logic cells (signoff count) | P5 |
+| Signal layers | M1 to M7 | M1 to M7 | P5 |
 
 ## Use
 
 The tools are the machine's: OpenROAD, Yosys, OpenROAD-flow-scripts (in
-`$FLOW_HOME`), Verilator, KLayout and the `signoff` command, which is the
-project's sign-off and is needed for the tests.
+`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the `signoff` command,
+which is the project's sign-off and is needed for the tests.
 
-    make test          # the test command: bench with mutants, flow to placement, floorplan check, early sign-off
+    make test          # the test command: bench, coverage and mutants, four-state simulation, flow to placement, floorplan check, early sign-off
     make detail_place  # synthesis and every stage up to detailed placement, in build/ucf
-    make global_route  # clock tree, its repair in both modes, and global route
-    make check-targets check-power scan-shift four-state   # the project's own target checks
+    make gds           # clock tree, global and detailed route, ECO, fill and GDS
+    make views         # hand-off views in build/ucf/views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC
+    make clock_report  # clock latency, skew and slew on the final layout, tables in build/ucf/reports
+    make signoff       # every own check on the final layout, then the whole signoff run
     python3 model/gen_cases.py   # regenerate the testbench vectors from the reference model
 
 `build/` may be a link to a cache folder. Each stage saves a database and
 reruns only when the content of its inputs changes.
+
 
 ## Contents
 
@@ -60,7 +68,7 @@ reruns only when the content of its inputs changes.
 | `doc/` | specification, interface specification, design review, integration notes |
 | `rtl/`, `models/` | SystemVerilog RTL and the macro simulation models |
 | `model/`, `tests/cases/` | reference model, vector generator and generated vectors |
-| `tb/` | self-checking testbench and its pending list |
+| `tb/` | self-checking testbench |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | synthesis settings and the Tcl stages |
 | `signoff/` | sign-off configuration, locked limits, pending list |
@@ -68,17 +76,21 @@ reruns only when the content of its inputs changes.
 
 ## Status
 
-Closed: specification and review table, reference model, full RTL at W = 8,
-testbench of twelve runs (all pass, mutants within the bars, coverage 99.0%
-of lines and 98.8% of branches), constraints for func and shift, flow
-through detailed placement with placed timing met, scan chains (32, at most
-293 flops) that flush in simulation, and the bench passing on the
-synthesized netlist from every start that sign-off draws.
+Closed: specification and review table, reference model, full RTL at W = 8
+(frozen at 44331bb), testbench of twelve runs (all pass, mutants within the
+bars, coverage 99.0% of lines and 98.8% of branches), constraints for func
+and shift, placement with the replacement state beside the tag macros
+(+37.6 ps), scan chains that flush in simulation on the final netlist, a
+clock tree with leaf clock gates that meets the latency and skew limits,
+global and detailed routing with no overflow or violation, fill, GDS, hand-off
+views, and a whole `signoff run` (recorded in `runs/signoff.csv`). On the
+final layout the sign-off command passes, among others, equivalence with the
+synthesized netlist, structure, gatesim, power, grid and macros.
 
-Open: the replacement flops are not yet beside the tag macros (two fence
-attempts made global placement diverge); a clock tree that meets 350 ps and
-80 ps; hold at FF; detailed routing, fill, GDS and a whole `signoff run`; the
-clock report on a final layout; ECO stage; hand-off views (LEF, Liberty,
-SPEF, clock report). The own scripts for the four-state reset simulation,
-scan shift, hold-buffer area, SLVT share and idle power exist and pass on the
-placed design; they still have to run on the final layout.
+Open: hold at FF on flop-driven macro inputs and setup at SS on the leaf gate
+enables; an ECO repair on the routed database that routes in place; clock
+slew on the free registers and the SRAM clock branch; 8 M2 shapes missing
+from the GDS; idle power (18.73% of full load, since the tree down to the
+leaf gates runs while idle). `signoff/pending` lists each miss of the
+sign-off command with its figure, and `runs/first_pass.rst` gives the causes
+and the fixes proposed.
