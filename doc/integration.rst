@@ -177,7 +177,7 @@ final layout. Figures that rest on the SRAM models are estimates.
 ==========================  ========================  ==========================
 Figure                      Target                    Measured
 ==========================  ========================  ==========================
-outline                     2:1, 52% start            332.10 x 166.05 um, 51.9%
+outline                     2:1, 52% start            331.56 x 165.78 um, 52.1%
 logic cells                 planned 50,000            45,013
 insertion delay, ``clk``    at most 350 ps            253.8 to 315.4 ps at SS
 skew, ``clk``               at most 80 ps             61.6 ps at SS

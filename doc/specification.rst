@@ -538,14 +538,14 @@ The RTL is frozen at commit 44331bb, the change that takes the victim way
 from a register (section 3.3). From then on an RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit.
 
-The 52% starting utilization of the trial netlist gave the die outline
-below. It is the outline of every run since P3, and it can join the limits.
+The 52% starting utilization of the frozen netlist gave the die outline
+below (run P5). It can join the limits.
 
 ==================  ================
 Figure              Value
 ==================  ================
-Width               332.10 um
-Height              166.05 um
-Die area            55,145.2 um2
-Core                2.16 um inside each edge
+Width               331.56 um
+Height              165.78 um
+Die area            54,966 um2
+Core area           52,836 um2, 52.1% used at start
 ==================  ================

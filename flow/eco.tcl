@@ -33,9 +33,16 @@ proc worst_slack {side} {
 read_extracted
 report_corners eco_initial
 
+# Extraction drops the router's patches from the session's database, so a
+# database that is kept is copied from the routed one rather than written
+proc keep_routed {} {
+  file copy -force $::build/detail_route.odb $::build/eco.odb
+  file mtime $::build/eco.odb [clock seconds]
+}
+
 if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
   puts "eco: no violation, the routed database is kept"
-  save_stage eco
+  keep_routed
   exit
 }
 
@@ -46,7 +53,7 @@ if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
 if {![info exists ::env(UCF_ECO_REPAIR)] || !$::env(UCF_ECO_REPAIR)} {
   puts [format "eco: setup %.1f ps, hold %.1f ps; repair not requested, the routed database is kept" \
     [expr {1e12 * [worst_slack max]}] [expr {1e12 * [worst_slack min]}]]
-  save_stage eco
+  keep_routed
   exit
 }
 
@@ -89,8 +96,8 @@ detailed_route \
   -output_drc $build/reports/eco.drc.rpt \
   -verbose 1
 puts "eco violations: [detailed_route_num_drvs]"
+save_stage eco
 
 read_extracted
 report_corners eco
 report_hold_buffers
-save_stage eco

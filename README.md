@@ -39,7 +39,7 @@ estimates.
 | Routing overflow | 0 | 0 | P5 global route |
 | Detailed route violations | 0 | 0 | P5 |
 | SLVT cells | <= 35% | 0% (LVT only) | P5 |
-| Outline | 2:1 at 52% start | 332.10 x 166.05 um, 51.9% | P3 and P5 |
+| Outline | 2:1 at 52% start | 331.56 x 165.78 um, 52.1% at start | P5 |
 | Placed cells | 50,000 planned | 45,013 logic cells (signoff count) | P5 |
 | Signal layers | M1 to M7 | M1 to M7 | P5 |
 
