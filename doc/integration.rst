@@ -183,6 +183,7 @@ insertion delay, ``clk``    at most 350 ps            253.8 to 315.4 ps at SS
 skew, ``clk``               at most 80 ps             61.6 ps at SS
 worst setup slack, SS       0 ps or more              -8.1 ps
 worst hold slack, FF        0 ps or more              -31.9 ps
+static IR drop              at most 3% per rail       3.0077% on VDD, estimate
 hold buffer area            under 10% of cells        8.61%
 SLVT share                  at most 35% of cells      0%
 idle standard-cell power    at most 15% of full load  18.73%

@@ -22,10 +22,13 @@ P3     101d7d4     placement   +24.1     0.0         -      -         -      28,
 P4     bf7ff08     gl. route   +0.9      0.0         -65.0  0         -      29,242      clock_tree.rst
 P5     44331bb     placement   +37.6     0.0         -      -         -      28,420      placement.rst
 P5     44331bb     gl. route   +5.5      0.0         +14.8  0         -      29,624      clock_tree.rst
+P5     44331bb     GDS         -8.1      -0.058      -31.9  0         0      29,624      first_pass.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P5 at W = 8 (trial synthesis record).
 P5's clock tree and global route ran with the flow of commit a774bff.
 Hold is not judged before the clock tree, and overflow and DRC only exist
-after routing. P4's hold is the FF figure after the tree's repair, before
+after routing. P5's GDS row gives the sign-off command's figures on the
+extracted layout (run S3, ``runs/signoff.csv``), with hold at FF, and its
+DRC count is the deck's on 116 of 578 windows plus the router's check. P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.

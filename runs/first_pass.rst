@@ -124,12 +124,12 @@ the leaf gates are. The SRAM branch is built by script from a root at the
 ``clk`` pin to one buffer for each band section, with no repeater on wires
 of up to 150 um.
 
-GDS. The layout check finds 8 wires, vias or pins of the database on M2
-that the GDS lacks. They were not traced in this pass.
+Static IR drop. VDD drops 3.0077% (21.1 mV) at a fill queue macro, against
+3%, from the M9 pins, with the macro power of the limits (an estimate).
 
-Crossings. The ``shift`` entry for the reset pins matched nothing, since the
-command does not search ``shift``. It was removed from ``signoff/ucf.toml``
-after the run.
+.. code-block:: text
+
+   fail drop/VDD: 3.0077 % (at most 3), 21.1 mV at u_fill_queue.g_slot[3].u_column.u_macro (266.268, 108.96)
 
 Idle power. ``make check-power`` on the final layout reads idle
 standard-cell power at 18.73% of full load (4.30 mW against 22.93 mW, TT,
@@ -145,12 +145,46 @@ that part of the tree again.
    standard cells, idle           4.2955 mW  (macros by Liberty 70.6306 mW, not counted)
    FAIL  idle standard-cell power is 18.73 % of full load, more than 15.0 %
 
-The other own checks pass on the final layout: scan shift through all 32
+The other own checks pass on the final layout of S1, whose cells and
+routing the later runs share: scan shift through all 32
 chains (9,151 flops), hold buffers 8.61% and SLVT 0% of the cells, and the
 floorplan check. The clock report fails on slew alone: latency and skew are
 within their limits in both modes and at both corners.
 
-4. Not done
+4. Sign-off runs
+================
+
+The whole command ran three times on P5. The first (S1) read a final
+database that the ECO stage had written after extraction, which drops the
+router's patches. The router's check then found 7,192 corner spacing
+markers, the deck 28,108 V1 enclosure markers on M2 in its 116 windows, and
+the layout check 8 M2 shapes of the database missing from the GDS. The ECO
+stage now keeps the routed database by copy, and the second run (S2) passed
+routing, drc and lvs on the same routing. S1 also failed crossings on a
+``shift`` entry for the reset pins that matched nothing, since the command
+does not search ``shift``, and the entry was removed. S2 failed only on the
+IR drop, which the pending list then lacked, and on the pending row of lvs,
+which no longer failed. The third run (S3) was made with the list corrected
+and is the one in ``runs/signoff.csv``.
+
+=============  ======  ======  =====================================
+Check          S1      S2      Note
+=============  ======  ======  =====================================
+routing        FAIL    PASS    patches kept
+drc            FAIL    PASS    116 of 578 windows
+lvs            FAIL    PASS    stale pending row in S2
+crossings      FAIL    PASS    entry removed
+ir             FAIL    FAIL    3.0077% against 3%
+slack          open    open    pending
+clocks         open    open    pending
+electrical     FAIL    open    pending
+=============  ======  ======  =====================================
+
+Every other check passed in both runs, among them equiv, rtl, structure,
+gatesim on the final netlist, power, grid, macros, corners, sdc, constrained,
+exceptions, mutants and coverage.
+
+5. Not done
 ===========
 
 The ECO repair on the routed database does not converge. The scan chains

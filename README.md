@@ -12,7 +12,7 @@ one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
 The block is **not signed off**. The first full pass (run P5) reached GDS
 and a whole `signoff run`. Its open misses are hold at FF on flop-driven
 macro inputs (-31.9 ps), setup at SS on leaf clock gate enables (-8.1 ps),
-clock slew, 8 M2 shapes missing from the GDS, and idle power. They stand in
+clock slew, static IR drop (3.01% against 3%) and idle power. They stand in
 `signoff/pending` and in `runs/first_pass.rst`. The RTL is frozen at commit
 44331bb.
 
@@ -41,6 +41,8 @@ estimates.
 | SLVT cells | <= 35% | 0% (LVT only) | P5 |
 | Outline | 2:1 at 52% start | 331.56 x 165.78 um, 52.1% at start | P5 |
 | Placed cells | 50,000 planned | 45,013 logic cells (signoff count) | P5 |
+| Static IR drop | <= 3% per rail | 3.0077% on VDD (estimate) | P5, signoff |
+| DRC, routing, LVS | clean | pass (deck on 116 of 578 windows) | P5, signoff |
 | Signal layers | M1 to M7 | M1 to M7 | P5 |
 
 ## Use
@@ -85,12 +87,13 @@ clock tree with leaf clock gates that meets the latency and skew limits,
 global and detailed routing with no overflow or violation, fill, GDS, hand-off
 views, and a whole `signoff run` (recorded in `runs/signoff.csv`). On the
 final layout the sign-off command passes, among others, equivalence with the
-synthesized netlist, structure, gatesim, power, grid and macros.
+synthesized netlist and the RTL, structure, crossings, gatesim, power, grid,
+macros, routing, drc and lvs.
 
 Open: hold at FF on flop-driven macro inputs and setup at SS on the leaf gate
 enables; an ECO repair on the routed database that routes in place; clock
-slew on the free registers and the SRAM clock branch; 8 M2 shapes missing
-from the GDS; idle power (18.73% of full load, since the tree down to the
+slew on the free registers and the SRAM clock branch; static IR drop of
+3.01% at a fill queue macro; idle power (18.73% of full load, since the tree down to the
 leaf gates runs while idle). `signoff/pending` lists each miss of the
 sign-off command with its figure, and `runs/first_pass.rst` gives the causes
 and the fixes proposed.
