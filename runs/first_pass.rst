@@ -167,20 +167,25 @@ IR drop, which the pending list then lacked, and on the pending row of lvs,
 which no longer failed. The third run (S3) was made with the list corrected
 and is the one in ``runs/signoff.csv``.
 
-=============  ======  ======  =====================================
-Check          S1      S2      Note
-=============  ======  ======  =====================================
-routing        FAIL    PASS    patches kept
-drc            FAIL    PASS    116 of 578 windows
-lvs            FAIL    PASS    stale pending row in S2
-crossings      FAIL    PASS    entry removed
-ir             FAIL    FAIL    3.0077% against 3%
-slack          open    open    pending
-clocks         open    open    pending
-electrical     FAIL    open    pending
-=============  ======  ======  =====================================
+.. code-block:: text
 
-Every other check passed in both runs, among them equiv, rtl, structure,
+   SIGNOFF OPEN ucf (not signed off): 24 passed; open: ir, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  ======  ======  ======  ===============================
+Check          S1      S2      S3      Note
+=============  ======  ======  ======  ===============================
+routing        FAIL    PASS    PASS    patches kept
+drc            FAIL    PASS    PASS    116 of 578 windows
+lvs            FAIL    FAIL    PASS    stale pending row in S2
+crossings      FAIL    PASS    PASS    entry removed
+ir             FAIL    FAIL    open    3.0077% against 3%
+slack          open    open    open    pending
+clocks         open    open    open    pending
+electrical     FAIL    open    open    pending
+=============  ======  ======  ======  ===============================
+
+Every other check passed in all three runs, among them equiv, rtl, structure,
 gatesim on the final netlist, power, grid, macros, corners, sdc, constrained,
 exceptions, mutants and coverage.
 
