@@ -114,6 +114,8 @@ layout_image: $(BUILD)/layout.png
 $(BUILD)/layout.png: $(BUILD)/final.gds
 	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM)/KLayout/asap7.lyp -rd png=$@ \
 	  -r flow/layout_image.py
+	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM)/KLayout/asap7.lyp -rd png=$(BUILD)/layout_small.png \
+	  -rd width=960 -r flow/layout_image.py
 
 # ----------------------------------------------------------------------------
 # Clock report

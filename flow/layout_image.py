@@ -2,12 +2,12 @@
 # layout_image.py : PNG picture of the streamed layout
 # ============================================================================
 
-# Run as: klayout -zz -rd gds=FILE -rd layers=LYP -rd png=FILE -r flow/layout_image.py
+# Run as: klayout -zz -rd gds=FILE -rd layers=LYP -rd png=FILE [-rd width=PIXELS] -r flow/layout_image.py
 
 import pya
 
-width = 2400
-height = 1300
+width = int(globals().get("width", 2400))
+height = width * 13 // 24
 
 view = pya.LayoutView()
 view.load_layout(gds, 0)

@@ -7,7 +7,7 @@ lines of six slots into a 256-set, 4-way cache of 384-bit lines, and serves
 one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
 `ucf`, at 900 MHz, with about 49,000 placed cells and 22 SRAM macros.
 
-![Layout, run P5](runs/images/layout_p5.png)
+![Layout, run P5](runs/images/layout_p5_small.png)
 
 The block is **not signed off**. The first full pass (run P5) reached GDS
 and a whole `signoff run`. Its open misses are hold at FF on flop-driven
