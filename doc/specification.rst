@@ -395,14 +395,20 @@ at its leaves. Each RTL gate is cloned into groups of at most 16 registers,
 found by bisecting its registers' positions, and each clone (ICGx5) stands
 at the middle of its group and drives it without a buffer. About 560 leaf
 gates and the free registers then hang on one tree of BUFx24, BUFx16f and
-BUFx12, with repeaters at least every 60 um. Branches that arrive early at SS
-are padded with delay buffers towards the latest one. An enable is thus
-timed at a gate whose clock comes one gate delay before its registers', and
-no enable path loses the depth of a tree.
+BUFx12, with repeaters at least every 60 um. The free registers are grouped
+in the same way, at most 12 to a leaf buffer (BUFx6f) at the middle of each
+group. Branches that arrive early at SS are padded with delay buffers
+towards the latest one; where every branch below a tree net needs a buffer,
+one buffer at that net's root serves them all. An enable is thus timed at a
+gate whose clock comes one gate delay before its registers', and no enable
+path loses the depth of a tree. The enable of each RTL gate reaches its
+leaf gates through a buffer tree of its own (BUFx6f, at most 12 loads a
+buffer, grouped by bisection like the gates).
 
 The SRAM clock pins are taken off the register tree and hung on it again
-after the tree is built, balanced with the flops or up to about 40 ps early
-at SS. An early branch shrinks to about 22 ps at FF, where the macros' 50 ps
+after the tree is built, each macro through one buffer (BUFx12) at its
+clock pin fed from the nearest last-level net of the tree, balanced with the
+flops or up to about 40 ps early at SS. An early branch shrinks to about 22 ps at FF, where the macros' 50 ps
 hold, the 10 ps hold uncertainty and OCV need about 43 ps beyond the
 launching flop's clock-to-output. The rest of the hold is met by delay cells
 on every macro input that a flop drives with no logic between. These are

@@ -54,15 +54,18 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.md5
 # ----------------------------------------------------------------------------
 
 # Repair on extracted parasitics of the routed database, with only the
-# touched nets routed again; a clean database passes through unchanged
+# touched nets routed again; a clean database passes through unchanged.
+# Extraction runs in a session of its own.
 INPUTS_eco := flow/eco.tcl $(BACK_END_SETUP)
 
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)
-	UCF_BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco.tcl \
-	  > $(LOGS)/eco.log 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
+	UCF_BUILD=$(BUILD) UCF_ECO_STEP=extract $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1 || (tail -30 $(LOGS)/eco_extract.log; exit 1)
+	UCF_BUILD=$(BUILD) UCF_ECO_STEP=repair UCF_ECO_LOG=$(LOGS)/eco.log $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Fill and final views

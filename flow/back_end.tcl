@@ -13,6 +13,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
 set clock_layers      M4-M7
 set hold_margin       15
+set eco_hold_margin   5
 set hold_pad_cell     BUFx2_ASAP7_75t_L
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set latency_limit     350
@@ -84,6 +85,23 @@ proc open_back_end {name {mode func}} {
   read_mode $mode
   set_back_end_parasitics
   set_dont_use $::dont_use_cells
+}
+
+# Verilog and SPEF cannot tell a net from an instance of the same name: a
+# SPEF read back then gives such a net no wire (P5: 729 clock nets, 38 ps
+# of setup hidden at SS). Every such net is renamed before anything is
+# written.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "nets renamed apart from instances: $renamed"
+  return $renamed
 }
 
 # ----------------------------------------------------------------------------

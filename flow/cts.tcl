@@ -118,7 +118,7 @@ proc insert_delay {iterms} {
   set index  [incr ::delay_count]
   set master [[ord::get_db] findMaster $::clock_delay_buffer]
   set buffer [odb::dbInst_create $block $master clock_delay_$index]
-  set net    [odb::dbNet_create $block clock_delay_$index]
+  set net    [odb::dbNet_create $block clock_delay_${index}_net]
   $net setSigType CLOCK
   set driver_net [[lindex $iterms 0] getNet]
   [$buffer findITerm A] connect $driver_net
@@ -256,6 +256,7 @@ foreach inst [$block getInsts] {
 }
 
 set leaf_gates {}
+set gate_leaves {}
 foreach gate $gates {
   set gate_name [$gate getName]
   set clock_in  [[$gate findITerm CLK] getNet]
@@ -293,10 +294,70 @@ foreach gate $gates {
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
     lappend leaf_gates $clone
+    dict lappend gate_leaves $gate_name $clone
     incr index
   }
   puts [format "%-28s %5d registers, %3d leaf gates" $gate_name [llength $points] [llength $groups]]
 }
+
+# ----------------------------------------------------------------------------
+# Enable trees of the leaf gates
+# ----------------------------------------------------------------------------
+
+# The leaf gates of one RTL gate share its enable net, up to 294 ENA pins
+# across the die. Left to repair, that net became a chain of eight BUFx16f,
+# and the far gates missed setup by 8.1 ps at SS (P5, sign-off S3). Each
+# such net gets a buffer tree instead, built like the gates: the pins are
+# split by bisection into groups of at most enable_group, one buffer at the
+# middle of each group, and so on up until the net drives at most
+# enable_group pins.
+set enable_group  12
+set enable_buffer BUFx6f_ASAP7_75t_L
+set enable_count  0
+
+proc enable_tree {net iterms} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::enable_buffer]
+  while {[llength $iterms] > $::enable_group} {
+    set points [lmap iterm $iterms {iterm_point $iterm}]
+    set inputs {}
+    foreach group [split_points $points $::enable_group] {
+      set index [incr ::enable_count]
+      set buffer [odb::dbInst_create $block $master enable_buffer_$index]
+      set output [odb::dbNet_create $block enable_buffer_${index}_net]
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      lassign [centre_of $group] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+    }
+    set iterms $inputs
+  }
+}
+
+foreach gate $gates {
+  set enable [[$gate findITerm ENA] getNet]
+  set pins {}
+  foreach iterm [$enable getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "ENA"
+        && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] > $enable_group} {
+    set before $enable_count
+    enable_tree $enable $pins
+    puts [format "%-28s %3d enable pins, %3d enable buffers" [$gate getName] \
+      [llength $pins] [expr {$enable_count - $before}]]
+  }
+}
+
 detailed_placement
 puts "leaf clock gates: [llength $leaf_gates]"
 
@@ -342,12 +403,17 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Branch balance
+# Leaf buffers of the free registers
 # ----------------------------------------------------------------------------
 
-# The branches are the leaf gates and the groups of free registers on one
-# tree net. Their mean arrivals at SS are read, and every branch more than
-# a delay buffer early is padded towards the latest.
+# Registers without a gate hang on the register tree's last buffers, which
+# drove up to 18 of them across the die in P5: 197.6 ps of clock slew at TT
+# on u_lookup.l1_addr[39], behind 65 ps of wire (sign-off S3). They are
+# grouped by bisection as the gated registers are, at most free_group to a
+# leaf buffer at the group's middle.
+set free_group  12
+set free_buffer BUFx6f_ASAP7_75t_L
+
 # Free registers: those reached from the clk port through buffers only
 proc free_registers {net} {
   set found {}
@@ -365,13 +431,107 @@ proc free_registers {net} {
   return $found
 }
 
+set free_nets {}
+foreach iterm [free_registers $clock_net] {
+  dict lappend free_nets [[$iterm getNet] getName] $iterm
+}
+set free_leaves {}
+set free_count 0
+dict for {net_name iterms} $free_nets {
+  set net [$block findNet $net_name]
+  set points [lmap iterm $iterms {iterm_point $iterm}]
+  foreach group [split_points $points $free_group] {
+    set index [incr free_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $free_buffer] clkbuf_free_$index]
+    set output [odb::dbNet_create $block clkbuf_free_${index}_net]
+    $output setSigType CLOCK
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [centre_of $group] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend free_leaves $buffer
+  }
+}
+puts "free registers: [llength [free_registers $clock_net]] on [dict size $free_nets] tree nets, [llength $free_leaves] leaf buffers"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the tree
+# ----------------------------------------------------------------------------
+
+# P5 fed the macros from a branch of its own, rooted at the clk pin, whose
+# section wires of up to 150 um had no repeater: 161.7 ps on one wire at FF
+# once extracted, which clocked the data macros 68 ps after their flops and
+# left hold at FF 31.9 ps short (sign-off S3), with 366 ps of slew at the
+# section buffer. Each macro now gets one buffer at its clock pin, fed from
+# the nearest last-level buffer of the register tree, and is padded like a
+# branch, sram_lead ahead of the registers' goal: within 42 to 10 ps before
+# the latest register branch at SS.
+set sram_buffer BUFx12_ASAP7_75t_L
+set sram_lead   10.0
+
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lappend leaf_nets [list $x $y $net]
+}
+puts "last-level tree nets: [llength $leaf_nets]"
+if {![llength $leaf_nets]} { error "no last-level buffer of the register tree to feed the macros" }
+
+set sram_leaves {}
+set macros {}
+foreach iterm $sram_pins {
+  dict lappend macros [$iterm getInst] $iterm
+}
+dict for {macro pins} $macros {
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set distance 0
+  foreach leaf $leaf_nets {
+    set d [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest [lindex $leaf 2]
+      set distance $d
+    }
+  }
+  set name   [string map {. _ \\ {} [ _ ] _} [$macro getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_$name]
+  set output [odb::dbNet_create $block clkbuf_${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm Y] connect $output
+  foreach pin $pins { $pin connect $output }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_leaves $buffer
+  puts [format "%-48s on %-24s %6.1f um away" [$macro getName] [$nearest getName] [expr {$distance / 1000.0}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The branches are the leaf gates, the leaf buffers of the free registers
+# and the macros' buffers. Their mean arrivals at SS are read, and every
+# branch more than a delay buffer early is padded towards the latest.
 estimate_parasitics -placement
 set branches {}
 foreach gate $leaf_gates {
   dict set branches [[$gate findITerm CLK] getName] [list [$gate findITerm CLK]]
 }
-foreach iterm [free_registers $clock_net] {
-  dict lappend branches free_[[$iterm getNet] getName] $iterm
+foreach buffer $free_leaves {
+  dict set branches [[$buffer findITerm A] getName] [list [$buffer findITerm A]]
 }
 
 set latest 0.0
@@ -381,7 +541,7 @@ dict for {key iterms} $branches {
   set latest   [expr {max($latest, $mean)}]
   set earliest [expr {min($earliest, $mean)}]
 }
-puts [format "branches: %d, mean arrivals %.1f to %.1f ps" [dict size $branches] $earliest $latest]
+puts [format "register branches: %d, mean arrivals %.1f to %.1f ps" [dict size $branches] $earliest $latest]
 
 # Registers that capture a clk input port
 # The port budgets count from the mean register arrival with a hold budget
@@ -432,112 +592,135 @@ dict for {key iterms} $branches {
 }
 puts "registers capturing clk inputs: [dict size $capture], in [dict size $early] branches"
 
-set clock_delay_buffer BUFx4_ASAP7_75t_L
+# The macros join the branches with their own lead
+foreach buffer $sram_leaves {
+  set key [[$buffer findITerm A] getName]
+  dict set branches $key [list [$buffer findITerm A]]
+  dict set early $key $sram_lead
+}
+
+# A branch's padding drives one clock pin, so the smallest clock buffer
+# serves; BUFx4 pads drew 1.96 mW in idle in P5
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set shared_pad_limit   BUFx12_ASAP7_75t_L
 set padding_step      32.0
 set padding_target    [expr {$latest - 10.0}]
 set delay_count 0
+
+# ----------------------------------------------------------------------------
+# Shared padding
+# ----------------------------------------------------------------------------
+
+# Padding each branch on its own took 724 BUFx4 in P5, which ran with the
+# clock in idle and drew 1.96 of its 4.30 mW (make check-power). Where every
+# branch below a tree net needs a buffer, one buffer at the net's root
+# serves them all, so the whole buffers that all branches below a net need
+# are put there, sized as the net's driver up to BUFx12, and only the rest
+# at the branches.
+proc branch_counts {branches target early} {
+  set counts {}
+  dict for {key iterms} $branches {
+    set goal $target
+    if {[dict exists $early $key]} { set goal [expr {$target - [dict get $early $key]}] }
+    set mean [mean_arrival [branch_sinks $iterms] slow]
+    dict set counts $key [expr {max(0, int(floor(($goal - $mean) / $::padding_step)))}]
+  }
+  return $counts
+}
+
+proc subtree_need {net counts} {
+  set need ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set key [$iterm getName]
+    set inst [$iterm getInst]
+    if {[dict exists $counts $key]} {
+      set n [dict get $counts $key]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set n [subtree_need [[$inst findITerm Y] getNet] $counts]
+    } else {
+      set n 0
+    }
+    if {$need eq "" || $n < $need} { set need $n }
+  }
+  if {$need eq ""} { return 0 }
+  return $need
+}
+
+# Buffers of the driver's size between a net's driver and all its loads
+proc pad_net {net count} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { return $net }
+  set master [[$driver getInst] getMaster]
+  if {![string match BUF* [$master getName]] || [$master getName] in {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}} {
+    set master [[ord::get_db] findMaster $::shared_pad_limit]
+  }
+  lassign [[$driver getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    set index  [incr ::delay_count]
+    set buffer [odb::dbInst_create $block $master clock_delay_$index]
+    set output [odb::dbNet_create $block clock_delay_${index}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
+proc share_padding {net carried counts} {
+  set need [subtree_need $net $counts]
+  set extra [expr {$need - $carried}]
+  if {$extra > 0 && ![llength [$net getBTerms]]} {
+    set net [pad_net $net $extra]
+    incr ::shared_buffers $extra
+    incr ::shared_nets
+    set carried $need
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[dict exists $counts [$iterm getName]]} {
+      incr ::shared_saved $carried
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      share_padding [[$inst findITerm Y] getNet] $carried $counts
+    }
+  }
+}
+
+estimate_parasitics -placement
+set counts [branch_counts $branches $padding_target $early]
+set shared_buffers 0
+set shared_nets 0
+set shared_saved 0
+share_padding $clock_net 0 $counts
+set branch_total 0
+dict for {key count} $counts { incr branch_total $count }
+puts "shared padding: $shared_buffers buffers on $shared_nets nets, in place of $shared_saved of $branch_total at the branches"
+detailed_placement
+
 pad_branches $branches $padding_target $early
+detailed_placement
 write_db $build/cts_registers.odb
 report_clock_latency -clocks clk > $build/reports/cts_registers.latency.rpt
 if {[info exists ::env(UCF_CTS_PROBE)]} { exit }
 
-# ----------------------------------------------------------------------------
-# SRAM branch
-# ----------------------------------------------------------------------------
-
-# Root beside the clk pin, one buffer for each section of a macro band up
-# to 110 um long, and one for each macro at its clock pins. A macro clock pin
-# loads 25 fF, so no buffer drives more than one macro.
-proc clock_buffer {name input_net output_net x y} {
-  set master [[ord::get_db] findMaster $::clock_root_buffer]
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-# The branch root stands just inside the core below the clk pin
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box   [$clock_pin getBBox]
-set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set row_y     [expr {[[$block getCoreArea] yMax] - 4 * 270}]
-
-set sram_net    [new_clock_net sram_clk]
-set root_buffer [clock_buffer sram_clk_root $clock_net $sram_net [expr {$pin_x + 12000}] $row_y]
-
-set macros {}
-foreach iterm $sram_pins {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend macros [$iterm getInst] [list $x $y $iterm]
-}
-
-set bands {}
-dict for {macro pins} $macros {
-  set band [lindex [$macro getLocation] 1]
-  dict lappend bands $band [concat [lrange [lindex $pins 0] 0 1] [list $macro]]
-}
-
-set section_span 110000
-set sram_groups {}
-set section_count 0
-dict for {band entries} $bands {
-  set entries [lsort -integer -index 0 $entries]
-  set sections {}
-  set section {}
-  foreach entry $entries {
-    if {[llength $section] && [lindex $entry 0] - [lindex $section 0 0] > $section_span} {
-      lappend sections $section
-      set section {}
-    }
-    lappend section $entry
-  }
-  lappend sections $section
-
-  foreach section $sections {
-    set sum_x 0
-    set top_y 0
-    foreach entry $section {
-      incr sum_x [lindex $entry 0]
-      set top_y [expr {max($top_y, [lindex $entry 1])}]
-    }
-    set section_net [new_clock_net sram_clk_section_$section_count]
-    clock_buffer sram_clk_section_$section_count $sram_net $section_net \
-      [expr {$sum_x / [llength $section]}] $top_y
-
-    foreach entry $section {
-      set macro [lindex $entry 2]
-      set name  [string map {. _ \\ {} [ _ ] _} [$macro getName]]
-      set macro_net [new_clock_net clk_$name]
-      set macro_buffer [clock_buffer clkbuf_$name $section_net $macro_net {*}[lrange $entry 0 1]]
-      foreach pin [dict get $macros $macro] {
-        [lindex $pin 2] connect $macro_net
-      }
-      dict set sram_groups clkbuf_$name [list [$macro_buffer findITerm A]]
-    }
-    puts "SRAM clock section $section_count: [llength $section] macros"
-    incr section_count
-  }
-}
-detailed_placement
-$root_buffer setPlacementStatus FIRM
-
-# Each group is padded on its own, since the bands lie at different
-# distances from the root
-set sram_target [expr {$latest - 30}]
-pad_branches $sram_groups $sram_target
-$root_buffer setPlacementStatus PLACED
-
-detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clocks {clk pclk} > $build/reports/cts.latency.rpt
 report_corners cts_tree

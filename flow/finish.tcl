@@ -34,16 +34,7 @@ if {$taps_after != $taps_before} {
 # Net names
 # ----------------------------------------------------------------------------
 
-# The clock stage names some nets after their driving buffer, and Verilog
-# cannot hold an instance and a net of one name
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+rename_clashing_nets
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -49,6 +49,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins are M4 bars across their width, joined by the M5
 # straps that pass over them
+# The fill queue's register files are 8.4 um wide, so the core's M5 straps
+# cross each of them once or twice, and their 19 M4 bars reach the grid
+# through a few V4 cuts only. P5 dropped 3.0077% (21.1 mV) at such a macro,
+# against 12.7 mV at the logic beside it (sign-off ir, run S3). Their own
+# grid puts an M5 strap pair every 1.08 um over them, joined to the M4 bars
+# below and to the core's M6 straps above.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
