@@ -23,12 +23,18 @@ P4     bf7ff08     gl. route   +0.9      0.0         -65.0  0         -      29,
 P5     44331bb     placement   +37.6     0.0         -      -         -      28,420      placement.rst
 P5     44331bb     gl. route   +5.5      0.0         +14.8  0         -      29,624      clock_tree.rst
 P5     44331bb     GDS         -8.1      -0.058      -31.9  0         0      29,624      first_pass.rst
+P6     44331bb     gl. route   +8.0      0.0         +13.9  0         -      -           second_pass.rst
+P6     44331bb     GDS         +20.6     0.0         -0.7   0         0      29,553      second_pass.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P5 at W = 8 (trial synthesis record).
-P5's clock tree and global route ran with the flow of commit a774bff.
+P5's clock tree and global route ran with the flow of commit a774bff, P6's
+stages with that of commit f60b9b1; its placement, rebuilt over the new
+grid, equals P5's.
 Hold is not judged before the clock tree, and overflow and DRC only exist
 after routing. P5's GDS row gives the sign-off command's figures on the
 extracted layout (run S3, ``runs/signoff.csv``), with hold at FF, and its
-DRC count is the deck's on 116 of 578 windows plus the router's check. P4's hold is the FF figure after the tree's repair, before
+DRC count is the deck's on 116 of 578 windows plus the router's check;
+P6's GDS row likewise, from run S4, with func hold at FF (shift hold at FF
+was -14.7 ps). P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.
