@@ -215,6 +215,12 @@ proc branch_sinks {iterms} {
 set gate_group  16
 set gate_master ICGx5_ASAP7_75t_L
 
+# Registers spread along a port edge made groups up to 50 fF wide, and 220
+# of their clock pins saw over 60 ps of slew at SS in P6 (make
+# clock_report). A group whose registers span more than gate_span (width
+# plus height) is split further.
+set gate_span 30000
+
 proc iterm_point {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
@@ -222,20 +228,24 @@ proc iterm_point {iterm} {
 
 # Recursive bisection along the longer side into parts of nearly equal size,
 # none over limit
-proc split_points {points limit} {
+# A part whose points span more than span (width plus height, in database
+# units) is split in two even when it holds no more than limit points.
+proc split_points {points limit {span 0}} {
   set count [llength $points]
   set parts [expr {($count + $limit - 1) / $limit}]
-  if {$parts <= 1} { return [list $points] }
+  if {$count <= 1} { return [list $points] }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$parts <= 1 && $span > 0 && $width + $height > $span} { set parts 2 }
+  if {$parts <= 1} { return [list $points] }
   set axis   [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $points]
   set first_parts [expr {$parts / 2}]
   set cut [expr {int(round(double($count) * $first_parts / $parts))}]
-  concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-         [split_points [lrange $sorted $cut end] $limit]
+  concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+         [split_points [lrange $sorted $cut end] $limit $span]
 }
 
 proc centre_of {points} {
@@ -268,7 +278,7 @@ foreach gate $gates {
     if {[$iterm isOutputSignal]} continue
     lappend points [iterm_point $iterm]
   }
-  set groups [split_points $points $gate_group]
+  set groups [split_points $points $gate_group $gate_span]
   $gate swapMaster [[ord::get_db] findMaster $gate_master]
 
   set index 0
@@ -403,6 +413,25 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Last-level buffers
+# ----------------------------------------------------------------------------
+
+# The builder ends every branch on a BUFx24 that drives about ten leaf gates
+# within 40 um. Those 63 buffers drew 0.86 mW of the 3.38 mW of idle
+# standard-cell power in P6, 15.33% of full load against 15% (make
+# check-power), so they are given the smallest buffer of the tree's list.
+set leaf_buffer BUFx12_ASAP7_75t_L
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
+  if {[[$inst getMaster] getName] eq $leaf_buffer} continue
+  $inst swapMaster [[ord::get_db] findMaster $leaf_buffer]
+  incr resized
+}
+detailed_placement
+puts "last-level buffers made $leaf_buffer: $resized"
+
+# ----------------------------------------------------------------------------
 # Leaf buffers of the free registers
 # ----------------------------------------------------------------------------
 
@@ -440,7 +469,7 @@ set free_count 0
 dict for {net_name iterms} $free_nets {
   set net [$block findNet $net_name]
   set points [lmap iterm $iterms {iterm_point $iterm}]
-  foreach group [split_points $points $free_group] {
+  foreach group [split_points $points $free_group $gate_span] {
     set index [incr free_count]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $free_buffer] clkbuf_free_$index]
     set output [odb::dbNet_create $block clkbuf_free_${index}_net]

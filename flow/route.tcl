@@ -30,7 +30,21 @@ if {$step eq "global"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 12
+
+  # The scan chains are timed in shift alone, and the tree stage repaired
+  # them on placement parasitics only: P6 missed shift hold by up to 14.7 ps
+  # at FF on a scan input port (sign-off S4). They are repaired here on
+  # routed parasitics as well. With scan_en and scan_mode held at 1, this
+  # timer passes no edge through a clock gate and leaves 8,995 registers
+  # untimed, so they are freed here: every register is then timed, through
+  # both inputs of its scan mux.
+  switch_mode shift
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 12
+  switch_mode func
+  estimate_parasitics -global_routing
   set_dont_use $hold_cells
   detailed_placement
   global_route -end_incremental \
@@ -40,6 +54,11 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners global_route
   report_hold_buffers
+  switch_mode shift
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  estimate_parasitics -global_routing
+  report_corners global_route_shift
+  switch_mode func
   save_stage global_route
 }
 
