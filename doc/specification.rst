@@ -388,22 +388,23 @@ The ``clk`` tree has an insertion delay of at most 350 ps to every flop and
 SRAM clock pin, to match decode and rename on the same spine, and at most
 80 ps of skew. The clock gates near the root add delay under that cap.
 
-A gate at the root with thousands of registers behind it needs a tree of
-five to seven levels below it, and the tree builder balances such trees
-against each other only coarsely. The tree is therefore built with the gates
-at its leaves. Each RTL gate is cloned into groups of at most 16 registers,
-found by bisecting its registers' positions, and each clone (ICGx5) stands
-at the middle of its group and drives it without a buffer. About 560 leaf
-gates and the free registers then hang on one tree of BUFx24, BUFx16f and
-BUFx12, with repeaters at least every 60 um. The free registers are grouped
-in the same way, at most 12 to a leaf buffer (BUFx6f) at the middle of each
-group. Branches that arrive early at SS are padded with delay buffers
-towards the latest one; where every branch below a tree net needs a buffer,
-one buffer at that net's root serves them all. An enable is thus timed at a
-gate whose clock comes one gate delay before its registers', and no enable
-path loses the depth of a tree. The enable of each RTL gate reaches its
-leaf gates through a buffer tree of its own (BUFx6f, at most 12 loads a
-buffer, grouped by bisection like the gates).
+A gate at the root with thousands of registers behind it needs a tree of five
+to seven levels below it, and the tree builder balances such trees against
+each other only coarsely. The tree is therefore built with the gates at its
+leaves. Each RTL gate is cloned into groups of at most 16 registers, found by
+bisecting its registers' positions (a group that spans more than 30 um in
+width plus height is bisected further), and each clone (ICGx5) stands at the
+middle of its group and drives it without a buffer. About 650 leaf gates and
+the free registers then hang on one tree of BUFx24, BUFx16f and BUFx12, with
+repeaters at least every 60 um and BUFx12 at the last level. The free
+registers are grouped in the same way, at most 12 to a leaf buffer (BUFx6f)
+at the middle of each group. Branches that arrive early at SS are padded with
+delay buffers towards the latest one; where every branch below a tree net
+needs a buffer, one buffer at that net's root serves them all. An enable is
+thus timed at a gate whose clock comes one gate delay before its registers',
+and no enable path loses the depth of a tree. The enable of each RTL gate
+reaches its leaf gates through a buffer tree of its own (BUFx6f, at most 12
+loads a buffer, grouped by bisection like the gates).
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer (BUFx12) at its
