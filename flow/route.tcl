@@ -7,6 +7,22 @@ set ::clock_tree_built 1
 
 set step $::env(UCF_ROUTE)
 
+# Hold margin at global route. A margin of 20 ps took 3,192 hold buffers on
+# P7's tree, 15 ps took 390.
+set route_hold_margin 15
+
+# Scan paths in the func session: scan_en and scan_mode free, scan inputs
+# timed; and back to func
+proc free_scan {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  unset_path_exceptions -from [get_ports scan_in*]
+}
+proc hold_scan {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  set_false_path -from [get_ports scan_in*]
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -34,16 +50,17 @@ if {$step eq "global"} {
 
   # The scan chains are timed in shift alone, and the tree stage repaired
   # them on placement parasitics only: P6 missed shift hold by up to 14.7 ps
-  # at FF on a scan input port (sign-off S4). They are repaired here on
-  # routed parasitics as well. With scan_en and scan_mode held at 1, this
-  # timer passes no edge through a clock gate and leaves 8,995 registers
-  # untimed, so they are freed here: every register is then timed, through
-  # both inputs of its scan mux.
-  switch_mode shift
-  unset_case_analysis [get_ports {scan_en scan_mode}]
+  # at FF on a scan input port (sign-off S4). With scan_en and scan_mode
+  # held at 1, this timer passes no edge through a clock gate and leaves
+  # 8,995 registers untimed, so the chains are repaired here in the func
+  # session with both freed and the scan input ports timed: every register
+  # is then timed through both inputs of its scan mux. Hold checks do not
+  # depend on the clock period, and both modes have 10 ps of hold
+  # uncertainty.
+  free_scan
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 12
-  switch_mode func
+  hold_scan
   estimate_parasitics -global_routing
   set_dont_use $hold_cells
   detailed_placement
@@ -54,11 +71,10 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners global_route
   report_hold_buffers
-  switch_mode shift
-  unset_case_analysis [get_ports {scan_en scan_mode}]
+  free_scan
   estimate_parasitics -global_routing
-  report_corners global_route_shift
-  switch_mode func
+  report_corners global_route_scan
+  hold_scan
   save_stage global_route
 }
 
