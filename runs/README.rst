@@ -25,6 +25,8 @@ P5     44331bb     gl. route   +5.5      0.0         +14.8  0         -      29,
 P5     44331bb     GDS         -8.1      -0.058      -31.9  0         0      29,624      first_pass.rst
 P6     44331bb     gl. route   +8.0      0.0         +13.9  0         -      -           second_pass.rst
 P6     44331bb     GDS         +20.6     0.0         -0.7   0         0      29,553      second_pass.rst
+P7     44331bb     gl. route   +2.0      0.0         +13.4  0         -      -           second_pass.rst
+P7     44331bb     GDS         met       0.0         met    0         0      29,580      second_pass.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P5 at W = 8 (trial synthesis record).
@@ -36,5 +38,6 @@ after routing. P5's GDS row gives the sign-off command's figures on the
 extracted layout (run S3, ``runs/signoff.csv``), with hold at FF, and its
 DRC count is the deck's on 116 of 578 windows plus the router's check;
 P6's GDS row likewise, from run S4, with func hold at FF (shift hold at FF
-was -14.7 ps). P4's hold is the FF figure after the tree's repair, before
+was -14.7 ps); P7's from run S5 (shift hold at SS was -10.0 ps) with the
+flow of commit 49cf67a. P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.

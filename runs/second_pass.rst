@@ -170,3 +170,75 @@ access point (DRT-1231) and its net was routed again, but 107 markers
 through every iteration and through three rounds of rerouting the nets
 that they name. The stage keeps the routed database in that case and says
 so in its log.
+
+6. P7
+=====
+
+P7 took P6's placement through the flow of commit 49cf67a, which answers
+three of P6's misses:
+
+- clock slew: a leaf gate's group is bisected further while its registers
+  span more than 30 um in width plus height (655 leaf gates against 565);
+- idle power: the tree's 69 last-level buffers are BUFx12 in place of
+  BUFx24;
+- shift hold: global route repairs scan hold in the func session with
+  scan_en, scan_mode and the scan inputs freed, so that registers behind
+  clock gates are timed.
+
+The tree's branches spread less before padding (198.2 to 305.4 ps at SS,
+against 196.2 to 325.3 in P6), and padding took 341 buffers against 491.
+Tree stage: setup +2.0 ps at SS, hold +7.8 ps at FF, hold buffers 8.27%.
+Global route: no overflow, setup +2.0 ps, hold +13.4 ps at FF after repair;
+a 20 ps hold margin there took 3,192 hold buffers and was set back to 15 ps
+(390). The scan hold repair left 24 endpoints (RSZ-0064), all on scan_en
+paths that the sign-off command does not time, since it holds scan_en.
+Detailed route: no violation after eight iterations (14 threads).
+
+The extracted database missed setup by 20.3 ps at SS and hold by 4.5 ps at
+FF, and the ECO stage repaired it: 2 cells resized and 5 hold buffers, 13
+nets routed again, 21 markers after the first iteration and none after the
+second (18 minutes). Final, on the flow's extraction: setup +5.3 ps at SS,
+hold +5.6 ps at FF.
+
+Sign-off run S5 (``runs/signoff.csv``) on P7:
+
+=====  ======  ==============  =====================================
+Mode   Corner  Setup           Hold
+=====  ======  ==============  =====================================
+func   SS      met             met
+func   TT      met             met
+func   FF      met             met
+shift  SS      met             -10.0 ps, 2 endpoints
+shift  TT      met             -5.3 ps, 2 endpoints
+shift  FF      met             -5.0 ps, 2 endpoints
+=====  ======  ==============  =====================================
+
+==============================  ==========================================
+Figure                          P7
+==============================  ==========================================
+global route overflow           0
+detailed route violations       0, and 0 after the ECO route
+standard cells                  29,580 um2 with macros
+hold buffers                    8.56% of standard-cell area
+clk latency, func, SS           247.0 to 291.4 ps, skew 44.4 ps
+clk latency, func, FF           160.5 to 194.4 ps, skew 33.9 ps
+clock pin slew                  sign-off clocks check passes; no register
+                                clock pin over 60 ps at SS in the clock
+                                report
+static IR drop                  2.20% on VDD, 2.18% on VSS (estimate)
+idle standard-cell power        13.15% of full load (2.85 of 21.69 mW)
+==============================  ==========================================
+
+.. image:: images/layout_p7.png
+
+S5 ran with P6's pending list, so clocks failed only on its pending row,
+which no longer matched a miss; the row was then removed. The one miss
+left is shift hold on ``scan_in[10]`` to the SI pin of
+``u_counters.snapshot[149]`` and one more scan input path. The scan hold
+repair at global route timed these paths, but it stopped on the spurious
+scan_en paths that freeing scan_en brings in (RSZ-0064); repairing with
+``-allow_setup_violations`` on the scan paths alone, or an ECO in shift on
+the routed database, is the next step, and neither was run.
+
+The ECO route that failed on P5's database (107 markers) converged on P7's,
+where the repair touched 7 cells against 241.

@@ -7,45 +7,44 @@ lines of six slots into a 256-set, 4-way cache of 384-bit lines, and serves
 one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
 `ucf`, at 900 MHz, with about 49,000 placed cells and 22 SRAM macros.
 
-![Layout, run P6](runs/images/layout_p6_small.png)
+![Layout, run P7](runs/images/layout_p7_small.png)
 
-The block is **not signed off**. The second full pass (run P6) reached GDS
-and a whole `signoff run` with setup met everywhere, IR drop and electrical
-checks clean; its open misses are hold on four endpoints (-0.7 ps in func at
-FF, up to -14.7 ps in shift on a scan input port), clock pin slew (113.4 ps
-at TT on registers spread along a port edge) and idle power (15.33% of full
-load against 15%, own check). They stand in `signoff/pending` and in
-`runs/second_pass.rst`. The RTL is frozen at commit 44331bb.
+The block is **not signed off**. Its latest full pass (run P7) reached GDS
+and a whole `signoff run` (S5) in which every check but slack passes:
+setup and hold are met in func at every corner, and shift hold misses on
+two scan input paths by up to 10.0 ps at SS. The miss stands in
+`signoff/pending` and in `runs/second_pass.rst`. The RTL is frozen at
+commit 44331bb.
 
 ## Targets and results
 
 The targets are the specification's (`signoff/ucf.limits.toml`,
-`doc/specification.rst`). Figures come from run P6 (RTL 44331bb, flow of
-commit f60b9b1, `runs/second_pass.rst`) on the extracted final layout unless
-the row says otherwise; the sign-off figures are those of run S4. SRAM paths and power rest on abstract macro models and are
+`doc/specification.rst`). Figures come from run P7 (RTL 44331bb, flow of
+commit 49cf67a, `runs/second_pass.rst`) on the extracted final layout unless
+the row says otherwise; the sign-off figures are those of run S5. SRAM paths and power rest on abstract macro models and are
 estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Decode groups per cycle | 1.0 | 1.0 | bench, test=workload |
 | Lines out per cycle | 1.0 | 1.0 | bench, test=workload |
-| Setup, func, SS, clk 1.111 ns | WNS >= 0 | +20.6 ps | P6, signoff |
-| Hold, func, FF | >= 0 | -0.7 ps, 1 endpoint (lk_addr[17] capture) | P6, signoff |
-| Hold, shift, FF | >= 0 | -14.7 ps, 3 endpoints (scan_in[11]) | P6, signoff |
-| Clock insertion delay | <= 350 ps | 249.9 to 322.2 ps at SS | P6, `make clock_report` |
-| Clock skew within clk | <= 80 ps | 72.3 ps at SS, 52.1 ps at FF | P6, `make clock_report` |
-| Clock pin slew at TT | <= 60 ps | up to 113.4 ps, 70 pins over | P6, signoff |
-| Hold buffers | < 10% of cell area | 8.28% | P6, `make check-targets` |
-| Idle standard-cell power | <= 15% of full load | 15.33% (TT, estimate) | P6, `make check-power` |
-| Routing overflow | 0 | 0 | P6 global route |
-| Detailed route violations | 0 | 0 | P6 |
-| SLVT cells | <= 35% | 0% (LVT only) | P6 |
-| Outline | 2:1 at 52% start | 331.56 x 165.78 um, 52.1% at start | P5, P6 |
-| Placed cells | 50,000 planned | 45,013 logic cells (signoff count) | P6 |
-| Static IR drop | <= 3% per rail | 2.20% on VDD, 2.18% on VSS (estimate) | P6, signoff |
-| Max slew and capacitance | Liberty limits | pass | P6, signoff |
-| DRC, routing, LVS | clean | pass (deck on 116 of 578 windows) | P6, signoff |
-| Signal layers | M1 to M7 | M1 to M7 | P6 |
+| Setup, func, SS, clk 1.111 ns | WNS >= 0 | met | P7, signoff |
+| Hold, func, FF | >= 0 | met | P7, signoff |
+| Hold, shift | >= 0 | -10.0 ps at SS, -5.0 ps at FF, 2 endpoints (scan_in[10]) | P7, signoff |
+| Clock insertion delay | <= 350 ps | 247.0 to 291.4 ps at SS | P7, `make clock_report` |
+| Clock skew within clk | <= 80 ps | 44.4 ps at SS, 33.9 ps at FF | P7, `make clock_report` |
+| Clock pin slew | <= 60 ps | met (sign-off clocks check) | P7, signoff |
+| Hold buffers | < 10% of cell area | 8.56% | P7, `make check-targets` |
+| Idle standard-cell power | <= 15% of full load | 13.15% (TT, estimate) | P7, `make check-power` |
+| Routing overflow | 0 | 0 | P7 global route |
+| Detailed route violations | 0 | 0 | P7, after the ECO route |
+| SLVT cells | <= 35% | 0% (LVT only) | P7 |
+| Outline | 2:1 at 52% start | 331.56 x 165.78 um, 52.1% at start | P5 to P7 |
+| Placed cells | 50,000 planned | about 45,000 logic cells (signoff count) | P7 |
+| Static IR drop | <= 3% per rail | 2.20% on VDD, 2.18% on VSS (estimate) | P7, signoff |
+| Max slew and capacitance | Liberty limits | pass | P7, signoff |
+| DRC, routing, LVS | clean | pass (deck on 116 of 578 windows) | P7, signoff |
+| Signal layers | M1 to M7 | M1 to M7 | P7 |
 
 ## Use
 
@@ -92,10 +91,7 @@ final layout the sign-off command passes, among others, equivalence with the
 synthesized netlist and the RTL, structure, crossings, gatesim, power, grid,
 macros, routing, drc and lvs.
 
-Open: hold on four endpoints (one lookup address capture in func at FF,
--0.7 ps; a scan input port in shift, -14.7 ps at FF), clock pin slew on leaf
-gates whose registers lie spread along a port edge (113.4 ps at TT), idle
-power (15.33% of full load), and an ECO repair on the routed database whose
-route leaves markers that do not clear (107 on P5's database).
-`signoff/pending` lists each miss of the sign-off command with its figure,
-and `runs/second_pass.rst` gives the causes and the fixes.
+Open: shift hold on two scan input paths (-10.0 ps at SS), which the flow's
+scan hold repair at global route left because it also saw spurious scan_en
+paths that it could not repair (RSZ-0064). `signoff/pending` lists the miss
+with its figure, and `runs/second_pass.rst` gives the causes and the fixes.
