@@ -59,10 +59,10 @@ The table gives each case, its severity, its fix and the run that covers it.
 |      | acknowledge, and ``pready`` stayed low |          | counter read while it is set ends at   |                          |
 |      | for the whole reset.                   |          | once with ``pslverr``.                 |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
-| 8    | An early SRAM clock branch shrinks at  | high     | SRAM clock pins balanced or at most    | second full pass, P6:    |
-|      | FF, and a flop driving a macro input   |          | about 40 ps early, and delay cells on  | hold buffers 8.28%, no   |
-|      | directly missed the macros' 50 ps hold |          | every flop-driven macro input, counted | macro input misses hold  |
-|      | by 10 to 21 ps (estimate).             |          | against the 10% hold buffer limit.     | (P5: -31.9 ps, a miss)   |
+| 8    | An early SRAM clock branch shrinks at  | high     | SRAM clock pins balanced or at most    | second full pass, P6 and |
+|      | FF, and a flop driving a macro input   |          | about 40 ps early, and delay cells on  | P7: hold buffers 8.56%;  |
+|      | directly missed the macros' 50 ps hold |          | every flop-driven macro input, counted | no macro input misses    |
+|      | by 10 to 21 ps (estimate).             |          | against the 10% hold buffer limit.     | hold (P5: -31.9 ps)      |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
 | 9    | The window depth moves only about      | medium   | A cell budget per unit from the trial  | trial synthesis record   |
 |      | 2,000 cells, so a trial synthesis far  |          | synthesis. W is set within 8 to 12 to  | in runs/, W = 8          |

@@ -135,9 +135,9 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        22.0 mW at TT, estimate (run P6)
-standard cells, idle             3.4 mW at TT, estimate, limit 15% of full
-                                 load (run P6)
+standard cells, full load        21.7 mW at TT, estimate (run P7)
+standard cells, idle             2.9 mW at TT, estimate, limit 15% of full
+                                 load (run P7)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
@@ -171,22 +171,22 @@ with its corner alone, and with the clock ports driven ideally.
 8. Measured figures
 ===================
 
-The figures below come from the second full pass (run P6), on the extracted
-final layout. Figures that rest on the SRAM models are estimates.
+The figures below come from run P7 of the second full pass, on the
+extracted final layout. Figures that rest on the SRAM models are estimates.
 
 ==========================  ========================  ==========================
 Figure                      Target                    Measured
 ==========================  ========================  ==========================
 outline                     2:1, 52% start            331.56 x 165.78 um, 52.1%
 logic cells                 planned 50,000            45,013
-insertion delay, ``clk``    at most 350 ps            249.9 to 322.2 ps at SS
-skew, ``clk``               at most 80 ps             72.3 ps at SS
-worst setup slack, SS       0 ps or more              +20.6 ps
-worst hold slack, FF        0 ps or more              -0.7 ps (func), -14.7 ps
-                                                      (shift)
+insertion delay, ``clk``    at most 350 ps            247.0 to 291.4 ps at SS
+skew, ``clk``               at most 80 ps             44.4 ps at SS
+worst setup slack, SS       0 ps or more              met (func and shift)
+worst hold slack            0 ps or more              func met; shift -10.0 ps
+                                                      at SS, 2 endpoints
 static IR drop              at most 3% per rail       2.20% on VDD, estimate
-hold buffer area            under 10% of cells        8.28%
+hold buffer area            under 10% of cells        8.56%
 SLVT share                  at most 35% of cells      0%
-idle standard-cell power    at most 15% of full load  15.33%
+idle standard-cell power    at most 15% of full load  13.15%
 groups and lines per cycle  1.0 each                  1.0 each
 ==========================  ========================  ==========================
