@@ -14,9 +14,6 @@ set clock_wire_layer  M5
 set clock_layers      M4-M7
 set hold_margin       15
 set eco_hold_margin   5
-# Extraction took up to 15 ps of hold from the global route's estimate at
-# capture registers of input ports (P6, sign-off S4)
-set route_hold_margin 20
 set hold_pad_cell     BUFx2_ASAP7_75t_L
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set latency_limit     350
