@@ -224,7 +224,9 @@ clk latency, func, SS           247.0 to 291.4 ps, skew 44.4 ps
 clk latency, func, FF           160.5 to 194.4 ps, skew 33.9 ps
 clock pin slew                  sign-off clocks check passes; no register
                                 clock pin over 60 ps at SS in the clock
-                                report
+                                report, which fails on 54 buffer inputs
+                                of the tree (up to 85.4 ps at SS, at
+                                clkbuf_leaf_60_clk/A)
 static IR drop                  2.20% on VDD, 2.18% on VSS (estimate)
 idle standard-cell power        13.15% of full load (2.85 of 21.69 mW)
 ==============================  ==========================================
@@ -239,6 +241,12 @@ repair at global route timed these paths, but it stopped on the spurious
 scan_en paths that freeing scan_en brings in (RSZ-0064); repairing with
 ``-allow_setup_violations`` on the scan paths alone, or an ECO in shift on
 the routed database, is the next step, and neither was run.
+
+The own clock report (``make clock_report``) limits slew to 60 ps at every
+pin of the tree and so still fails, on 54 buffer inputs in each mode: the
+last-level BUFx12 and some padding buffers see up to 85.4 ps at SS from
+the long wires above them. The other own checks pass on P7's final layout:
+hold buffers 8.56%, SLVT 0%, idle power 13.15%.
 
 The ECO route that failed on P5's database (107 markers) converged on P7's,
 where the repair touched 7 cells against 241.

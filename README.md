@@ -33,7 +33,7 @@ estimates.
 | Hold, shift | >= 0 | -10.0 ps at SS, -5.0 ps at FF, 2 endpoints (scan_in[10]) | P7, signoff |
 | Clock insertion delay | <= 350 ps | 247.0 to 291.4 ps at SS | P7, `make clock_report` |
 | Clock skew within clk | <= 80 ps | 44.4 ps at SS, 33.9 ps at FF | P7, `make clock_report` |
-| Clock pin slew | <= 60 ps | met (sign-off clocks check) | P7, signoff |
+| Clock pin slew | <= 60 ps | met at register pins (sign-off clocks check); 54 tree buffer inputs up to 85.4 ps at SS | P7, signoff and `make clock_report` |
 | Hold buffers | < 10% of cell area | 8.56% | P7, `make check-targets` |
 | Idle standard-cell power | <= 15% of full load | 13.15% (TT, estimate) | P7, `make check-power` |
 | Routing overflow | 0 | 0 | P7 global route |
@@ -93,5 +93,7 @@ macros, routing, drc and lvs.
 
 Open: shift hold on two scan input paths (-10.0 ps at SS), which the flow's
 scan hold repair at global route left because it also saw spurious scan_en
-paths that it could not repair (RSZ-0064). `signoff/pending` lists the miss
+paths that it could not repair (RSZ-0064); and the own clock report's slew
+limit of 60 ps at every pin of the tree, which 54 buffer inputs exceed (up to
+85.4 ps at SS; no register clock pin is over). `signoff/pending` lists the miss
 with its figure, and `runs/second_pass.rst` gives the causes and the fixes.
