@@ -26,7 +26,7 @@ P5     44331bb     GDS         -8.1      -0.058      -31.9  0         0      29,
 P6     44331bb     gl. route   +8.0      0.0         +13.9  0         -      -           second_pass.rst
 P6     44331bb     GDS         +20.6     0.0         -0.7   0         0      29,553      second_pass.rst
 P7     44331bb     gl. route   +2.0      0.0         +13.4  0         -      -           second_pass.rst
-P7     44331bb     GDS         met       0.0         met    0         0      29,580      second_pass.rst
+P7     44331bb     GDS         +5.3      0.0         met    0         0      29,580      second_pass.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P5 at W = 8 (trial synthesis record).

@@ -233,7 +233,13 @@ idle standard-cell power        13.15% of full load (2.85 of 21.69 mW)
 
 .. image:: images/layout_p7.png
 
-S5 ran with P6's pending list, so clocks failed only on its pending row,
+.. code-block:: text
+
+   SIGNOFF FAIL ucf (not signed off): 26 passed; failed: clocks; open: slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst setup slack in S5 is +5.3 ps (func, SS). S5 ran with P6's pending
+list, so clocks failed only on its pending row,
 which no longer matched a miss; the row was then removed. The one miss
 left is shift hold on ``scan_in[10]`` to the SI pin of
 ``u_counters.snapshot[149]`` and one more scan input path. The scan hold
