@@ -180,8 +180,8 @@ branch, and N's ``dg_addr`` equals O's end address,
 In each cycle with O non-empty and t < nO, exactly one line is cut:
 
 1. The op list is O[t .. nO-1], followed by N[0 .. nN-1] when N follows O in
-   sequence. The window depth W = 8 bounds the list to the window's first W
-   slots, O[0..5] and N[0 .. W-7], so at most two micro-ops of N are seen.
+   sequence. The window depth W = 10 bounds the list to the window's first W
+   slots, O[0..5] and N[0 .. W-7], so at most four micro-ops of N are seen.
 2. Selection walks the op list from its start. At position i it takes the
    constant triple at i if kind 4 is enabled and matches, else a pair of an
    enabled kind at i if one matches, else the single micro-op at i, and then

@@ -175,7 +175,7 @@ def follows(older, newer):
             and newer.addr == older.end_addr())
 
 
-def cut_line(older, newer, taken, window=8):
+def cut_line(older, newer, taken, window=10):
     """Cut one line from the window. Returns (line, next taken count, hint bits of
     units starting in the older group, hint bits of units starting in the newer)."""
     if older is None or taken >= len(older.ops):
@@ -297,7 +297,7 @@ class PclkInputs:
 
 
 class Ucf:
-    def __init__(self, window=8):
+    def __init__(self, window=10):
         self.window = window
 
         # clk domain: reset synchronizer (1 = released) and crossings

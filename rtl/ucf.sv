@@ -281,7 +281,7 @@ module ucf (
   );
 
   ucf_fill_path #(
-    .W (8)
+    .W (10)
   ) u_fill_path (
     .clk             (fill_clk),
     .f1_clk          (f1_clk),
