@@ -9,6 +9,12 @@ one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
 
 ![Layout, run P7](runs/images/layout_p7_small.png)
 
+*Routed layout of run P7 (flow commit 49cf67a), north up, drawn by
+`make layout_image`. Standard cells are coloured by RTL unit and the clock
+tree routing is drawn over them in black. Logic that synthesis left without
+a hierarchical name takes the unit of the cells it drives. The M8 and M9
+power mesh is left out.*
+
 The block is **not signed off**. Its latest full pass (run P7) reached GDS
 and a whole `signoff run` (S5) in which every check but slack passes:
 setup and hold are met in func at every corner, and shift hold misses on
