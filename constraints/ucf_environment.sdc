@@ -22,3 +22,11 @@ set_timing_derate -late  1.05 -net_delay
 set sram_masters [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_masters
 set_timing_derate -late  1.10 -cell_delay $sram_masters
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Every pin of both clock trees, buffers, gates, register and SRAM clock
+# pins alike, at every corner
+set_max_transition 60 -clock_path [all_clocks]

@@ -64,6 +64,8 @@ $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)
 	UCF_BUILD=$(BUILD) UCF_ECO_STEP=extract $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1 || (tail -30 $(LOGS)/eco_extract.log; exit 1)
+	UCF_BUILD=$(BUILD) UCF_ECO_STEP=shift $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1 || (tail -30 $(LOGS)/eco_shift.log; exit 1)
 	UCF_BUILD=$(BUILD) UCF_ECO_STEP=repair UCF_ECO_LOG=$(LOGS)/eco.log $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
 
@@ -114,11 +116,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 
 layout_image: $(BUILD)/layout.png
 
-$(BUILD)/layout.png: $(BUILD)/final.gds
-	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM)/KLayout/asap7.lyp -rd png=$@ \
-	  -r flow/layout_image.py
-	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM)/KLayout/asap7.lyp -rd png=$(BUILD)/layout_small.png \
-	  -rd width=960 -r flow/layout_image.py
+$(BUILD)/layout.png: $(BUILD)/final.odb flow/layout_image.py
+	@mkdir -p $(LOGS)
+	UCF_ODB=$< UCF_PNG=$@ UCF_SMALL_PNG=$(BUILD)/layout_small.png \
+	  $(OPENROAD) -python -no_init -exit flow/layout_image.py > $(LOGS)/layout_image.log 2>&1 \
+	  || (tail -30 $(LOGS)/layout_image.log; rm -f $@; exit 1)
 
 # ----------------------------------------------------------------------------
 # Clock report

@@ -35,15 +35,49 @@ set fill_cells {
 # Corners
 # ----------------------------------------------------------------------------
 
+# The ICG's fall arc from CLK to GCLK holds when "(ENA) + (!ENA * SE)", so
+# with SE held at 1 OpenSTA finds that condition always true and disables
+# the unconditional arc beside it, which alone carries the rising edge. The
+# registers behind every gate then have no clock in shift. A run-time copy
+# of the sequential library without that condition is read instead.
+proc gate_arc_library {lib} {
+  if {![string match *_SEQ_* $lib]} { return $lib }
+  set copy $::build/lib/[file tail $lib]
+  if {[file exists $copy] && [file mtime $copy] >= [file mtime $lib]} { return $copy }
+  file mkdir $::build/lib
+  set handle [open $lib]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set dropped 0
+  set previous ""
+  foreach line $lines {
+    if {[string match {*timing_type : combinational_fall;*} $previous]
+        && [string match {*when : "(ENA) + (!ENA \* SE)";*} $line]} {
+      incr dropped
+    } else {
+      lappend kept $line
+    }
+    set previous $line
+  }
+  if {!$dropped} { error "$lib: no clock gate fall arc condition found" }
+  set handle [open $copy.new w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  file rename -force $copy.new $copy
+  puts "$copy: $dropped clock gate arc conditions removed"
+  return $copy
+}
+
 # The macros have a typical view only, so the same file serves both corners
 proc read_corner_libraries {} {
   define_corners slow fast
   foreach lib $::slow_libs {
-    read_liberty -corner slow $lib
+    read_liberty -corner slow [gate_arc_library $lib]
     if {![string match */fake* $lib]} {
       regsub {_SS_} $lib {_FF_} lib
     }
-    read_liberty -corner fast $lib
+    read_liberty -corner fast [gate_arc_library $lib]
   }
 }
 

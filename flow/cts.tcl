@@ -548,6 +548,188 @@ dict for {macro pins} $macros {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Repeaters on long tree nets
+# ----------------------------------------------------------------------------
+
+# The builder's last nets reach up to 132 um from their BUFx24, and free
+# and macro buffers sit at their groups, up to 122 um from the tree net
+# that feeds them. Those wires gave 54 tree buffer inputs over 60 ps of
+# slew at SS on P7's extracted layout, worst 85.4 ps at clkbuf_leaf_60_clk/A.
+# A net whose loads see more than tree_slew_goal at SS on placement
+# parasitics has its loads split by bisection into groups of at most four
+# within tree_group_span. Each group away from the driver gets a buffer at
+# its middle, led to from the driver by a chain of buffers at most
+# tree_hop apart, and a lone load gets the chain alone.
+set tree_slew_goal  52.0
+set tree_group_span 40000
+set tree_near       20000
+set tree_hop        60000
+set repeat_buffer   BUFx12_ASAP7_75t_L
+set repeat_count    0
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# A macro's clock pin lies at its edge, far from the macro's middle
+proc pin_point {iterm} {
+  if {![[[$iterm getInst] getMaster] isBlock]} { return [iterm_point $iterm] }
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
+proc add_repeater {net x y} {
+  set block  [ord::get_db_block]
+  set index  [incr ::repeat_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::repeat_buffer] clkbuf_repeat_$index]
+  set output [odb::dbNet_create $block clkbuf_repeat_${index}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Worst slew at SS over a net's loads, in ps
+proc load_slew {net} {
+  set scenes [list [sta::find_scene slow]]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+    if {$pin eq ""} continue
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+proc tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc repeat_net {net slew} {
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend points [pin_point $iterm]
+    }
+  }
+  set origin [iterm_point $driver]
+  set before $::repeat_count
+  foreach group [split_points $points 4 $::tree_group_span] {
+    lassign [centre_of $group] x y
+    set reach [distance $origin [list $x $y]]
+    if {$reach <= $::tree_near} continue
+
+    # A lone load is led to by the chain alone
+    if {[llength $group] == 1} {
+      set head [lindex $group 0 2]
+      set hops [expr {int(ceil(double($reach) / $::tree_hop))}]
+      for {set k [expr {$hops - 1}]} {$k >= 1} {incr k -1} {
+        set hop_x [expr {[lindex $origin 0] + ($x - [lindex $origin 0]) * $k / $hops}]
+        set hop_y [expr {[lindex $origin 1] + ($y - [lindex $origin 1]) * $k / $hops}]
+        set buffer [add_repeater $net $hop_x $hop_y]
+        set below [[$buffer findITerm Y] getNet]
+        $head disconnect
+        $head connect $below
+        set head [$buffer findITerm A]
+      }
+      continue
+    }
+
+    set head [add_repeater $net $x $y]
+    set output [[$head findITerm Y] getNet]
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+
+    # Chain back towards the driver
+    set hops [expr {int(ceil(double($reach) / $::tree_hop))}]
+    for {set k [expr {$hops - 1}]} {$k >= 1} {incr k -1} {
+      set hop_x [expr {[lindex $origin 0] + ($x - [lindex $origin 0]) * $k / $hops}]
+      set hop_y [expr {[lindex $origin 1] + ($y - [lindex $origin 1]) * $k / $hops}]
+      set buffer [add_repeater $net $hop_x $hop_y]
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect [[$buffer findITerm Y] getNet]
+      set head $buffer
+    }
+  }
+  puts [format "%-32s %3d loads, slew %5.1f ps, %3d repeaters" [$net getName] \
+    [llength $points] $slew [expr {$::repeat_count - $before}]]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set repeated 0
+foreach net [tree_nets] {
+  set slew [load_slew $net]
+  if {$slew <= $tree_slew_goal} continue
+  repeat_net $net $slew
+  incr repeated
+}
+detailed_placement
+puts "tree repeaters: $repeat_count on $repeated nets"
+
+# A net whose loads all lie near its driver and still see too much slew
+# has its driver made one size larger
+set upsize {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach net [tree_nets] {
+  set slew [load_slew $net]
+  if {$slew <= $tree_slew_goal} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set index [lsearch $upsize $master]
+    if {$index < 0 || $index == [llength $upsize] - 1} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $upsize [expr {$index + 1}]]]
+    puts [format "%-32s slew %5.1f ps, driver %s made %s" [$net getName] $slew \
+      [$inst getName] [lindex $upsize [expr {$index + 1}]]]
+  }
+}
+detailed_placement
+
+# Worst slew at SS over every input pin of the tree, on placement parasitics
+proc report_tree_slew {stage} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set over 0
+  set worst 0.0
+  set worst_net ""
+  foreach net [tree_nets] {
+    set slew [load_slew $net]
+    if {$slew > $::clock_slew_limit} { incr over }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net [$net getName]
+    }
+  }
+  puts [format "%s tree slew at SS: worst %.1f ps on %s, %d nets over %d ps" \
+    $stage $worst $worst_net $over $::clock_slew_limit]
+}
+report_tree_slew repeaters
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 
@@ -746,6 +928,7 @@ detailed_placement
 
 pad_branches $branches $padding_target $early
 detailed_placement
+report_tree_slew padded
 write_db $build/cts_registers.odb
 report_clock_latency -clocks clk > $build/reports/cts_registers.latency.rpt
 if {[info exists ::env(UCF_CTS_PROBE)]} { exit }

@@ -2,16 +2,23 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 
-# Two sessions (UCF_ECO_STEP). "extract" reads the routed database, extracts
-# it and writes detail_route.spef. "repair" reads the routed database afresh
-# with that SPEF, repairs, and routes only the nets that the repair touched.
-# Extraction drops the router's patches from the database of its session, so
-# the session that repairs and saves never extracts.
+# Three sessions (UCF_ECO_STEP). "extract" reads the routed database, extracts
+# it and writes detail_route.spef. "shift" reads it with that SPEF in shift
+# and puts delay cells ahead of scan inputs short of hold. "repair" reads
+# that database in func, repairs, and routes only the nets that either
+# session touched. Extraction drops the router's patches from the database
+# of its session, so the sessions that save never extract.
 
 source flow/back_end.tcl
 set ::clock_tree_built 1
 set step $::env(UCF_ECO_STEP)
-open_back_end detail_route
+if {$step eq "shift"} {
+  open_back_end detail_route shift
+} elseif {$step eq "repair"} {
+  open_back_end eco_shift
+} else {
+  open_back_end detail_route
+}
 set_propagated_clock [all_clocks]
 rename_clashing_nets
 
@@ -48,15 +55,91 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/detail_route.spef
 }
 
+# ----------------------------------------------------------------------------
+# Scan input hold in shift
+# ----------------------------------------------------------------------------
+
+# A chain head's SI pin is reached from its scan_in port through little
+# more than the port buffer, and its clock comes up to 20 ps after the mean
+# arrival that the port delays count from (P7: -10.0 ps at SS on
+# scan_in[10] to u_counters.snapshot[149]). Hold repair in the func
+# session cannot see these paths, and the global-route repair that frees
+# scan_en stopped on its 24 scan_en endpoints (RSZ-0064), which sign-off
+# holds constant. So each SI pin below margin on a path from a scan_in
+# port gets delay cells in this session, with scan_en held as sign-off
+# holds it, and nothing else is changed. The cells' names go to the repair
+# session, which routes their nets with its own.
+if {$step eq "shift"} {
+  set shift_cells {}
+  set shift_cell HB4xp67_ASAP7_75t_L
+  unset_dont_use $hold_cells
+  for {set round 1} {$round <= 4} {incr round} {
+    set found {}
+    foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
+                        -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $eco_hold_margin] {
+      set pin [[$path_end vertex] pin]
+      set end [get_full_name $pin]
+      if {![string match */SI $end]} continue
+      dict set found $end [list $pin [$path_end slack]]
+    }
+    puts "eco shift: round $round, [dict size $found] scan input paths below $eco_hold_margin ps"
+    if {![dict size $found]} break
+
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    dict for {end item} $found {
+      lassign $item pin slack
+      puts [format "eco shift: %s %.1f ps" $end [expr {1e12 * $slack}]]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      set name eco_scan_hold_[llength $shift_cells]
+      insert_buffer -buffer_cell $shift_cell -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name ${name}_net
+
+      # The command numbers the name it is given, so the cell is found
+      # as the new driver of the SI pin
+      set driver ""
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+      }
+      if {![string match ${name}* $driver]} { error "eco shift: no delay cell ahead of $end" }
+      lappend shift_cells $driver
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+  }
+  set_dont_use $hold_cells
+  if {[dict size $found]} {
+    puts "eco shift: [dict size $found] scan input paths still below margin after [llength $shift_cells] delay cells"
+  }
+  set handle [open $build/eco_shift.cells w]
+  puts -nonewline $handle [join $shift_cells \n]
+  close $handle
+  puts "eco shift: [llength $shift_cells] delay cells"
+  save_stage eco_shift
+  exit
+}
+
 proc keep_routed {} {
   file copy -force $::build/detail_route.odb $::build/eco.odb
   file mtime $::build/eco.odb [clock seconds]
 }
 
+set handle [open $build/eco_shift.cells]
+set shift_cells [split [string trim [read $handle]] \n]
+close $handle
+
 set setup [worst_slack max]
 set hold  [worst_slack min]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps" [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && ![llength $shift_cells]} {
   puts "eco: no violation, the routed database is kept"
   keep_routed
   exit
@@ -74,10 +157,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-set_dont_use $hold_cells
+if {$setup < 0 || $hold < 0} {
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+  set_dont_use $hold_cells
+}
 
 # Only new and resized cells may move in legalization
 set locked {}
@@ -98,6 +183,15 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach name $shift_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: shift delay cell $name is missing" }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
