@@ -165,13 +165,28 @@ SCAN_DB ?= $(BUILD)/detail_place.odb
 scan-shift: $(SCAN_DB)
 	bash tests/scan_shift/run.sh $(SCAN_DB)
 
+# Fill gate enables against the idle rule in every testbench run, and the
+# check failing on a fill path that never goes idle
+.PHONY: gate-idle gate-idle-case
+
+gate-idle:
+	bash tests/gate_idle/run.sh
+
+gate-idle-case:
+	@mkdir -p $(LOGS)
+	GATE_IDLE_OUT=build/gate_idle_case bash tests/gate_idle/run.sh tests/cases/fill_busy_stuck.patch \
+	  > $(LOGS)/gate_idle_case.log 2>&1 && exit 1 || true
+	grep 'FAIL' $(LOGS)/gate_idle_case.log
+	grep -q 'F1 gate enable is 1 after 6 cycles with no group accepted' $(LOGS)/gate_idle_case.log
+	grep -qx 'GATE IDLE FAIL' $(LOGS)/gate_idle_case.log
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Every own check runs even when an earlier one fails, then the sign-off
 # command, and the target fails if any of them did
-OWN_CHECKS := check-floorplan four-state clock_report clock_report_case \
+OWN_CHECKS := check-floorplan four-state gate-idle gate-idle-case clock_report clock_report_case \
               scan-shift check-targets check-targets-case check-power check-power-case
 
 signoff: $(BUILD)/final.gds views
@@ -183,7 +198,7 @@ signoff: $(BUILD)/final.gds views
 	$(SIGNOFF) run signoff/ucf.toml || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-test: rtl-checks four-state check-floorplan early
+test: rtl-checks four-state gate-idle gate-idle-case check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

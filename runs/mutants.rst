@@ -9,7 +9,8 @@ Mutant survivors
 1. Runs
 =======
 
-The mutant check was run on three draws, each from the project's root:
+The mutant check was run on three draws of the RTL with a window depth of
+W = 8, each from the project's root:
 
 .. code-block:: sh
 
@@ -81,32 +82,92 @@ All twelve runs take 3.8 s of simulation together, and the vectors take
 5.3 MB. The run is bounded by the drift of ``pclk`` against ``clk`` in the
 generator, which allows about 7,800 clk cycles per run.
 
-3. Remaining survivors
+3. Fill pipeline gate check
+===========================
+
+The mutant check was run again on seed 0 after the window depth was set to
+W = 10, from the project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/ucf.toml --only mutants -j 3
+
+It passed in 248 s with 29 of 30 mutants caught over all modules and 20 of 20
+in control logic. Two mutants were proved equivalent and one was set aside by
+rule. Mutant 14 is the one survivor:
+
+.. code-block:: text
+
+   note: survivor 14 (all): rtl/ucf_fill_path.sv:109: u_fill_path.busy stuck at 1
+
+The busy flag only enables the clock gates of F1 and of the fill pipeline.
+Held at 1, the window and the packer clock in empty groups, which cut no line
+and end no block, so no port changes and the proof did not finish within its
+time. The mutant costs idle power alone. The sign-off mutant check still lists
+mutant 14 as a survivor, because its testbench may not reach inside the design
+and the mutant shows at no port.
+
+The own check ``make gate-idle`` covers it instead. It holds the fill gates
+to the rule of the Boerne-UCF design specification, section 7, that both gates
+are off from cycle a+6 after the last group accepted at edge a, in every cycle
+with ``dg_ready`` high. Verilator builds the unchanged testbench with the RTL
+of ``design.json`` and ``tests/gate_idle/ucf_gate_idle.sv``, whose probe is
+bound into every clock gate cell and finds the F1 gate and the fill pipeline
+gate by instance name. The check samples both enables at the testbench's
+sample point in all twelve runs. It fails when the rule is broken in any run,
+when the probe does not find exactly one of each gate, or when a run does not
+finish with ``BENCH PASS``.
+
+On the current RTL all twelve runs pass, with 16,342 idle cycles checked
+together. ``make gate-idle-case`` applies ``tests/cases/fill_busy_stuck.patch``
+(``busy`` tied to 1) to a copy of the RTL, runs the same check, and requires
+it to fail. All twelve runs fail there, and the branches run printed these
+lines:
+
+.. code-block:: text
+
+   FAIL  test=branches: 2760 violations of the idle rule, the first being
+           clk cycle 330 F1 gate enable is 1 after 6 cycles with no group accepted
+   ...
+   GATE IDLE FAIL
+
+With the limit set to four cycles instead of five, eleven of the twelve runs
+fail on the current RTL, so the five cycles are exact. Each of the two targets
+takes about 15 s on three cores, most of it the Verilator build. Both are part
+of ``make test`` and of the own checks of ``make signoff``.
+
+The table gives the counts of the sign-off draws as they stand. Seeds 1 and 2
+were not run again on W = 10.
+
+======  ===========  ===========  ===========  ==========================================
+Seed    Depth        All          Control      Survivors
+======  ===========  ===========  ===========  ==========================================
+0       W = 10       29 of 30     20 of 20     mutant 14, which fails the gate idle check
+1       W = 8        30 of 30     20 of 20     none
+2       W = 8        29 of 30     20 of 20     mutant 8 (section 4)
+======  ===========  ===========  ===========  ==========================================
+
+4. Remaining survivors
 ======================
 
-Two survivors remain, both within the bars.
-
-Seed 0, mutant 14, ``rtl/ucf_fill_path.sv:109``: ``u_fill_path.busy`` stuck
-at 1. The busy flag only enables the clock gates of F1 and the fill path.
-Held at 1, the window and the packer clock in empty groups, which cut no line
-and end no block, so no output changes. The proof did not finish within its
-time. No test can show it.
-
-Seed 2, mutant 8, ``rtl/ucf.sv:243``: ``reset_late`` inverted in the enable of
+Seed 2, mutant 8, ``rtl/ucf.sv:245``: ``reset_late`` inverted in the enable of
 the lookup clock gate. In reset the lookup registers then take a clock only
 while a lookup is in flight. From any state that a test reaches, and from the
 all-ones start of the mutant runs, the line register is already zero when no
 lookup is in flight, so nothing is left to clear. It would matter only for a
 power-up state with the lookup valids at 0 and other bits set, which no bench
 run can produce. The four-state reset simulation (Icarus) does not show it
-either, because an unknown gated clock still gives a rising edge there. The
-run after the change set this mutant aside by rule instead of leaving it a
-survivor.
+either, because an unknown gated clock still gives a rising edge there. Of the
+two runs of this draw on W = 8 after the replacement change, the first set
+this mutant aside by rule and the second left it a survivor.
 
-4. Not checked
+5. Not checked
 ==============
 
 Mutants that stick a set's hit condition at 1, or invert it, are outside the
 planned fault list, since they act through hits on other sets. The mixed
 plans caught every such mutant in the three draws, but they are covered by
 the spread of ways and timing across sets and not by the plan itself.
+
+The fill gate idle check runs on the RTL only. No gate netlist was run with
+it.
