@@ -65,7 +65,7 @@ The table gives each case, its severity, its fix and the run that covers it.
 |      | by 10 to 21 ps (estimate).             |          | against the 10% hold buffer limit.     | hold (P5: -31.9 ps)      |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
 | 9    | The window depth moves only about      | medium   | A cell budget per unit from the trial  | trial synthesis record   |
-|      | 2,000 cells, so a trial synthesis far  |          | synthesis. W is set within 8 to 12 to  | in runs/, W = 8          |
+|      | 2,000 cells, so a trial synthesis far  |          | synthesis. W is set within 8 to 12 to  | in runs/, W = 10         |
 |      | from 50,000 cells cannot be brought    |          | come nearest, and a remaining gap      |                          |
 |      | back by W.                             |          | corrects the planned size.             |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
@@ -88,11 +88,11 @@ The table gives each case, its severity, its fix and the run that covers it.
 |      | was being reset.                       |          |                                        |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
 
-Findings 8 and 9 are open. The first full sign-off run, which checks hold at
-FF with the delay cells in place, and the trial synthesis, whose record gives
-the cell count for each W tried, have not been made yet. Until then their
-fixes rest on the estimates in the Boerne-UCF design specification, sections
-11 and 13.
+Findings 8 and 9 first rested on the estimates in the Boerne-UCF design
+specification, sections 11 and 13. Finding 8 is now covered by the full
+passes P6 and P7, which check hold at FF with the delay cells in place.
+Finding 9 is covered by the trial synthesis record, whose placements at
+W = 8, 10 and 12 set W = 10.
 
 2. Checked and found sound
 ==========================

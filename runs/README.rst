@@ -27,9 +27,12 @@ P6     44331bb     gl. route   +8.0      0.0         +13.9  0         -      -  
 P6     44331bb     GDS         +20.6     0.0         -0.7   0         0      29,553      second_pass.rst
 P7     44331bb     gl. route   +2.0      0.0         +13.4  0         -      -           second_pass.rst
 P7     44331bb     GDS         +5.3      0.0         met    0         0      29,580      second_pass.rst
+P8     e194b4d     placement   +76.8     0.0         -      -         -      28,629      trial_synthesis.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
-P1 and P2 were made at W = 12, P3 to P5 at W = 8 (trial synthesis record).
+P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 at W = 10 (trial
+synthesis record). P8 ran the flow of commit e194b4d, and its record also
+gives the placements at W = 8 and W = 12 made with the same flow.
 P5's clock tree and global route ran with the flow of commit a774bff, P6's
 stages with that of commit f60b9b1; its placement, rebuilt over the new
 grid, equals P5's.
