@@ -557,14 +557,14 @@ detailed_placement
 # slew at SS on P7's extracted layout, worst 85.4 ps at clkbuf_leaf_60_clk/A.
 # A net whose loads see more than tree_slew_goal at SS on placement
 # parasitics has its loads split by bisection into groups of at most four
-# within tree_group_span. Each group away from the driver gets a buffer at
-# its middle, led to from the driver by a chain of buffers at most
-# tree_hop apart, and a lone load gets the chain alone.
+# within tree_group_span. Each group away from the driver gets repeaters
+# evenly spaced on the way to it, at most tree_hop apart, the last one
+# driving the group, and a lone load within tree_hop keeps its wire.
 set tree_slew_goal  52.0
 set tree_group_span 40000
 set tree_near       20000
-set tree_hop        60000
-set repeat_buffer   BUFx12_ASAP7_75t_L
+set tree_hop        85000
+set repeat_buffer   BUFx16f_ASAP7_75t_L
 set repeat_count    0
 
 proc distance {a b} {
@@ -630,46 +630,28 @@ proc repeat_net {net slew} {
       lappend points [pin_point $iterm]
     }
   }
-  set origin [iterm_point $driver]
+  lassign [iterm_point $driver] origin_x origin_y
   set before $::repeat_count
   foreach group [split_points $points 4 $::tree_group_span] {
     lassign [centre_of $group] x y
-    set reach [distance $origin [list $x $y]]
+    set reach [distance [list $origin_x $origin_y] [list $x $y]]
     if {$reach <= $::tree_near} continue
 
-    # A lone load is led to by the chain alone
-    if {[llength $group] == 1} {
-      set head [lindex $group 0 2]
-      set hops [expr {int(ceil(double($reach) / $::tree_hop))}]
-      for {set k [expr {$hops - 1}]} {$k >= 1} {incr k -1} {
-        set hop_x [expr {[lindex $origin 0] + ($x - [lindex $origin 0]) * $k / $hops}]
-        set hop_y [expr {[lindex $origin 1] + ($y - [lindex $origin 1]) * $k / $hops}]
-        set buffer [add_repeater $net $hop_x $hop_y]
-        set below [[$buffer findITerm Y] getNet]
-        $head disconnect
-        $head connect $below
-        set head [$buffer findITerm A]
-      }
-      continue
-    }
-
-    set head [add_repeater $net $x $y]
-    set output [[$head findITerm Y] getNet]
-    foreach point $group {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $output
-    }
-
-    # Chain back towards the driver
-    set hops [expr {int(ceil(double($reach) / $::tree_hop))}]
-    for {set k [expr {$hops - 1}]} {$k >= 1} {incr k -1} {
-      set hop_x [expr {[lindex $origin 0] + ($x - [lindex $origin 0]) * $k / $hops}]
-      set hop_y [expr {[lindex $origin 1] + ($y - [lindex $origin 1]) * $k / $hops}]
+    # Repeaters evenly spaced on the way to the group, the last one driving it
+    set count [expr {int(ceil(double($reach) / $::tree_hop)) - 1}]
+    if {[llength $group] > 1} { set count [expr {max($count, 1)}] }
+    if {$count == 0} continue
+    set loads [lmap point $group {lindex $point 2}]
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set hop_x [expr {$origin_x + ($x - $origin_x) * $k / ($count + 1)}]
+      set hop_y [expr {$origin_y + ($y - $origin_y) * $k / ($count + 1)}]
       set buffer [add_repeater $net $hop_x $hop_y]
-      [$head findITerm A] disconnect
-      [$head findITerm A] connect [[$buffer findITerm Y] getNet]
-      set head $buffer
+      set below [[$buffer findITerm Y] getNet]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $below
+      }
+      set loads [list [$buffer findITerm A]]
     }
   }
   puts [format "%-32s %3d loads, slew %5.1f ps, %3d repeaters" [$net getName] \
@@ -728,6 +710,14 @@ proc report_tree_slew {stage} {
     $stage $worst $worst_net $over $::clock_slew_limit]
 }
 report_tree_slew repeaters
+
+set open_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+    lappend open_buffers [$inst getName]
+  }
+}
+puts "buffers without an output net: [llength $open_buffers] [lrange $open_buffers 0 9]"
 
 # ----------------------------------------------------------------------------
 # Branch balance
@@ -847,7 +837,8 @@ proc subtree_need {net counts} {
     set inst [$iterm getInst]
     if {[dict exists $counts $key]} {
       set n [dict get $counts $key]
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+    } elseif {[string match BUF* [[$inst getMaster] getName]]
+              && [[$inst findITerm Y] getNet] ne "NULL"} {
       set n [subtree_need [[$inst findITerm Y] getNet] $counts]
     } else {
       set n 0
@@ -908,8 +899,10 @@ proc share_padding {net carried counts} {
       incr ::shared_saved $carried
       continue
     }
+    # The builder's dummy loads are buffers with no output net
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[string match BUF* [[$inst getMaster] getName]]
+        && [[$inst findITerm Y] getNet] ne "NULL"} {
       share_padding [[$inst findITerm Y] getNet] $carried $counts
     }
   }
