@@ -187,7 +187,8 @@ gate-idle-case:
 # Every own check runs even when an earlier one fails, then the sign-off
 # command, and the target fails if any of them did
 OWN_CHECKS := check-floorplan four-state gate-idle gate-idle-case clock_report clock_report_case \
-              scan-shift check-targets check-targets-case check-power check-power-case
+              scan-shift check-targets check-targets-case check-power check-power-case \
+              port_budgets port_budgets_case
 
 signoff: $(BUILD)/final.gds views
 	@failed=""; \
@@ -195,7 +196,7 @@ signoff: $(BUILD)/final.gds views
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final.odb TARGETS_DB=$(BUILD)/final.odb \
 	    || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run signoff/ucf.toml || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/ucf.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 test: rtl-checks four-state gate-idle gate-idle-case check-floorplan early

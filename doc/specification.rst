@@ -100,9 +100,9 @@ and 4.
 
 The window depth W bounds the op list to the first W of the window's twelve
 slots. It was planned at 12, could be set from 8 to 12 after the trial
-synthesis, and is 8 (section 13). A line can then take at most two micro-ops
-of the newer group, which still covers every candidate that straddles the two
-groups.
+synthesis, and is 10 (section 13). A line can then take at most four
+micro-ops of the newer group, which still covers every candidate that
+straddles the two groups.
 
 3.3 Fill queue and staging
 --------------------------
@@ -262,8 +262,9 @@ gates of at most 16 registers that lie together, and every clone is placed
 among its registers (section 11). With no decode group, no lookup
 and an empty fill queue every gate is off, which is how idle standard-cell
 power is kept under 15% of full load. The gates and their enables are listed
-below. Every gate is also on while ``clk`` is in reset and while a sweep is
-armed or running.
+below. Every gate is also on while ``clk`` is in reset. In the cycle in which
+a sweep is armed, the F1, fill pipeline and fill queue gates are on, so that
+the flush clears their registers. A running sweep turns no gate on.
 
 =================  ===========================  ==============================
 Gate               Registers                    Enabled while
@@ -280,6 +281,12 @@ replacement        pseudo-LRU state             a fill or a hit is in flight,
 counters           counters, snapshot           a counted event or a snapshot
                                                 request
 =================  ===========================  ==============================
+
+The fill pipeline gate and the gate of F1 turn off five cycles after the last
+accepted decode group. A group accepted at edge a leaves F4 at edge a+5
+(section 3.1), and the enables of both gates are low in every cycle from a+6
+in which ``dg_ready`` is high, until the next group is accepted. A reset or a
+sweep command turns them on only in cycles in which ``dg_ready`` is low.
 
 The port valid and ready flops, the synchronizers, the sweep control and the
 ``pclk`` domain stay on the ungated tree.
@@ -337,29 +344,32 @@ all macros             22                                   21,067.20
 =====================  =====  ===============  ===========  ===========
 
 The outline is a 2:1 rectangle at a starting utilization u = 0.52. With A_m
-the macro area and A_s the standard-cell area from the trial synthesis, the
-outline area, width and height are
+the macro area, A_s the standard-cell area of the synthesized netlist and
+m = 2.16 um the margin between the die and the core on every side, the core
+area A and the die width w and height h are
 
 .. math::
 
-   A = \frac{A_m + A_s}{u}, \qquad w = \sqrt{2A}, \qquad h = \frac{w}{2}
+   A = \frac{A_m + A_s}{u}, \qquad (w - 2m)(h - 2m) = A, \qquad w = 2h
 
-The figures below are filled in from the trial synthesis and fixed at RTL
-freeze.
+The core height is then rounded to whole rows of 0.27 um. The figures below
+come from the floorplan of run P8 at W = 10 (section 15).
 
 ================================  =================================
 Quantity                          Value
 ================================  =================================
-A_s, standard-cell area           (from the trial synthesis) um2
-A, outline area                   (from the trial synthesis) um2
-w, width                          (from the trial synthesis) um
-h, height                         (from the trial synthesis) um
+A_s, standard-cell area           6,642.1 um2
+A, core area                      53,287.1 um2, and 53,364.1 um2
+                                  at 601 whole rows
+w, width                          333.18 um
+h, height                         166.59 um
 ================================  =================================
 
 For the planning estimate of 6,600 um2 (50,000 cells with about 7,600 scan
-flops), the outline is about 326 um by 163 um. The data row is
+flops), the outline is about 333 um by 166 um. The data row is
 3 x 2 x (2 x 16.72 + 16) = 296.6 um wide without halos, which fits that
-width, and 84 um tall, which leaves about 79 um for the north band.
+width, and 84 um tall, which leaves about 78 um of the core for the north
+band.
 
 10. Power grid
 ==============
@@ -405,6 +415,16 @@ thus timed at a gate whose clock comes one gate delay before its registers',
 and no enable path loses the depth of a tree. The enable of each RTL gate
 reaches its leaf gates through a buffer tree of its own (BUFx6f, at most 12
 loads a buffer, grouped by bisection like the gates).
+
+The clock slew is at most 60 ps at every pin of both trees: the inputs and
+outputs of every buffer and gate, and every register and SRAM clock pin. The
+limit holds at SS, TT and FF in both modes, and the SDC states it with
+``set_max_transition -clock_path``. The tree is built to meet it at SS, where
+wire delay is largest. A tree net whose loads see more than about 52 ps on
+placement parasitics has its loads grouped by four within 40 um, with a
+BUFx12 at each group away from the driver and BUFx12 repeaters at most 60 um
+apart leading to it, and a net whose loads all stand near its driver gets a
+larger driver.
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer (BUFx12) at its
@@ -466,38 +486,86 @@ matcher flags, the slot placement with the branch rule and the count of N's
 placed micro-ops, back to t. Its depth grows with W, and its delay is taken
 from the trial synthesis.
 
+12.4 Port budgets at the clock port
+-----------------------------------
+
+The budgets of section 12.1 count from M, the mean clock arrival at the
+registers, which is the mean over all registers of a clock of the midpoint
+between each register's early and late arrival. A timing model of the block
+counts its arcs from the clock port instead, so each budget is restated
+against the clock port by adding or removing M.
+
+An input changes at most M + D_max after the clock edge at the block's clock
+port, and must reach its register by T plus that register's own clock
+arrival, less the setup time and U_s. The model's setup arc is the data delay
+plus the setup time less the register's clock arrival, so it must fit T -
+D_max - U_s - M. Hold follows in the same way from the earliest change at M +
+D_min, and an output from the core's capture at T + M - D_max, less U_s. With
+T the period, D_max and D_min the external delays, and U_s and U_h the setup
+and hold uncertainty of the port's clock, the model's arcs must fit the
+budgets below.
+
+=====================  ================================
+Arc of the model       Budget at the clock port
+=====================  ================================
+setup at an input      T - D_max - U_s - M
+hold at an input       M + D_min - U_h
+clock to output        T - D_max - U_s + M
+=====================  ================================
+
+T, D and U are those of sections 12.1 and 14, with D_min = 0 at every port. The
+scan inputs and outputs are timed in ``shift``, with T = 10 ns and D_max =
+4 ns. ``scan_en`` and ``scan_mode`` are held constant in both modes and have
+no budget. M is measured at each corner on the layout from which the model
+is written, with the clock ports driven ideally, and the model's header
+gives it. For example, the ``dg_*`` inputs at SS in run P7 (flow commit
+49cf67a), where M is 240.3 ps, have a setup budget of 1111 - 420 - 35 -
+240.3 = 415.7 ps at the clock port.
+
 13. Cell budget
 ===============
 
+The cell count of the block is the sign-off command's figure placed_cells,
+which counts every standard cell of a layout but fill, decap and tap cells.
+It is read on the detailed placement to choose W, and on the final layout
+for the results in the README.
+
 Placed cells are planned at 50,000. The window depth W moves only the
-crossbar, the field merge, the F2 to F3 register and the selector, about
-3,100 cells between W = 8 and W = 12 in the trial synthesis. The fill queue metadata and the
-replacement state do not scale with it. W is set within 8 to 12 to come
-nearest 50,000, and a remaining gap corrects the planned size here rather
-than being padded or cut. The table gives the cells of each unit at the chosen depth.
+crossbar, the field merge, the F2 to F3 register and the selector, while the
+fill queue metadata and the replacement state do not scale with it. W is set
+within 8 to 12 to come nearest 50,000, and a remaining gap corrects the
+planned size here rather than being padded or cut. The detailed placements
+at W = 8, 10 and 12 gave 48,899, 50,740 and 51,869 placed cells (runs, trial
+synthesis record), so W is 10.
+
+The table gives the cells of each unit at W = 10 from the hierarchical trial
+synthesis (``flow/trial_synthesis.sh``). Its total exceeds the placed count,
+because the units are synthesized apart, without optimization across their
+boundaries, and their synthesis buffers are counted, while the placement
+removes those buffers and repair adds its own.
 
 ========================  ======  ========
 Unit                      With W  Cells
 ========================  ======  ========
-``ucf`` and wrappers      no      116
-``ucf_window``            yes     2,347
-``ucf_match``             yes     1,058
-``ucf_select``            yes     1,054
-``ucf_pack``              yes     7,785
-``ucf_fill_queue``        no      24,425
+``ucf`` and wrappers      no      146
+``ucf_window``            yes     2,757
+``ucf_match``             yes     1,032
+``ucf_select``            yes     1,465
+``ucf_pack``              yes     9,750
+``ucf_fill_queue``        no      24,473
 ``ucf_fill_write``        no      130
-``ucf_lookup``            no      3,707
-``ucf_replace``           no      7,289
-``ucf_counters``          no      2,154
-``ucf_apb``               no      645
-total                             50,710
+``ucf_lookup``            no      4,604
+``ucf_replace``           no      7,894
+``ucf_counters``          no      2,290
+``ucf_apb``               no      679
+total                             55,220
 ========================  ======  ========
 
-The counts are those of the trial synthesis at W = 8 (runs, trial synthesis
-record), which came nearest the plan. The fill queue is the largest unit, because
-its 4,160 metadata flops (against about 3,700 planned) each carry a
-write-enable mux and its 65-bit read mux has 64 inputs. The planned size of 50,000 placed cells
-stands, since the total at W = 8 lies within 2% of it.
+The fill queue is the largest unit, because its 4,160 metadata flops
+(against about 3,700 planned) each carry a write-enable mux and its 65-bit
+read mux has 64 inputs. The planned size of 50,000 placed cells stands,
+since the 50,740 placed cells at W = 10 are 1.5% over it and no depth comes
+nearer.
 
 SLVT cells are used only where LVT misses timing.
 
@@ -541,18 +609,26 @@ and both must reach 1.0.
 15. RTL freeze
 ==============
 
-The RTL is frozen at commit 44331bb, the change that takes the victim way
+The RTL was frozen at commit 44331bb, the change that takes the victim way
 from a register (section 3.3). From then on an RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit.
 
-The 52% starting utilization of the frozen netlist gave the die outline
-below (run P5). It can join the limits.
+One RTL change has been made since. Commit e194b4d sets W from 8 to 10. The
+depth of 8 had been chosen before the freeze from flat synthesis totals, and
+the detailed placements of the frozen RTL at W = 8, 10 and 12, counted by the
+sign-off command's placed_cells, showed that W = 10 comes nearest the planned
+50,000 (section 13).
+
+The 52% starting utilization of the netlist at W = 10 gave the die outline
+below, from the placement of run P8 (flow of commit e194b4d). It can join
+the limits.
 
 ==================  ================
 Figure              Value
 ==================  ================
-Width               331.56 um
-Height              165.78 um
-Die area            54,966 um2
-Core area           52,836 um2, 52.1% used at start
+Width               333.18 um
+Height              166.59 um
+Die area            55,504 um2
+Core area           53,364 um2
+Start utilization   51.9%
 ==================  ================

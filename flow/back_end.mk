@@ -123,16 +123,34 @@ $(BUILD)/layout.png: $(BUILD)/final.odb flow/layout_image.py
 	  || (tail -30 $(LOGS)/layout_image.log; rm -f $@; exit 1)
 
 # ----------------------------------------------------------------------------
+# Run name
+# ----------------------------------------------------------------------------
+
+# The views and the tables name the run that made them, as the run table
+# does (make views RUN=P8 FLOW_COMMIT=1a2b3c4)
+RUN         ?= unnamed
+FLOW_COMMIT ?= $(shell git rev-parse --short HEAD)
+RUN_LABEL   := $(RUN), flow commit $(FLOW_COMMIT)
+
+# ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 
+# The tables are written even when the report fails, and the target then
+# fails with the report
 clock_report: $(BUILD)/final.odb
-	UCF_BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/clock_report.tcl \
-	  2>&1 | tee $(LOGS)/clock_report.log
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) UCF_RUN="$(RUN_LABEL)" $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log; report=$$?; \
+	$(PYTHON_EXE) flow/clock_table.py $(BUILD)/reports > $(BUILD)/reports/clock_tables.rst \
+	  && exit $$report
 
-# A latency limit below the measured tree must fail the report
+# A latency limit below the measured tree must fail the report. Its tables
+# go to a folder of their own.
 clock_report_case: $(BUILD)/final.odb
-	UCF_BUILD=$(BUILD) UCF_CLOCK_LIMITS="latency 100" \
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) UCF_RUN=case UCF_CLOCK_REPORTS=$(BUILD)/reports/case \
+	  UCF_CLOCK_LIMITS="latency 100" \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/clock_report.tcl \
 	  > $(LOGS)/clock_report_case.log 2>&1 && exit 1 || true
 	grep -q 'FAIL .* latency' $(LOGS)/clock_report_case.log
@@ -141,10 +159,60 @@ clock_report_case: $(BUILD)/final.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-views: $(BUILD)/views/ucf_slow.lib $(BUILD)/views/ucf_fast.lib
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/views/
-	cp constraints/*.sdc $(BUILD)/views/
+.PHONY: port_budgets port_budgets_case
 
-$(BUILD)/views/ucf_%.lib: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl
-	UCF_BUILD=$(BUILD) UCF_VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(THREADS) \
-	  flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -30 $(LOGS)/views_$*.log; exit 1)
+VIEWS := $(BUILD)/views
+INPUTS_views := flow/views.tcl $(BACK_END_SETUP)
+
+# ASAP7 has one set of extraction rules, so both corners share the SPEF of
+# the final layout
+views: $(VIEWS)/ucf_ss.lib $(VIEWS)/ucf_ff.lib $(VIEWS)/ucf.lef
+	cp $(BUILD)/final.gds $(VIEWS)/ucf.gds
+	cp $(BUILD)/final.v $(VIEWS)/ucf.v
+	cp constraints/*.sdc $(VIEWS)/
+	cp $(BUILD)/final.spef $(VIEWS)/ucf_ss.spef
+	cp $(BUILD)/final.spef $(VIEWS)/ucf_ff.spef
+
+# The name of the run is kept in a file of its own, so that a new name
+# writes the views again
+$(STAMPS)/views.run: FORCE
+	@mkdir -p $(@D)
+	@echo '$(RUN_LABEL)' | cmp -s - $@ || echo '$(RUN_LABEL)' > $@
+
+VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.gds $(STAMPS)/views.md5 $(STAMPS)/views.run
+
+# The abstract is written in the SS session
+$(VIEWS)/ucf_ss.lib $(VIEWS)/ucf.lef &: $(VIEW_INPUTS)
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) UCF_VIEW_CORNER=ss UCF_RUN="$(RUN_LABEL)" \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/views.tcl \
+	  > $(LOGS)/views_ss.log 2>&1 || (tail -30 $(LOGS)/views_ss.log; exit 1)
+
+$(VIEWS)/ucf_ff.lib: $(VIEW_INPUTS)
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) UCF_VIEW_CORNER=ff UCF_RUN="$(RUN_LABEL)" \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/views.tcl \
+	  > $(LOGS)/views_ff.log 2>&1 || (tail -30 $(LOGS)/views_ff.log; exit 1)
+
+# Worst arc of each interface against its budget. An arc outside its budget
+# fails the target, and the table still lists it.
+port_budgets: $(VIEWS)/ucf_ss.lib $(VIEWS)/ucf_ff.lib
+	$(PYTHON_EXE) flow/port_budgets.py $^ signoff/ucf.limits.toml > $(VIEWS)/port_budgets.rst
+
+# Each damaged copy of the models must fail the table: a missing file, an
+# arc whose values cannot be read, and a model without the hint ports
+port_budgets_case: $(VIEWS)/ucf_ss.lib $(VIEWS)/ucf_ff.lib
+	@mkdir -p $(LOGS) $(VIEWS)/case
+	awk '/rise_constraint/ {found = 1} found && !done && /values/ {sub(/values\("[^"]*"\)/, "values(\"1.5e\")"); done = 1} {print}' \
+	  $(VIEWS)/ucf_ss.lib > $(VIEWS)/case/unread_arc.lib
+	sed 's/pin("hint_/pin("spare_/; s/bus("hint_/bus("spare_/' $(VIEWS)/ucf_ff.lib > $(VIEWS)/case/no_hints.lib
+	$(PYTHON_EXE) flow/port_budgets.py $(VIEWS)/case/missing.lib $(VIEWS)/ucf_ff.lib signoff/ucf.limits.toml \
+	  > $(LOGS)/port_budgets_case.log 2>&1 && exit 1 || true
+	$(PYTHON_EXE) flow/port_budgets.py $(VIEWS)/case/unread_arc.lib $(VIEWS)/ucf_ff.lib signoff/ucf.limits.toml \
+	  >> $(LOGS)/port_budgets_case.log 2>&1 && exit 1 || true
+	$(PYTHON_EXE) flow/port_budgets.py $(VIEWS)/ucf_ss.lib $(VIEWS)/case/no_hints.lib signoff/ucf.limits.toml \
+	  >> $(LOGS)/port_budgets_case.log 2>&1 && exit 1 || true
+	grep 'FAIL' $(LOGS)/port_budgets_case.log
+	grep -q 'missing.lib is missing' $(LOGS)/port_budgets_case.log
+	grep -q 'cannot read the values .1.5e.' $(LOGS)/port_budgets_case.log
+	grep -q 'FF model has no port of the interface ``hint_\*``' $(LOGS)/port_budgets_case.log

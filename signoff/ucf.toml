@@ -98,3 +98,16 @@ reason = "asynchronous reset pins, each into its three-flop synchronizer"
 module = "ucf_apb"
 text   = ["WAIT_LOW: begin", "end else if (!snapshot_seen) begin"]
 reason = "a counter read never starts while the previous acknowledge is still seen, at the specified clk and pclk periods"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views writes these into build/ucf/views before the sign-off run
+[[rebuilt]]
+committed = "views/ucf.lef"
+built     = "build/ucf/views/ucf.lef"
+
+[[rebuilt]]
+committed = "views/ucf_*.lib"
+built     = "build/ucf/views/ucf_*.lib"

@@ -5,7 +5,8 @@ takes one decode group of six micro-ops per cycle, fuses compare-branch,
 page-add, shift-ALU and constant-build sequences across two groups, packs
 lines of six slots into a 256-set, 4-way cache of 384-bit lines, and serves
 one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
-`ucf`, at 900 MHz, with about 49,000 placed cells and 22 SRAM macros.
+`ucf`, at 900 MHz, with 22 SRAM macros and 50,740 placed cells after
+detailed placement (run P8).
 
 ![Layout, run P7](runs/images/layout_p7_small.png)
 
@@ -19,8 +20,10 @@ The block is **not signed off**. Its latest full pass (run P7) reached GDS
 and a whole `signoff run` (S5) in which every check but slack passes:
 setup and hold are met in func at every corner, and shift hold misses on
 two scan input paths by up to 10.0 ps at SS. The miss stands in
-`signoff/pending` and in `runs/second_pass.rst`. The RTL is frozen at
-commit 44331bb.
+`signoff/pending` and in `runs/second_pass.rst`. The RTL was frozen at
+commit 44331bb, and P7 was made from it at a window depth of 8. Commit
+e194b4d has since set the depth to 10 (`runs/trial_synthesis.rst`), and
+that RTL has been taken to detailed placement only (run P8).
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ estimates.
 | Detailed route violations | 0 | 0 | P7, after the ECO route |
 | SLVT cells | <= 35% | 0% (LVT only) | P7 |
 | Outline | 2:1 at 52% start | 331.56 x 165.78 um, 52.1% at start | P5 to P7 |
-| Placed cells | 50,000 planned | about 45,000 logic cells (signoff count) | P7 |
+| Placed cells | 50,000 planned | 57,506 on the final layout (placed_cells, W = 8) | P7, signoff |
 | Static IR drop | <= 3% per rail | 2.20% on VDD, 2.18% on VSS (estimate) | P7, signoff |
 | Max slew and capacitance | Liberty limits | pass | P7, signoff |
 | DRC, routing, LVS | clean | pass (deck on 116 of 578 windows) | P7, signoff |
@@ -69,6 +72,21 @@ which is the project's sign-off and is needed for the tests.
 `build/` may be a link to a cache folder. Each stage saves a database and
 reruns only when the content of its inputs changes.
 
+## Hand-off
+
+The views for the core's integration are written from the final layout.
+
+    make views RUN=P7 FLOW_COMMIT=49cf67a         # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC in build/ucf/views
+    make port_budgets RUN=P7 FLOW_COMMIT=49cf67a  # the models' worst port arcs against their budgets
+    make clock_report RUN=P7 FLOW_COMMIT=49cf67a  # clock arrival, skew and slew, tables in build/ucf/reports
+
+The run's name is written into the views and the tables. The LEF and the
+two Liberty files under `views/` are committed copies from run P7, and every
+whole sign-off run requires them to equal the ones that it has just built,
+so they are copied from `build/ucf/views` and committed after each run that
+is handed off. `doc/integration.rst` describes the views, the pins, the
+supply, the clocks and the port budgets.
+
 
 ## Contents
 
@@ -85,17 +103,18 @@ reruns only when the content of its inputs changes.
 
 ## Status
 
-Closed: specification and review table, reference model, full RTL at W = 8
-(frozen at 44331bb), testbench of twelve runs (all pass, mutants within the
-bars, coverage 99.0% of lines and 98.8% of branches), constraints for func
-and shift, placement with the replacement state beside the tag macros
-(+37.6 ps), scan chains that flush in simulation on the final netlist, a
-clock tree with leaf clock gates that meets the latency and skew limits,
-global and detailed routing with no overflow or violation, fill, GDS, hand-off
-views, and a whole `signoff run` (recorded in `runs/signoff.csv`). On the
-final layout the sign-off command passes, among others, equivalence with the
-synthesized netlist and the RTL, structure, crossings, gatesim, power, grid,
-macros, routing, drc and lvs.
+Closed: specification and review table, reference model, full RTL at W = 10
+(frozen at 44331bb, depth set at e194b4d), testbench of twelve runs (all
+pass, mutants within the bars, coverage 99.0% of lines and 98.8% of
+branches), constraints for func and shift, and placement with the
+replacement state beside the tag macros (+76.8 ps at W = 10, run P8). Run
+P7, at W = 8, also closed scan chains that flush in simulation on the final
+netlist, a clock tree with leaf clock gates that meets the latency and skew
+limits, global and detailed routing with no overflow or violation, fill,
+GDS, hand-off views, and a whole `signoff run` (recorded in
+`runs/signoff.csv`). On the final layout the sign-off command passes, among
+others, equivalence with the synthesized netlist and the RTL, structure,
+crossings, gatesim, power, grid, macros, routing, drc and lvs.
 
 Open: shift hold on two scan input paths (-10.0 ps at SS), which the flow's
 scan hold repair at global route left because it also saw spurious scan_en
