@@ -70,6 +70,12 @@ foreach corner {slow fast} {
 # holds it, and nothing else is changed. The cells' names go to the repair
 # session, which routes their nets with its own.
 if {$step eq "shift"} {
+
+  # With scan_en held at 1, as sign-off holds it, no path starts at it, so
+  # the scan_en endpoints left by the global-route repair are not timed
+  puts "eco shift: paths from scan_en"
+  report_checks -from [get_ports scan_en] -path_delay min_max
+
   set shift_cells {}
   set shift_cell HB4xp67_ASAP7_75t_L
   unset_dont_use $hold_cells
