@@ -142,18 +142,85 @@ set handle [open $build/eco_shift.cells]
 set shift_cells [split [string trim [read $handle]] \n]
 close $handle
 
-set setup [worst_slack max]
-set hold  [worst_slack min]
-puts [format "eco: extracted setup %.1f ps, hold %.1f ps" [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
-if {$setup >= 0 && $hold >= 0 && ![llength $shift_cells]} {
-  puts "eco: no violation, the routed database is kept"
-  keep_routed
-  exit
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The tree is built on placement parasitics, and extraction can still find
+# a pin over the limit (P9: the six fill queue macro buffers' outputs at
+# 64 to 66 ps, behind the register file's two clock pins, and a free leaf
+# buffer 89 um from its BUFx24 at 63.7 ps, all at SS). A net with a pin
+# within clock_slew_margin of the limit gets the next larger driver, and
+# where the driver is already the largest, a lone load gets a BUFx16f
+# halfway along its wire.
+set clock_slew_margin 4.0
+set clock_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                 BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+  if {$pin eq ""} { return 0.0 }
+  set vertex [lindex [$pin vertices] 0]
+  set scenes [list [sta::find_scene slow]]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+  }
+  return $worst
+}
+
+proc repair_clock_slew {} {
+  set block [ord::get_db_block]
+  set limit [expr {$::clock_slew_limit - $::clock_slew_margin}]
+  set fixes 0
+  set index 0
+  sta::worst_slack_cmd max
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set worst [pin_slew $driver]
+    foreach iterm $loads { set worst [expr {max($worst, [pin_slew $iterm])}] }
+    if {$worst <= $limit} continue
+
+    set size [lsearch $::clock_sizes $master]
+    if {$size >= 0 && $size < [llength $::clock_sizes] - 1} {
+      set larger [lindex $::clock_sizes [expr {$size + 1}]]
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      puts [format "eco clock: %-40s %5.1f ps, %s made %s" [$net getName] $worst [$inst getName] $larger]
+      incr fixes
+    } elseif {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      lassign [$inst getLocation] x0 y0
+      lassign [[$load getInst] getLocation] x1 y1
+      set name eco_clock_repeat_[incr index]
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+        -load_pins [get_pins [string map {\\ {}} [$load getName]]] \
+        -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
+        -buffer_name $name -net_name ${name}_net
+      puts [format "eco clock: %-40s %5.1f ps, BUFx16f halfway to %s" [$net getName] $worst [$load getName]]
+      incr fixes
+    } else {
+      puts [format "eco clock: %-40s %5.1f ps, left: %s drives %d loads" [$net getName] $worst $master [llength $loads]]
+    }
+  }
+  return $fixes
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+set setup [worst_slack max]
+set hold  [worst_slack min]
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps" [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
 
 # Cells and places before the repair, so that only the nets of new, resized
 # or moved cells lose their wires
@@ -163,12 +230,22 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$setup < 0 || $hold < 0} {
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-  set_dont_use $hold_cells
+set clock_fixes 0
+for {set round 1} {$round <= 3} {incr round} {
+  set fixes [repair_clock_slew]
+  incr clock_fixes $fixes
+  if {!$fixes} break
 }
+puts "eco: $clock_fixes clock net repairs for slew"
+if {$setup >= 0 && $hold >= 0 && ![llength $shift_cells] && !$clock_fixes} {
+  puts "eco: no violation, the routed database is kept"
+  keep_routed
+  exit
+}
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+set_dont_use $hold_cells
 
 # Only new and resized cells may move in legalization
 set locked {}
