@@ -18,17 +18,20 @@ and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
 slot between decode and rename. It is not yet signed off. The figures below
-come from run P7, the latest routed layout, built with the flow of commit
-49cf67a. Each table names the run and the script that wrote it, and the
-tables are written again on every run that is handed off.
+come from run P9, the closing run, whose RTL has the window depth W = 10 and
+whose layout was built with the flow of commit 4a0257b. The figures of the
+sign-off command come from the sign-off run S6 of P9. Each table names the run
+and the script that wrote it, and the tables are written again on every run
+that is handed off. The misses of run P9 are the idle power of section 3 and
+the hold time of three lookup address inputs at FF in section 8.2.
 
-The outline is given below.
+The outline of run P9 (flow commit 4a0257b) is given below.
 
 ==========================  ==========================================
-Item                        Value (run P7)
+Item                        Value
 ==========================  ==========================================
-outline                     331.56 um (east to west) by 165.78 um
-die area                    54,966 um2
+outline                     333.18 um (east to west) by 166.59 um
+die area                    55,504 um2
 standard-cell rows          2.16 um inside the outline on every side
 signal layers               M1 to M7
 supply layers               M8 and M9
@@ -46,49 +49,52 @@ of the north edge. Positions along an edge are measured from the south-west
 corner of the outline, as x on the north and south edges and as y on the
 west and east edges.
 
-The table gives the pins of each edge in run P7 (flow commit 49cf67a).
+The table gives the pins of each edge in run P9 (flow commit 4a0257b).
 
 =====  =====  ====  ================  ===========
 Edge   Layer  Pins  Span (um)         Least pitch
 =====  =====  ====  ================  ===========
-north  M5     548   100.96 to 295.84  0.096 um
-west   M4     50    92.41 to 111.32   0.096 um
-south  M5     409   83.77 to 295.93   0.096 um
-east   M4     150   2.17 to 133.02    0.096 um
+north  M5     548   102.59 to 299.48  0.096 um
+west   M4     50    88.48 to 118.33   0.096 um
+south  M5     409   84.54 to 297.28   0.096 um
+east   M4     150   2.17 to 133.12    0.096 um
 =====  =====  ====  ================  ===========
 
 The pin placer put each bit beside the logic that it reaches, so no bus is
 in bit order within its span, and the abstract gives the place of every pin.
-The table gives the span of each port and bus in run P7 (flow commit
-49cf67a).
+The table gives the span of each port and bus in run P9 (flow commit
+4a0257b).
 
 =====  ========================================  ================
 Edge   Ports                                     Span (um)
 =====  ========================================  ================
-north  ``dg_addr[47:0]``                         100.96 to 232.09
-north  ``hint_block[41:0]``                      103.16 to 147.42
-north  ``clk``                                   165.80
-north  ``dg_ready``, ``dg_valid``,               224.22 to 227.68
+north  ``hint_block[41:0]``                      102.59 to 144.25
+north  ``dg_addr[47:0]``                         106.04 to 239.68
+north  ``clk``                                   166.57
+north  ``dg_ready``, ``dg_valid``,               229.60 to 234.01
        ``hint_valid``
-north  ``dg_uop[383:0]``                         224.32 to 295.84
-north  ``dg_slot_valid[5:0]``                    226.24 to 233.34
-north  ``hint_bits[63:0]``                       226.81 to 260.22
-west   ``lk_addr[47:0]``, ``lk_valid``           92.41 to 111.32
-west   ``lk_ready``                              105.95
-south  ``ln_uops[127:0]``, below chunk 0         83.77 to 96.92
-south  ``ln_uops[255:128]``, below chunk 1       180.06 to 195.90
-south  ``ln_uops[383:256]``, below chunk 2       282.97 to 295.93
-south  ``ln_entry[5:0]``                         116.22 to 192.92
-south  ``ln_len``, ``ln_slot_valid``,            180.16 to 198.68
-       ``ln_exit``, ``ln_valid``, ``ln_hit``
-east   ``paddr[11:0]``, ``pwdata[31:0]``         2.17 to 91.93
+north  ``dg_uop[383:0]``                         230.84 to 299.48
+north  ``dg_slot_valid[5:0]``                    231.04 to 235.64
+north  ``hint_bits[63:0]``                       245.92 to 269.63
+west   ``lk_addr[47:0]``                         88.48 to 109.21
+west   ``lk_valid``, ``lk_ready``                118.04 to 118.33
+south  ``ln_uops[127:0]``, below chunk 0         84.54 to 98.17
+south  ``ln_valid``                              116.99
+south  ``ln_entry[5:0]``, ``ln_exit[7:0]``,      181.98 to 197.44
+       ``ln_slot_valid[5:0]``, ``ln_len[2:0]``
+south  ``ln_uops[255:128]``, below chunk 1       182.27 to 197.15
+south  ``ln_hit``                                216.16
+south  ``ln_uops[383:256]``, below chunk 2       283.93 to 297.28
+east   ``paddr[11:0]``, ``pwdata[31:0]``         2.17 to 106.62
 east   ``scan_in[31:0]``                         4.96 to 7.93
-east   ``prdata[31:0]``, ``pslverr``             39.52 to 90.97
-east   ``pclk``                                  40.57
-east   ``pwrite``, ``penable``, ``psel``,        89.53 to 92.51
-       ``pready``, ``rst_n``, ``presetn``
-east   ``scan_en``, ``scan_mode``                98.17 to 98.27
-east   ``scan_out[31:0]``                        130.04 to 133.02
+east   ``prdata[31:0]``, ``pslverr``             55.74 to 101.82
+east   ``pclk``                                  59.77
+east   ``psel``, ``pwrite``, ``penable``,        91.36 to 92.70
+       ``pready``, ``presetn``
+east   ``scan_en``                               105.76
+east   ``rst_n``                                 116.89
+east   ``scan_mode``                             130.04
+east   ``scan_out[31:0]``                        130.14 to 133.12
 =====  ========================================  ================
 
 3. Supply
@@ -98,28 +104,28 @@ The block's supply pins are the straps of its M8 and M9 mesh. The core's grid
 lands on the M9 straps, which run north to south across the block. Each core
 M9 strap over the block must lie on a block strap of its own net and continue
 it beyond the outline. The M8 straps run east to west under them and end
-inside the outline. The table gives the straps of run P7 (flow commit
-49cf67a), with the position of each strap's west or south edge.
+inside the outline. The table gives the straps of run P9 (flow commit
+4a0257b), with the position of each strap's west or south edge.
 
 ====  =====  ===========  =====  =====  ==================  ================
 Net   Layer  Direction    Width  Pitch  Positions (um)      Extent (um)
 ====  =====  ===========  =====  =====  ==================  ================
 VDD   M9     north-south  1.6    21.6   x = 8.56 + 21.6 k,  y 2.151 to
-                                        k = 0 to 14         163.629
+                                        k = 0 to 14         164.439
 VSS   M9     north-south  1.6    21.6   x = 5.36 + 21.6 k,  y 2.151 to
-                                        k = 0 to 14         163.629
+                                        k = 0 to 15         164.439
 VDD   M8     east-west    1.6    21.6   y = 8.56 + 21.6 k,  x 4.976 to
                                         k = 0 to 7          329.52
 VSS   M8     east-west    1.6    21.6   y = 5.36 + 21.6 k,  x 3.888 to
-                                        k = 0 to 7          328.432
+                                        k = 0 to 7          330.96
 ====  =====  ===========  =====  =====  ==================  ================
 
 The static drop limit of 3% per rail (19 mV at 0.63 V) covers the core's grid
 and the block together, since their drops add. The block's own drop,
 measured from its M9 straps with every strap as a source, is 2.20% on VDD and
-2.18% on VSS (run P7, flow commit 49cf67a, sign-off run S5, estimate). The block therefore takes
-2.2% of the limit, and the core's grid must bring each rail to the M9 straps
-within 0.8% (5.0 mV).
+2.15% on VSS (run P9, flow commit 4a0257b, sign-off run S6, estimate). The
+block therefore takes 2.2% of the limit, and the core's grid must bring each
+rail to the M9 straps within 0.8% (5.0 mV).
 
 The power figures are listed below. The macro figures are the estimates that
 the grid was designed for.
@@ -130,14 +136,17 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        21.7 mW at TT, estimate (run P7, flow
-                                 commit 49cf67a)
-standard cells, idle             2.9 mW at TT, estimate (run P7, flow
-                                 commit 49cf67a)
+standard cells, full load        23.3 mW at TT, estimate (run P9, flow
+                                 commit 4a0257b)
+standard cells, idle             4.0 mW at TT, estimate (run P9, flow
+                                 commit 4a0257b)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
-core runs from its loop buffer or waits on memory.
+core runs from its loop buffer or waits on memory. In run P9 (flow commit
+4a0257b) the idle power of the standard cells is 17.3% of their full-load
+power, which is over the specification's limit of 15%. This is a miss of the
+block.
 
 4. Keep-outs
 ============
@@ -173,31 +182,30 @@ Its tables follow, written by ``flow/clock_table.py``.
 
 The table gives the late arrival of the rising clock edge at every register
 and SRAM clock pin (the sinks), the skew between them and the largest slew at
-any pin of the tree, in ps, from ``make clock_report`` on run P7, flow commit
-49cf67a.
+any pin of the tree, in ps, from ``make clock_report`` on run P9, flow commit
+4a0257b.
 
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 Mode   Clock     Corner  Sinks  Min    Mean   Max    Skew  Slew
 =====  ========  ======  =====  =====  =====  =====  ====  ====
-func   ``clk``   SS      9,115  247.0  273.7  291.4  44.4  85.4
-func   ``clk``   FF      9,115  160.5  179.1  194.4  33.9  83.1
-func   ``pclk``  SS      76     78.8   84.0   90.6   11.8  37.5
-func   ``pclk``  FF      76     50.7   56.1   62.3   11.6  34.4
-shift  ``clk``   SS      9,115  247.0  273.7  291.4  44.4  85.4
-shift  ``clk``   FF      9,115  160.5  179.1  194.4  33.9  83.1
-shift  ``pclk``  SS      76     78.8   84.0   90.6   11.8  37.5
-shift  ``pclk``  FF      76     50.7   56.1   62.3   11.6  34.4
+func   ``clk``   SS      9,146  278.0  320.3  347.9  69.9  53.3
+func   ``clk``   FF      9,146  179.2  204.7  223.3  44.2  46.9
+func   ``pclk``  SS      76     72.9   75.1   77.7   4.8   28.1
+func   ``pclk``  FF      76     46.5   49.0   51.6   5.1   22.9
+shift  ``clk``   SS      9,146  278.0  320.3  347.9  69.9  53.3
+shift  ``clk``   FF      9,146  179.2  204.7  223.3  44.2  46.9
+shift  ``pclk``  SS      76     72.9   75.1   77.7   4.8   28.1
+shift  ``pclk``  FF      76     46.5   49.0   51.6   5.1   22.9
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 
 The report checks the slew at every pin of the clock tree against 60 ps, and
-counts a failure for each pin and corner over it. In run P7 it fails in each
-mode on 34 pins at SS and 20 at FF, up to 85.4 ps at SS. They are inputs of
-the last-level and padding buffers of the tree and the outputs of the six
-buffers at the fill queue macros. No register or SRAM clock pin is over the
-limit, and the largest slew at one is 51.6 ps at SS.
+counts a failure for each pin and corner over it. In run P9 no pin is over
+the limit in either mode. The largest slew is 53.3 ps at SS, at the input of
+the root buffer of the ``clk`` tree (``clkbuf_0_clk/A``), and the largest at
+a register or SRAM clock pin is 46.2 ps at SS.
 
 The table gives the failures of the report by kind, from ``make clock_report``
-on run P7, flow commit 49cf67a.
+on run P9, flow commit 4a0257b.
 
 =========  ====  =====
 Failure    func  shift
@@ -205,69 +213,69 @@ Failure    func  shift
 arrival    0     0
 latency    0     0
 skew       0     0
-slew       54    54
+slew       0     0
 structure  0     0
 =========  ====  =====
 
 The table gives the arrival at the port registers of each interface in ps, the
-same in func and shift, from ``make clock_report`` on run P7, flow commit
-49cf67a.
+same in func and shift, from ``make clock_report`` on run P9, flow commit
+4a0257b.
 
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 Interface        Clock     Registers  SS min  SS mean  SS max  FF min  FF mean  FF max
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
-``dg_*`` inputs  ``clk``   439        247.0   269.6    282.6   161.4   178.1    187.9
-``dg_ready``     ``clk``   1          261.9   261.9    261.9   170.6   170.6    170.6
-``hint_*``       ``clk``   107        258.3   273.3    287.6   167.8   179.6    185.9
-``lk_*`` inputs  ``clk``   49         258.5   272.5    283.9   171.5   181.9    190.2
-``lk_ready``     ``clk``   1          261.9   261.9    261.9   170.6   170.6    170.6
-``ln_*``         ``clk``   409        250.5   271.7    286.3   162.5   178.5    187.4
-APB              ``pclk``  52         78.8    82.8     86.9    50.7    54.9     59.2
-``scan_*``       ``clk``   62         256.0   273.4    284.6   166.4   179.0    191.4
-``scan_*``       ``pclk``  2          82.7    86.6     90.5    54.9    58.5     62.2
+``dg_*`` inputs  ``clk``   439        278.0   308.6    330.7   179.2   199.8    213.7
+``dg_ready``     ``clk``   1          303.7   303.7    303.7   188.3   188.3    188.3
+``hint_*``       ``clk``   107        303.7   317.7    333.6   196.8   204.5    214.4
+``lk_*`` inputs  ``clk``   49         282.6   311.3    326.1   182.2   202.3    212.7
+``lk_ready``     ``clk``   1          303.7   303.7    303.7   188.3   188.3    188.3
+``ln_*``         ``clk``   409        300.7   321.1    331.5   191.3   206.3    217.5
+APB              ``pclk``  52         72.9    74.7     77.7    46.5    48.6     51.6
+``scan_*``       ``clk``   62         297.8   319.3    338.7   193.5   204.1    214.7
+``scan_*``       ``pclk``  2          74.8    75.7     76.7    48.7    49.7     50.6
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 
 The table gives the arrival at every SRAM clock pin in ps, the same in func
-and shift, from ``make clock_report`` on run P7, flow commit 49cf67a.
+and shift, from ``make clock_report`` on run P9, flow commit 4a0257b.
 
 ===================================================  ====  =====  =====
 Instance                                             Pin   SS     FF
 ===================================================  ====  =====  =====
-``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   273.2  179.8
-``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   274.3  177.2
-``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   252.0  160.5
-``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   273.3  179.8
-``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   255.9  168.1
-``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   273.5  177.3
-``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   253.7  166.5
-``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   268.6  168.8
-``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   273.7  175.5
-``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   257.6  163.1
-``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   254.9  161.7
-``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   280.8  184.4
-``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  275.9  173.3
-``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  276.8  174.2
-``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  277.7  175.3
-``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  278.3  175.9
-``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  271.6  176.1
-``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  271.6  176.1
-``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  271.4  174.3
-``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  272.4  175.2
-``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  288.9  184.4
-``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  289.6  185.0
-``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  290.5  186.0
-``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  289.6  185.2
-``u_tag_array.g_way[0].u_tag.u_macro``               clk   278.1  183.7
-``u_tag_array.g_way[1].u_tag.u_macro``               clk   269.1  177.1
-``u_tag_array.g_way[2].u_tag.u_macro``               clk   291.4  194.4
-``u_tag_array.g_way[3].u_tag.u_macro``               clk   285.5  189.9
+``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   320.6  203.4
+``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   318.2  201.9
+``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   304.7  191.2
+``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   318.9  201.4
+``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   306.2  196.6
+``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   298.9  190.8
+``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   303.6  192.7
+``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   318.4  199.5
+``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   297.5  189.3
+``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   303.8  193.8
+``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   315.1  197.4
+``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   318.3  210.9
+``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  308.5  197.0
+``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  308.4  196.9
+``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  311.3  198.9
+``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  311.2  198.8
+``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  314.8  203.9
+``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  315.6  204.7
+``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  316.7  205.1
+``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  316.1  204.6
+``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  299.2  196.6
+``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  299.3  196.6
+``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  298.1  195.4
+``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  298.9  196.2
+``u_tag_array.g_way[0].u_tag.u_macro``               clk   301.7  194.9
+``u_tag_array.g_way[1].u_tag.u_macro``               clk   318.6  208.2
+``u_tag_array.g_way[2].u_tag.u_macro``               clk   318.3  202.9
+``u_tag_array.g_way[3].u_tag.u_macro``               clk   301.0  193.4
 ===================================================  ====  =====  =====
 
 The timing models count from the clock port instead, driven ideally and
-without derate. In them ``clk`` reaches the registers in 209.8 to 263.7 ps at
-SS and 142.6 to 179.8 ps at FF, and ``pclk`` in 62.0 to 77.2 ps at SS and
-42.1 to 55.6 ps at FF (rising edge, run P7, flow commit 49cf67a). Their mean arrival at the
-registers is given in section 8.
+without derate. In them ``clk`` reaches the registers in 245.5 to 310.2 ps at
+SS and 162.7 to 202.9 ps at FF, and ``pclk`` in 59.8 to 63.9 ps at SS and
+39.6 to 44.1 ps at FF (rising edge, run P9, flow commit 4a0257b). Their mean
+arrival at the registers is given in section 8.
 
 6. Resets
 =========
@@ -314,7 +322,7 @@ In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. In ``shift`` both
 are 1 and both clocks run at 100 MHz. The block's constraints hold both
 constant in each mode, and the core must do the same: ``scan_en`` reaches
 every flop and clock gate through a buffer tree, and the timing models give
-it up to 2,674.0 ps of setup to ``clk`` at SS (run P7, flow commit 49cf67a),
+it up to 2,044.0 ps of setup to ``clk`` at SS (run P9, flow commit 4a0257b),
 which no mode times.
 
 8. Port timing
@@ -359,38 +367,41 @@ core's own timing applies. Clock-to-output is read at the load of section
 port_budgets``).
 
 The table gives the worst arc of each interface in the timing models of run
-P7, flow commit 49cf67a, the budget that it must fit and the margin, in ps.
+P9, flow commit 4a0257b, the budget that it must fit and the margin, in ps.
 The budgets count from the clock port, with the mean arrival at the registers
-that the models give (240.3 ps for clk and 68.7 ps for pclk at SS and 161.3 ps
-for clk and 48.2 ps for pclk at FF).
+that the models give (284.3 ps for clk and 61.7 ps for pclk at SS and 185.7 ps
+for clk and 41.8 ps for pclk at FF).
 
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 Interface        Check            Ports  SS     SS      SS      FF     FF      FF
                                          model  budget  margin  model  budget  margin
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
-``dg_*`` inputs  setup            439    136.9  415.7   278.8   50.9   494.7   443.9
-``dg_*`` inputs  hold             439    141.3  230.3   88.9    109.0  151.3   42.3
-``dg_ready``     clock to output  1      456.2  866.3   410.1   271.6  787.3   515.7
-``hint_*``       clock to output  107    416.0  866.3   450.3   250.6  787.3   536.6
-``lk_*`` inputs  setup            49     -8.2   280.7   288.9   -36.1  359.7   395.8
-``lk_*`` inputs  hold             49     181.5  230.3   48.8    122.8  151.3   28.5
-``lk_ready``     clock to output  1      525.7  816.3   290.5   318.7  737.3   418.6
-``ln_*``         clock to output  409    518.2  816.3   298.1   307.7  737.3   429.6
-APB              setup            18     81.7   5896.3  5814.6  27.8   5916.8  5889.0
-APB              hold             18     -12.4  58.7    71.1    7.7    38.2    30.5
-APB              clock to output  34     231.1  6033.7  5802.6  133.2  6013.2  5880.0
-``scan_*``       setup            32     -9.7   5724.7  5734.4  5.7    5803.7  5798.0
-``scan_*``       hold             32     208.6  230.3   21.7    135.7  151.3   15.5
-``scan_*``       clock to output  32     540.3  6205.3  5664.9  339.4  6126.3  5786.9
+``dg_*`` inputs  setup            439    58.7   371.7   313.0   4.4    470.4   466.0
+``dg_*`` inputs  hold             439    184.0  274.3   90.4    136.4  175.7   39.3
+``dg_ready``     clock to output  1      473.3  910.3   437.0   278.0  811.6   533.7
+``hint_*``       clock to output  107    463.5  910.3   446.8   277.6  811.6   534.0
+``lk_*`` inputs  setup            49     -50.3  236.7   287.0   -57.2  335.4   392.5
+``lk_*`` inputs  hold             49     228.5  274.3   45.8    154.2  175.7   21.5
+``lk_ready``     clock to output  1      591.1  860.3   269.2   345.2  761.6   416.5
+``ln_*``         clock to output  409    586.5  860.3   273.8   369.5  761.6   392.1
+APB              setup            18     87.5   5903.3  5815.8  33.7   5923.2  5889.4
+APB              hold             18     -15.8  51.7    67.4    4.3    31.8    27.6
+APB              clock to output  34     218.5  6026.7  5808.2  119.5  6006.8  5887.3
+``scan_*``       setup            32     -43.2  5680.7  5723.9  -16.1  5779.4  5795.4
+``scan_*``       hold             32     217.4  274.3   56.9    -9.4   31.8    41.3
+``scan_*``       clock to output  32     609.2  6249.3  5640.1  396.3  6150.6  5754.3
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 
 Every arc of every port fits its budget at both corners.
 
 The sign-off command times the same ports on the block itself, with 5% OCV
-and the drivers of section 8.1. There ``scan_in[10]`` misses ``shift`` hold
-by 10.0 ps at SS (run P7, flow commit 49cf67a, sign-off run S5), which the model's nominal margin
-of 21.7 ps for the scan ports does not show. Every ``func`` port meets its
-budget there at every corner.
+and the drivers of section 8.1. There ``lk_addr[47]`` misses hold at FF by
+2.5 ps on its path to ``u_lookup.l1_addr[47]``, and ``lk_addr[41]`` and
+``lk_addr[44]`` miss by 0.4 and 0.2 ps, in both modes (run P9, flow commit
+4a0257b, sign-off run S6). The model's nominal margin of 21.5 ps for the
+``lk_*`` inputs does not show them, and each is a miss of the block. Every
+other port, the scan ports in ``shift`` included, meets its budget there at
+every corner.
 
 9. Hand-off views
 =================
@@ -433,7 +444,7 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 (``flow/views.tcl``), the run, and the mean clock arrival at the registers
 from which section 8.2 counts. The abstract opens with the same comment.
 
-The LEF and the two Liberty files of run P7 (flow commit 49cf67a) are
+The LEF and the two Liberty files of run P9 (flow commit 4a0257b) are
 committed under ``views/``.
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed

@@ -421,10 +421,12 @@ outputs of every buffer and gate, and every register and SRAM clock pin. The
 limit holds at SS, TT and FF in both modes, and the SDC states it with
 ``set_max_transition -clock_path``. The tree is built to meet it at SS, where
 wire delay is largest. A tree net whose loads see more than about 52 ps on
-placement parasitics has its loads grouped by four within 40 um, with a
-BUFx12 at each group away from the driver and BUFx12 repeaters at most 60 um
-apart leading to it, and a net whose loads all stand near its driver gets a
-larger driver.
+placement parasitics has its loads grouped by four within 40 um. Each group
+away from the driver gets BUFx16f repeaters evenly spaced on the way to it,
+at most 85 um apart, the last one driving the group, and a net whose loads
+all stand near its driver gets a larger driver. The ECO stage reads the slew again on the extracted layout
+and gives a net with a pin within 4 ps of the limit at SS the next larger
+driver, or a repeater halfway to a lone load behind a BUFx24.
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer (BUFx12) at its
