@@ -120,12 +120,13 @@ VSS   M8     east-west    1.6    21.6   y = 5.36 + 21.6 k,  x 3.888 to
                                         k = 0 to 7          330.96
 ====  =====  ===========  =====  =====  ==================  ================
 
-The static drop limit of 3% per rail (19 mV at 0.63 V) covers the core's grid
+The static drop limit of 3% per rail (21 mV of the 0.7 V supply that the
+static analysis uses) covers the core's grid
 and the block together, since their drops add. The block's own drop,
 measured from its M9 straps with every strap as a source, is 2.20% on VDD and
 2.15% on VSS (run P9, flow commit 4a0257b, sign-off run S6, estimate). The
 block therefore takes 2.2% of the limit, and the core's grid must bring each
-rail to the M9 straps within 0.8% (5.0 mV).
+rail to the M9 straps within 0.8% (5.6 mV).
 
 The power figures are listed below. The macro figures are the estimates that
 the grid was designed for.

@@ -378,7 +378,8 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1
 rails, straps on M5 and M6 over the logic and the macros, which join the
 macros' M4 supply pins, M7 straps, and an M8 and M9 mesh. The M9 straps are
 the block's supply pins and are fed from the core's grid. The static drop
-limit is 3% per rail, which is 19 mV at 0.63 V.
+limit is 3% per rail, which is 21 mV of the 0.7 V supply that the static
+analysis uses (sign-off run S6 reads 15.4 mV as 2.20%).
 
 Macro power is taken from the figures below, which are estimates.
 
