@@ -35,8 +35,8 @@ models and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Decode groups per cycle | 1.0 | 1.0 | bench, test=workload |
-| Lines out per cycle | 1.0 | 1.0 | bench, test=workload |
+| Decode groups per cycle | 1.0 | 1.0 | P9, S6 bench, test=workload |
+| Lines out per cycle | 1.0 | 1.0 | P9, S6 bench, test=workload |
 | Setup, func, SS, clk 1.111 ns | WNS >= 0 | +49.6 ps | P9, S6 |
 | Hold, func | >= 0 | -2.5 ps at FF, 3 endpoints (`lk_addr[47]` to `u_lookup.l1_addr[47]`); +7.4 ps at SS | P9, S6 |
 | Hold, shift | >= 0 | the same 3 endpoints at FF; every scan input met | P9, S6 |
@@ -106,7 +106,8 @@ supply, the clocks and the port budgets.
 Closed: specification and review table, reference model, full RTL at
 W = 10 (depth set at e194b4d on the sign-off command's placed cell count),
 testbench of twelve runs (all pass, coverage 99.1% of lines and 98.9% of
-branches, mutants 29 of 30 and 20 of 20 in control logic), the own gate idle
+branches, mutants 29 of 30 and 20 of 20 in control logic, all in sign-off
+run S6 of P9, flow commit 4a0257b), the own gate idle
 check that catches mutant 14, constraints for func and shift with the clock
 slew limit, and run P9 from a clean checkout: scan chains that flush through
 all 32 chains on the final netlist, a clock tree within the latency, skew
