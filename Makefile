@@ -143,13 +143,23 @@ check-targets-case: $(TARGETS_DB)
 	grep -q 'FAIL  hold buffers take' $(LOGS)/check_targets_case.log
 	grep -q 'FAIL  SLVT cells are' $(LOGS)/check_targets_case.log
 
-check-power: $(TARGETS_DB)
-	POWER_OUT=$(BUILD)/power tests/power/run.sh $(TARGETS_DB)
+# Activity of the full-load and idle windows, simulated once for each
+# database, so that the damaged case runs even when the check fails
+POWER_DIR := $(BUILD)/power/$(basename $(notdir $(TARGETS_DB)))
+POWER_VCDS := $(POWER_DIR)/full_pins.vcd $(POWER_DIR)/idle_pins.vcd
+
+$(POWER_VCDS) &: $(TARGETS_DB) tests/power/run.sh tests/power/ucf_power_tb.sv tests/power/vcd_pins.py
+	POWER_OUT=$(POWER_DIR) UCF_POWER_ACTIVITY_ONLY=1 tests/power/run.sh $(TARGETS_DB)
+
+check-power: $(POWER_VCDS)
+	UCF_CHECK_DB=$(TARGETS_DB) UCF_POWER_FULL_VCD=$(POWER_DIR)/full_pins.vcd \
+	  UCF_POWER_IDLE_VCD=$(POWER_DIR)/idle_pins.vcd \
+	  $(OPENROAD) -no_init -exit -threads 4 flow/check_power.tcl 2>&1 | tee $(POWER_DIR)/power.log
 
 # Idle power against a limit below the measured ratio must fail
-check-power-case: check-power
+check-power-case: $(POWER_VCDS)
 	UCF_CHECK_DB=$(TARGETS_DB) UCF_IDLE_LIMIT_PCT=5 \
-	  UCF_POWER_FULL_VCD=$(BUILD)/power/full_pins.vcd UCF_POWER_IDLE_VCD=$(BUILD)/power/idle_pins.vcd \
+	  UCF_POWER_FULL_VCD=$(POWER_DIR)/full_pins.vcd UCF_POWER_IDLE_VCD=$(POWER_DIR)/idle_pins.vcd \
 	  $(OPENROAD) -no_init -exit -threads 4 flow/check_power.tcl \
 	  > $(LOGS)/check_power_case.log 2>&1 && exit 1 || true
 	grep -q 'FAIL  idle standard-cell power' $(LOGS)/check_power_case.log

@@ -409,11 +409,21 @@ middle of its group and drives it without a buffer. About 650 leaf gates and
 the free registers then hang on one tree of BUFx24, BUFx16f and BUFx12, with
 repeaters at least every 60 um and BUFx12 at the last level. The free
 registers are grouped in the same way, at most 12 to a leaf buffer (BUFx6f)
-at the middle of each group. Branches that arrive early at SS are padded with
-delay buffers towards the latest one; where every branch below a tree net
-needs a buffer, one buffer at that net's root serves them all. An enable is
-thus timed at a gate whose clock comes one gate delay before its registers',
-and no enable path loses the depth of a tree. The enable of each RTL gate
+at the middle of each group. The buffer nearest above each branch within
+8 ps of the latest at SS is made one size larger, up to BUFx24 and up to
+three buffers above the branch, for up to three rounds; this lowers the
+latest arrival that the others are padded to. Branches that arrive early at
+SS are then padded with delay buffers (BUFx2) towards 10 ps under the latest;
+where every branch below a tree net needs a buffer, one buffer at that net's
+root serves them all. After the post-tree repair, a leaf gate's own pads are
+moved below it, between the gate and its registers, the last one a BUFx6f
+that drives the group. They move only as far as the gate's enable keeps
+25 ps of setup slack at SS, counting 35 ps a pad; the rest stay above the
+gate. A pad below a gate stops with it, so in idle only the tree above the
+leaf gates, the pads left above them and the branches of the free registers
+and macros run. An enable is thus timed at a gate whose clock comes one gate
+delay and its pads below ahead of its registers', and no enable path loses
+the depth of a tree. The enable of each RTL gate
 reaches its leaf gates through a buffer tree of its own (BUFx6f, at most 12
 loads a buffer, grouped by bisection like the gates).
 
@@ -425,9 +435,12 @@ wire delay is largest. A tree net whose loads see more than about 52 ps on
 placement parasitics has its loads grouped by four within 40 um. Each group
 away from the driver gets BUFx16f repeaters evenly spaced on the way to it,
 at most 85 um apart, the last one driving the group, and a net whose loads
-all stand near its driver gets a larger driver. The ECO stage reads the slew again on the extracted layout
-and gives a net with a pin within 4 ps of the limit at SS the next larger
-driver, or a repeater halfway to a lone load behind a BUFx24.
+all stand near its driver gets a larger driver. The ECO stage reads the
+slew again on the extracted layout and gives a net with a pin within 4 ps of
+the limit at SS the next larger driver, or a repeater halfway to a lone load
+behind a BUFx24. It routes those nets and extracts the layout again before
+it repairs setup and hold, so that the data repair reads the clock as
+routed.
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer (BUFx12) at its

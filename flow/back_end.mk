@@ -55,19 +55,23 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.md5
 
 # Repair on extracted parasitics of the routed database, with only the
 # touched nets routed again; a clean database passes through unchanged.
-# Extraction runs in a session of its own.
+# Extraction runs in sessions of its own: once on the routed database, and
+# again after the clock slew repair when that changed anything, so that the
+# setup and hold repair reads the clock as routed.
 INPUTS_eco := flow/eco.tcl $(BACK_END_SETUP)
 
 eco: $(BUILD)/eco.odb
 
+ECO_STEPS := extract clock extract_clock shift repair
+
 $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)
-	UCF_BUILD=$(BUILD) UCF_ECO_STEP=extract $(OPENROAD) -no_init -exit -threads $(THREADS) \
-	  flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1 || (tail -30 $(LOGS)/eco_extract.log; exit 1)
-	UCF_BUILD=$(BUILD) UCF_ECO_STEP=shift $(OPENROAD) -no_init -exit -threads $(THREADS) \
-	  flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1 || (tail -30 $(LOGS)/eco_shift.log; exit 1)
-	UCF_BUILD=$(BUILD) UCF_ECO_STEP=repair UCF_ECO_LOG=$(LOGS)/eco.log $(OPENROAD) -no_init -exit -threads $(THREADS) \
-	  flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
+	@for step in $(ECO_STEPS); do \
+	  echo "eco step $$step"; \
+	  UCF_BUILD=$(BUILD) UCF_ECO_STEP=$$step UCF_ECO_LOG=$(LOGS)/eco_$$step.log \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco.tcl > $(LOGS)/eco_$$step.log 2>&1 \
+	    || { tail -30 $(LOGS)/eco_$$step.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Fill and final views

@@ -735,13 +735,82 @@ foreach buffer $free_leaves {
   dict set branches [[$buffer findITerm A] getName] [list [$buffer findITerm A]]
 }
 
-set latest 0.0
-set earliest 1e9
-dict for {key iterms} $branches {
-  set mean [mean_arrival [branch_sinks $iterms] slow]
-  set latest   [expr {max($latest, $mean)}]
-  set earliest [expr {min($earliest, $mean)}]
+proc branch_spread {branches} {
+  set means {}
+  dict for {key iterms} $branches {
+    dict set means $key [mean_arrival [branch_sinks $iterms] slow]
+  }
+  return $means
 }
+
+# Every other branch is padded towards the latest, and in P9 the latest
+# were six lookup gates behind one BUFx12 last-level buffer driving eleven
+# gates (53 ps from its input to theirs): 347.9 ps at SS against the
+# latency limit of 350. For each branch within late_window of the latest,
+# the nearest clock buffer above it that is not yet a BUFx24 is made one
+# size larger, for up to three rounds, which lowers the padding target of
+# every branch. The walk goes up to late_depth buffers above the branch,
+# so that a buffer made larger does not leave its own driver with a slower
+# edge.
+set late_window 8.0
+set late_depth  3
+set late_sizes  {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set means [branch_spread $branches]
+set first_latest [tcl::mathfunc::max {*}[dict values $means]]
+for {set round 1} {$round <= 3} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set resized {}
+  dict for {key mean} $means {
+    if {$mean < $latest - $late_window} continue
+    set net [[lindex [dict get $branches $key] 0] getNet]
+    for {set depth 0} {$depth < $late_depth} {incr depth} {
+      set inst [net_driver $net]
+      if {$inst eq "" || [dict exists $resized [$inst getName]]} break
+      set size [lsearch $late_sizes [[$inst getMaster] getName]]
+      if {$size < 0} break
+      if {$size == [llength $late_sizes] - 1} {
+        set net [[$inst findITerm A] getNet]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $late_sizes [expr {$size + 1}]]]
+      dict set resized [$inst getName] [list $inst [lindex $late_sizes $size]]
+      puts [format "late branch %-44s %.1f ps: %s made %s" $key $mean [$inst getName] \
+        [lindex $late_sizes [expr {$size + 1}]]]
+      break
+    }
+  }
+  if {![dict size $resized]} break
+  estimate_parasitics -placement
+  set new_means [branch_spread $branches]
+  set new_latest [tcl::mathfunc::max {*}[dict values $new_means]]
+
+  # A larger buffer loads its driver more, and in a trial the second step
+  # to BUFx24 made the latest branch later (338.9 to 343.6 ps); a round
+  # that does not lower the latest is undone, and the resizing ends
+  if {$new_latest > $latest - 0.5} {
+    dict for {name item} $resized {
+      lassign $item inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    puts [format "late branches: round %d gave %.1f ps against %.1f, undone" $round $new_latest $latest]
+    estimate_parasitics -placement
+    break
+  }
+  set means $new_means
+}
+detailed_placement
+set latest   [tcl::mathfunc::max {*}[dict values $means]]
+set earliest [tcl::mathfunc::min {*}[dict values $means]]
+puts [format "latest branch before and after resizing: %.1f and %.1f ps" $first_latest $latest]
 puts [format "register branches: %d, mean arrivals %.1f to %.1f ps" [dict size $branches] $earliest $latest]
 
 # Registers that capture a clk input port
@@ -921,6 +990,123 @@ detailed_placement
 
 pad_branches $branches $padding_target $early
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Padding below the leaf gates
+# ----------------------------------------------------------------------------
+
+# Padding ahead of a leaf gate runs with the clock while the gate is closed:
+# in P9 the 878 BUFx2 and 46 BUFx12 pads drew 1.85 of the 4.05 mW of idle
+# standard-cell power, 17.33% of full load against 15% (make check-power).
+# A pad between the gate and its registers delays them as much but stops
+# with the gate. It makes the gate's own clock that much earlier, which
+# shortens the setup of its enable, so a gate's pads go below it only as far
+# as its ENA setup slack at SS stays at least below_margin; the rest stay
+# above. The last pad below drives the gate's registers, as the gate did,
+# so it is a leaf buffer of the free registers' size; the others are BUFx2.
+set below_margin  25.0
+set below_step    35.0
+set below_last    BUFx6f_ASAP7_75t_L
+set below_count   0
+
+# Pads that drive the gate's clock pin alone, nearest the gate first
+proc pads_above {gate} {
+  set pads {}
+  set iterm [$gate findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} break
+    if {[[$driver getMaster] getName] ne $::clock_delay_buffer} break
+    lappend pads $driver
+    set iterm [$driver findITerm A]
+  }
+  return $pads
+}
+
+proc pad_below {gate count} {
+  set block  [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set loads  [lmap iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  lassign [$gate getLocation] x y
+  set net $output
+  for {set i 1} {$i <= $count} {incr i} {
+    set master [expr {$i == $count ? $::below_last : $::clock_delay_buffer}]
+    set index  [incr ::below_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_late_$index]
+    set below  [odb::dbNet_create $block clock_late_${index}_net]
+    $below setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $below
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $below
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc enable_slacks {} {
+  set slacks {}
+  foreach path_end [find_timing_paths -to [lmap gate $::leaf_gates {get_pins [$gate getName]/ENA}] \
+                      -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [[$path_end vertex] pin]] [expr {1e12 * [$path_end slack]}]
+  }
+  return $slacks
+}
+
+proc pad_below_gates {} {
+  estimate_parasitics -placement
+  set enable_slack [enable_slacks]
+  set moved 0
+  set kept  0
+  set gates_below 0
+  set rooms {}
+  foreach gate $::leaf_gates {
+    set pads [pads_above $gate]
+    if {![llength $pads]} continue
+    set pin [$gate getName]/ENA
+    if {![dict exists $enable_slack $pin]} { error "no setup path ends at $pin" }
+    set room [expr {int(floor(([dict get $enable_slack $pin] - $::below_margin) / $::below_step))}]
+    set count [expr {max(0, min([llength $pads], $room))}]
+    dict incr rooms [expr {min(max($room, 0), 4)}]
+    incr kept [expr {[llength $pads] - $count}]
+    if {$count == 0} continue
+    foreach pad [lrange $pads 0 [expr {$count - 1}]] {
+      bypass_buffer $pad
+    }
+    pad_below $gate $count
+    incr moved $count
+    incr gates_below
+  }
+  detailed_placement
+  puts "padding below leaf gates: $moved pads below $gates_below gates, $kept left above for enable setup"
+  foreach room [lsort -integer [dict keys $rooms]] {
+    puts "  gates with pads above and room for $room pads below: [dict get $rooms $room]"
+  }
+
+  estimate_parasitics -placement
+  set spread {}
+  dict for {key iterms} $::branches {
+    lappend spread [mean_arrival [branch_sinks $iterms] slow]
+  }
+  puts [format "branch means with padding below the gates: %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+  set worst 1e9
+  dict for {pin slack} [enable_slacks] { set worst [expr {min($worst, $slack)}] }
+  puts [format "worst leaf gate enable setup at SS: %.1f ps" $worst]
+  report_tree_slew below
+}
+
 report_tree_slew padded
 write_db $build/cts_registers.odb
 report_clock_latency -clocks clk > $build/reports/cts_registers.latency.rpt
@@ -942,6 +1128,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+
+# Pads go below the gates on repaired enables, and the enables that this
+# leaves short are repaired again
+pad_below_gates
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 
 # A hold miss that the buffer budget cannot cover is left for the routed

@@ -2,22 +2,38 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 
-# Three sessions (UCF_ECO_STEP). "extract" reads the routed database, extracts
-# it and writes detail_route.spef. "shift" reads it with that SPEF in shift
-# and puts delay cells ahead of scan inputs short of hold. "repair" reads
-# that database in func, repairs, and routes only the nets that either
-# session touched. Extraction drops the router's patches from the database
-# of its session, so the sessions that save never extract.
+# Five sessions (UCF_ECO_STEP), each reading the database the one before it
+# saved:
+#   extract        detail_route.odb  extracts it, writes detail_route.spef
+#   clock          detail_route.odb  repairs clock slew on that SPEF, routes
+#                                    the touched nets, saves eco_clock.odb
+#   extract_clock  eco_clock.odb     extracts it again, writes eco_clock.spef
+#                                    (a copy of detail_route.spef when the
+#                                    clock session changed nothing)
+#   shift          eco_clock.odb     in shift, puts delay cells ahead of scan
+#                                    inputs short of hold, saves eco_shift.odb
+#   repair         eco_shift.odb     setup and hold repair in func, routes
+#                                    the nets that it or the shift session
+#                                    touched, saves eco.odb
+# The clock repair changes the clock arrival of every register behind a
+# repaired net, and in one session with the data repair its new nets had no
+# parasitics: hold at FF was repaired on a clock 2.5 ps earlier than the
+# routed one (P9, sign-off S6: lk_addr[47] to u_lookup.l1_addr[47], behind
+# a repeater put on the input wire of clkbuf_free_10). The data repair
+# therefore reads the extracted clock repair. Extraction drops the router's
+# patches from the database of its session, so the sessions that save never
+# extract.
 
 source flow/back_end.tcl
 set ::clock_tree_built 1
 set step $::env(UCF_ECO_STEP)
-if {$step eq "shift"} {
-  open_back_end detail_route shift
-} elseif {$step eq "repair"} {
-  open_back_end eco_shift
-} else {
-  open_back_end detail_route
+switch -- $step {
+  extract       { open_back_end detail_route }
+  clock         { open_back_end detail_route }
+  extract_clock { open_back_end eco_clock }
+  shift         { open_back_end eco_clock shift }
+  repair        { open_back_end eco_shift }
+  default       { error "eco: unknown step $step" }
 }
 set_propagated_clock [all_clocks]
 rename_clashing_nets
@@ -36,14 +52,34 @@ proc worst_slack {side} {
 # Extraction
 # ----------------------------------------------------------------------------
 
-if {$step eq "extract"} {
+proc clock_fix_count {} {
+  set handle [open $::build/eco_clock.fixes]
+  set count [string trim [read $handle]]
+  close $handle
+  if {![string is integer -strict $count]} { error "eco: eco_clock.fixes holds '$count'" }
+  return $count
+}
+
+if {$step eq "extract" || $step eq "extract_clock"} {
+  if {$step eq "extract"} {
+    set spef $build/detail_route.spef
+    set label eco_initial
+  } else {
+    set spef $build/eco_clock.spef
+    set label eco_clock
+    if {[clock_fix_count] == 0} {
+      file copy -force $build/detail_route.spef $spef
+      puts "eco: no clock repair, detail_route.spef serves"
+      exit
+    }
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $build/detail_route.spef
+  write_spef $spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/detail_route.spef
+    read_spef -corner $corner $spef
   }
-  report_corners eco_initial
+  report_corners $label
   exit
 }
 
@@ -51,8 +87,9 @@ if {$step eq "extract"} {
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+set spef [expr {$step eq "clock" ? "$build/detail_route.spef" : "$build/eco_clock.spef"}]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/detail_route.spef
+  read_spef -corner $corner $spef
 }
 
 # ----------------------------------------------------------------------------
@@ -133,14 +170,11 @@ if {$step eq "shift"} {
   exit
 }
 
-proc keep_routed {} {
-  file copy -force $::build/detail_route.odb $::build/eco.odb
-  file mtime $::build/eco.odb [clock seconds]
+# A session whose changes are not kept passes its input database on
+proc keep_routed {input output} {
+  file copy -force $::build/$input.odb $::build/$output.odb
+  file mtime $::build/$output.odb [clock seconds]
 }
-
-set handle [open $build/eco_shift.cells]
-set shift_cells [split [string trim [read $handle]] \n]
-close $handle
 
 # ----------------------------------------------------------------------------
 # Clock slew
@@ -215,79 +249,61 @@ proc repair_clock_slew {} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Changes and their routing
 # ----------------------------------------------------------------------------
 
-set setup [worst_slack max]
-set hold  [worst_slack min]
-puts [format "eco: extracted setup %.1f ps, hold %.1f ps" [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
-
-# Cells and places before the repair, so that only the nets of new, resized
-# or moved cells lose their wires
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-set clock_fixes 0
-for {set round 1} {$round <= 3} {incr round} {
-  set fixes [repair_clock_slew]
-  incr clock_fixes $fixes
-  if {!$fixes} break
-}
-puts "eco: $clock_fixes clock net repairs for slew"
-if {$setup >= 0 && $hold >= 0 && ![llength $shift_cells] && !$clock_fixes} {
-  puts "eco: no violation, the routed database is kept"
-  keep_routed
-  exit
-}
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-set_dont_use $hold_cells
-
-# Only new and resized cells may move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Cells and places before a session's changes, so that only the nets of
+# new, resized or moved cells lose their wires
+proc snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  return $before
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+# Only new and resized cells may move in legalization; the nets of every
+# new, resized or moved cell, and of the extra cells named, lose their wires
+proc legalize_changes {before extra_cells} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-foreach name $shift_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco: shift delay cell $name is missing" }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: $changed cells new, resized or moved; [dict size $touched] nets routed again"
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 
-global_route -end_incremental
-global_connect
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach name $extra_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: cell $name is missing" }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: $changed cells new, resized or moved; [dict size $touched] nets routed again"
+}
 
 # The router can stop on a pin of an untouched net that has lost its
 # access point beside a new cell (DRT-1231). The pins are read from this
@@ -306,11 +322,11 @@ proc clear_net {net reason} {
 }
 
 proc route_eco {} {
-  global build block route_attempts log_file
+  global build block route_attempts log_file step
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {
       detailed_route \
-        -output_drc $build/reports/eco.drc.rpt \
+        -output_drc $build/reports/eco_$step.drc.rpt \
         -verbose 1
     } message]} break
     if {![string match *DRT-1231* $message] || $attempt >= $route_attempts} {
@@ -336,24 +352,92 @@ proc route_eco {} {
 # The router leaves untouched wires in place, so a short against one of them
 # can stand through every iteration (P5: 107 markers). The nets named in the
 # markers lose their wires and are routed again, up to clear_rounds times.
-set clear_rounds 3
-set violations [route_eco]
-for {set round 1} {$violations > 0 && $round <= $clear_rounds} {incr round} {
-  set handle [open $build/reports/eco.drc.rpt]
-  set report [read $handle]
-  close $handle
-  set cleared 0
-  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
-    incr cleared [clear_net [$block findNet $name] "marker, round $round"]
-  }
-  puts "eco: round $round, $violations markers, $cleared nets cleared"
-  if {!$cleared} break
+proc route_changes {} {
+  global build block step
+  global_route -end_incremental
+  global_connect
+  set clear_rounds 3
   set violations [route_eco]
+  for {set round 1} {$violations > 0 && $round <= $clear_rounds} {incr round} {
+    set handle [open $build/reports/eco_$step.drc.rpt]
+    set report [read $handle]
+    close $handle
+    set cleared 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+      incr cleared [clear_net [$block findNet $name] "marker, round $round"]
+    }
+    puts "eco: round $round, $violations markers, $cleared nets cleared"
+    if {!$cleared} break
+    set violations [route_eco]
+  }
+  puts "eco $step violations: $violations"
+  return $violations
 }
-puts "eco violations: $violations"
+
+set setup [worst_slack max]
+set hold  [worst_slack min]
+puts [format "eco %s: extracted setup %.1f ps, hold %.1f ps" $step [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+
+# ----------------------------------------------------------------------------
+# Clock slew session
+# ----------------------------------------------------------------------------
+
+if {$step eq "clock"} {
+  set before [snapshot]
+  global_route -start_incremental
+  set clock_fixes 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set fixes [repair_clock_slew]
+    incr clock_fixes $fixes
+    if {!$fixes} break
+  }
+  puts "eco: $clock_fixes clock net repairs for slew"
+  set kept_fixes 0
+  if {!$clock_fixes} {
+    puts "eco clock: no clock net over the margin, the routed database is kept"
+    keep_routed detail_route eco_clock
+  } else {
+    legalize_changes $before {}
+    set violations [route_changes]
+    if {$violations > 0} {
+      puts "eco clock: $violations routing violations remain, so the routed database is kept and the slew misses stand"
+      keep_routed detail_route eco_clock
+    } else {
+      save_stage eco_clock
+      set kept_fixes $clock_fixes
+    }
+  }
+  set handle [open $build/eco_clock.fixes w]
+  puts $handle $kept_fixes
+  close $handle
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Setup and hold session
+# ----------------------------------------------------------------------------
+
+set handle [open $build/eco_shift.cells]
+set shift_cells [split [string trim [read $handle]] \n]
+close $handle
+
+if {$setup >= 0 && $hold >= 0 && ![llength $shift_cells]} {
+  puts "eco: no violation, the routed database is kept"
+  keep_routed eco_shift eco
+  exit
+}
+set before [snapshot]
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+set_dont_use $hold_cells
+legalize_changes $before $shift_cells
+
+set violations [route_changes]
 if {$violations > 0} {
-  puts "eco: $violations routing violations remain, so the routed database is kept and the misses stand"
-  keep_routed
+  puts "eco: $violations routing violations remain, so the clock session's database is kept and the misses stand"
+  keep_routed eco_clock eco
   exit
 }
 save_stage eco

@@ -104,6 +104,13 @@ for window in full idle; do
     || { echo "FAIL  $window activity not converted"; exit 1; }
 done
 
+# With UCF_POWER_ACTIVITY_ONLY=1 the script ends here, leaving the activity
+# files for make check-power and its damaged case
+if [[ ${UCF_POWER_ACTIVITY_ONLY:-0} == 1 ]]; then
+  echo "activity written: $out/full_pins.vcd $out/idle_pins.vcd"
+  exit 0
+fi
+
 # Power of each window
 UCF_CHECK_DB=$database UCF_POWER_FULL_VCD=$out/full_pins.vcd UCF_POWER_IDLE_VCD=$out/idle_pins.vcd \
   openroad -no_init -no_splash -exit -threads 4 flow/check_power.tcl 2>&1 | tee "$out/power.log"
