@@ -136,15 +136,26 @@ fail on the current RTL, so the five cycles are exact. Each of the two targets
 takes about 15 s on three cores, most of it the Verilator build. Both are part
 of ``make test`` and of the own checks of ``make signoff``.
 
-The table gives the counts of the sign-off draws as they stand. Seeds 1 and 2
-were not run again on W = 10.
+The table gives the counts of the sign-off draws on the RTL at W = 10
+(commit e194b4d; the RTL has not changed since). Seeds 1 and 2 were run
+again at W = 10 from the project's root, each with its own output folder
+and three cores:
+
+.. code-block:: sh
+
+   signoff run signoff/ucf.toml --only mutants --seed 1 -j 3 --out build/signoff/mut_s1
+   signoff run signoff/ucf.toml --only mutants --seed 2 -j 3 --out build/signoff/mut_s2
+
+Both passed, in 287 s and 290 s. Over all modules, seed 1 proved one
+mutant equivalent and set one aside by rule, and seed 2 proved two
+equivalent and set one aside; in control logic each proved one equivalent.
 
 ======  ===========  ===========  ===========  ==========================================
 Seed    Depth        All          Control      Survivors
 ======  ===========  ===========  ===========  ==========================================
 0       W = 10       29 of 30     20 of 20     mutant 14, which fails the gate idle check
-1       W = 8        30 of 30     20 of 20     none
-2       W = 8        29 of 30     20 of 20     mutant 8 (section 4)
+1       W = 10       30 of 30     20 of 20     none
+2       W = 10       29 of 30     20 of 20     mutant 8 (section 4)
 ======  ===========  ===========  ===========  ==========================================
 
 4. Remaining survivors
@@ -159,7 +170,8 @@ power-up state with the lookup valids at 0 and other bits set, which no bench
 run can produce. The four-state reset simulation (Icarus) does not show it
 either, because an unknown gated clock still gives a rising edge there. Of the
 two runs of this draw on W = 8 after the replacement change, the first set
-this mutant aside by rule and the second left it a survivor.
+this mutant aside by rule and the second left it a survivor, as did the run
+at W = 10.
 
 5. Not checked
 ==============
