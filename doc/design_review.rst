@@ -90,9 +90,9 @@ The table gives each case, its severity, its fix and the run that covers it.
 
 Findings 8 and 9 first rested on the estimates in the Boerne-UCF design
 specification, sections 11 and 13. Finding 8 is now covered by the full
-passes P6 to P9, which check hold at FF with the delay cells in place; in
-the closing run P9 (sign-off run S6) every macro input meets hold at FF, and
-the one hold miss lies on three ``lk_addr`` inputs (``runs/closure.rst``).
+passes P6 to P10, which check hold at FF with the delay cells in place; in
+the closing run P10 (sign-off run S7) every macro input meets hold at FF,
+the nearest by 1.4 ps (``runs/closure.rst``).
 Finding 9 is covered by the trial synthesis record, whose placements at
 W = 8, 10 and 12 set W = 10.
 

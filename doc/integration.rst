@@ -17,13 +17,14 @@ behaviour at the ports is defined in the Boerne-UCF interface specification
 and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
-slot between decode and rename. It is not yet signed off. The figures below
-come from run P9, the closing run, whose RTL has the window depth W = 10 and
-whose layout was built with the flow of commit 4a0257b. The figures of the
-sign-off command come from the sign-off run S6 of P9. Each table names the run
-and the script that wrote it, and the tables are written again on every run
-that is handed off. The misses of run P9 are the idle power of section 3 and
-the hold time of three lookup address inputs at FF in section 8.2.
+slot between decode and rename. The figures below come from run P10, the
+closing run, whose RTL has the window depth W = 10 and whose layout was
+built with the flow of commit 3189703. The figures of the sign-off command
+come from the sign-off run S7 of P10. Each table names the run and the
+script that wrote it, and the tables are written again on every run that is
+handed off. The outline, the pins and the straps are those of run P9, flow
+commit 4a0257b: P10 ran the same stages up to detailed placement and gave
+the same database.
 
 The outline of run P9 (flow commit 4a0257b) is given below.
 
@@ -124,7 +125,7 @@ The static drop limit of 3% per rail (21 mV of the 0.7 V supply that the
 static analysis uses) covers the core's grid
 and the block together, since their drops add. The block's own drop,
 measured from its M9 straps with every strap as a source, is 2.20% on VDD and
-2.15% on VSS (run P9, flow commit 4a0257b, sign-off run S6, estimate). The
+2.15% on VSS (run P10, flow commit 3189703, sign-off run S7, estimate). The
 block therefore takes 2.2% of the limit, and the core's grid must bring each
 rail to the M9 straps within 0.8% (5.6 mV).
 
@@ -137,17 +138,16 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        23.3 mW at TT, estimate (run P9, flow
-                                 commit 4a0257b)
-standard cells, idle             4.0 mW at TT, estimate (run P9, flow
-                                 commit 4a0257b)
+standard cells, full load        24.0 mW at TT, estimate (run P10, flow
+                                 commit 3189703)
+standard cells, idle             3.1 mW at TT, estimate (run P10, flow
+                                 commit 3189703)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
-core runs from its loop buffer or waits on memory. In run P9 (flow commit
-4a0257b) the idle power of the standard cells is 17.3% of their full-load
-power, which is over the specification's limit of 15%. This is a miss of the
-block.
+core runs from its loop buffer or waits on memory. In run P10 (flow commit
+3189703) the idle power of the standard cells is 12.85% of their full-load
+power, within the specification's limit of 15%.
 
 4. Keep-outs
 ============
@@ -183,30 +183,31 @@ Its tables follow, written by ``flow/clock_table.py``.
 
 The table gives the late arrival of the rising clock edge at every register
 and SRAM clock pin (the sinks), the skew between them and the largest slew at
-any pin of the tree, in ps, from ``make clock_report`` on run P9, flow commit
-4a0257b.
+any pin of the tree, in ps, from ``make clock_report`` on run P10, flow commit
+3189703.
 
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 Mode   Clock     Corner  Sinks  Min    Mean   Max    Skew  Slew
 =====  ========  ======  =====  =====  =====  =====  ====  ====
-func   ``clk``   SS      9,146  278.0  320.3  347.9  69.9  53.3
-func   ``clk``   FF      9,146  179.2  204.7  223.3  44.2  46.9
-func   ``pclk``  SS      76     72.9   75.1   77.7   4.8   28.1
+func   ``clk``   SS      9,146  274.9  309.5  330.6  55.7  53.6
+func   ``clk``   FF      9,146  175.8  200.3  214.4  38.6  47.0
+func   ``pclk``  SS      76     73.0   75.2   77.7   4.7   28.1
 func   ``pclk``  FF      76     46.5   49.0   51.6   5.1   22.9
-shift  ``clk``   SS      9,146  278.0  320.3  347.9  69.9  53.3
-shift  ``clk``   FF      9,146  179.2  204.7  223.3  44.2  46.9
-shift  ``pclk``  SS      76     72.9   75.1   77.7   4.8   28.1
+shift  ``clk``   SS      9,146  274.9  309.5  330.6  55.7  53.6
+shift  ``clk``   FF      9,146  175.8  200.3  214.4  38.6  47.0
+shift  ``pclk``  SS      76     73.0   75.2   77.7   4.7   28.1
 shift  ``pclk``  FF      76     46.5   49.0   51.6   5.1   22.9
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 
 The report checks the slew at every pin of the clock tree against 60 ps, and
-counts a failure for each pin and corner over it. In run P9 no pin is over
-the limit in either mode. The largest slew is 53.3 ps at SS, at the input of
-the root buffer of the ``clk`` tree (``clkbuf_0_clk/A``), and the largest at
-a register or SRAM clock pin is 46.2 ps at SS.
+counts a failure for each pin and corner over it. In run P10 no pin is over
+the limit in either mode. The largest slew is 53.6 ps at SS, at the output
+of the clock buffer of a fill queue macro
+(``clkbuf_u_fill_queue_g_slot_4__u_column_u_macro/Y``), and the largest at
+a register or SRAM clock pin is 45.0 ps at SS.
 
 The table gives the failures of the report by kind, from ``make clock_report``
-on run P9, flow commit 4a0257b.
+on run P10, flow commit 3189703.
 
 =========  ====  =====
 Failure    func  shift
@@ -219,64 +220,64 @@ structure  0     0
 =========  ====  =====
 
 The table gives the arrival at the port registers of each interface in ps, the
-same in func and shift, from ``make clock_report`` on run P9, flow commit
-4a0257b.
+same in func and shift, from ``make clock_report`` on run P10, flow commit
+3189703.
 
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 Interface        Clock     Registers  SS min  SS mean  SS max  FF min  FF mean  FF max
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
-``dg_*`` inputs  ``clk``   439        278.0   308.6    330.7   179.2   199.8    213.7
-``dg_ready``     ``clk``   1          303.7   303.7    303.7   188.3   188.3    188.3
-``hint_*``       ``clk``   107        303.7   317.7    333.6   196.8   204.5    214.4
-``lk_*`` inputs  ``clk``   49         282.6   311.3    326.1   182.2   202.3    212.7
-``lk_ready``     ``clk``   1          303.7   303.7    303.7   188.3   188.3    188.3
-``ln_*``         ``clk``   409        300.7   321.1    331.5   191.3   206.3    217.5
-APB              ``pclk``  52         72.9    74.7     77.7    46.5    48.6     51.6
-``scan_*``       ``clk``   62         297.8   319.3    338.7   193.5   204.1    214.7
-``scan_*``       ``pclk``  2          74.8    75.7     76.7    48.7    49.7     50.6
+``dg_*`` inputs  ``clk``   439        282.7   291.9    298.2   177.4   191.5    197.6
+``dg_ready``     ``clk``   1          300.5   300.5    300.5   186.1   186.1    186.1
+``hint_*``       ``clk``   107        300.9   308.9    322.8   196.0   201.0    208.4
+``lk_*`` inputs  ``clk``   49         274.9   301.3    324.9   175.8   195.9    212.0
+``lk_ready``     ``clk``   1          300.5   300.5    300.5   186.1   186.1    186.1
+``ln_*``         ``clk``   409        299.1   312.1    322.4   192.5   203.5    214.4
+APB              ``pclk``  52         73.0    74.8     77.7    46.5    48.6     51.6
+``scan_*``       ``clk``   62         290.7   310.6    326.6   191.1   200.8    210.8
+``scan_*``       ``pclk``  2          74.8    75.8     76.8    48.7    49.7     50.7
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 
 The table gives the arrival at every SRAM clock pin in ps, the same in func
-and shift, from ``make clock_report`` on run P9, flow commit 4a0257b.
+and shift, from ``make clock_report`` on run P10, flow commit 3189703.
 
 ===================================================  ====  =====  =====
 Instance                                             Pin   SS     FF
 ===================================================  ====  =====  =====
-``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   320.6  203.4
-``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   318.2  201.9
-``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   304.7  191.2
-``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   318.9  201.4
-``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   306.2  196.6
-``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   298.9  190.8
-``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   303.6  192.7
-``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   318.4  199.5
-``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   297.5  189.3
-``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   303.8  193.8
-``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   315.1  197.4
-``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   318.3  210.9
-``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  308.5  197.0
-``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  308.4  196.9
-``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  311.3  198.9
-``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  311.2  198.8
-``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  314.8  203.9
-``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  315.6  204.7
-``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  316.7  205.1
-``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  316.1  204.6
-``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  299.2  196.6
-``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  299.3  196.6
-``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  298.1  195.4
-``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  298.9  196.2
-``u_tag_array.g_way[0].u_tag.u_macro``               clk   301.7  194.9
-``u_tag_array.g_way[1].u_tag.u_macro``               clk   318.6  208.2
-``u_tag_array.g_way[2].u_tag.u_macro``               clk   318.3  202.9
-``u_tag_array.g_way[3].u_tag.u_macro``               clk   301.0  193.4
+``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   295.1  190.4
+``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   308.1  197.6
+``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   316.7  198.9
+``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   294.7  189.6
+``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   318.9  204.5
+``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   308.9  196.9
+``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   313.7  199.1
+``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   307.8  194.6
+``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   307.0  195.0
+``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   316.7  202.4
+``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   301.3  190.1
+``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   306.8  204.5
+``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  282.2  183.6
+``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  282.2  183.6
+``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  287.5  189.7
+``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  287.4  189.6
+``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  293.8  191.6
+``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  292.9  190.8
+``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  294.2  193.6
+``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  293.6  193.0
+``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  297.1  196.3
+``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  297.2  196.3
+``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  296.2  195.3
+``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  297.0  196.2
+``u_tag_array.g_way[0].u_tag.u_macro``               clk   317.1  205.0
+``u_tag_array.g_way[1].u_tag.u_macro``               clk   306.6  202.4
+``u_tag_array.g_way[2].u_tag.u_macro``               clk   309.6  198.5
+``u_tag_array.g_way[3].u_tag.u_macro``               clk   306.3  196.2
 ===================================================  ====  =====  =====
 
 The timing models count from the clock port instead, driven ideally and
-without derate. In them ``clk`` reaches the registers in 245.5 to 310.2 ps at
-SS and 162.7 to 202.9 ps at FF, and ``pclk`` in 59.8 to 63.9 ps at SS and
-39.6 to 44.1 ps at FF (rising edge, run P9, flow commit 4a0257b). Their mean
-arrival at the registers is given in section 8.
+without derate. In them the mean arrival of the rising edge at the
+registers is 273.6 ps for ``clk`` and 61.7 ps for ``pclk`` at SS, and
+181.0 ps and 41.9 ps at FF (run P10, flow commit 3189703), as each model's
+opening comment gives; section 8 counts from it.
 
 6. Resets
 =========
@@ -323,7 +324,7 @@ In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. In ``shift`` both
 are 1 and both clocks run at 100 MHz. The block's constraints hold both
 constant in each mode, and the core must do the same: ``scan_en`` reaches
 every flop and clock gate through a buffer tree, and the timing models give
-it up to 2,044.0 ps of setup to ``clk`` at SS (run P9, flow commit 4a0257b),
+it up to 2,080.0 ps of setup to ``clk`` at SS (run P10, flow commit 3189703),
 which no mode times.
 
 8. Port timing
@@ -368,41 +369,40 @@ core's own timing applies. Clock-to-output is read at the load of section
 port_budgets``).
 
 The table gives the worst arc of each interface in the timing models of run
-P9, flow commit 4a0257b, the budget that it must fit and the margin, in ps.
+P10, flow commit 3189703, the budget that it must fit and the margin, in ps.
 The budgets count from the clock port, with the mean arrival at the registers
-that the models give (284.3 ps for clk and 61.7 ps for pclk at SS and 185.7 ps
-for clk and 41.8 ps for pclk at FF).
+that the models give (273.6 ps for clk and 61.7 ps for pclk at SS and 181.0 ps
+for clk and 41.9 ps for pclk at FF).
 
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 Interface        Check            Ports  SS     SS      SS      FF     FF      FF
                                          model  budget  margin  model  budget  margin
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
-``dg_*`` inputs  setup            439    58.7   371.7   313.0   4.4    470.4   466.0
-``dg_*`` inputs  hold             439    184.0  274.3   90.4    136.4  175.7   39.3
-``dg_ready``     clock to output  1      473.3  910.3   437.0   278.0  811.6   533.7
-``hint_*``       clock to output  107    463.5  910.3   446.8   277.6  811.6   534.0
-``lk_*`` inputs  setup            49     -50.3  236.7   287.0   -57.2  335.4   392.5
-``lk_*`` inputs  hold             49     228.5  274.3   45.8    154.2  175.7   21.5
-``lk_ready``     clock to output  1      591.1  860.3   269.2   345.2  761.6   416.5
-``ln_*``         clock to output  409    586.5  860.3   273.8   369.5  761.6   392.1
-APB              setup            18     87.5   5903.3  5815.8  33.7   5923.2  5889.4
-APB              hold             18     -15.8  51.7    67.4    4.3    31.8    27.6
-APB              clock to output  34     218.5  6026.7  5808.2  119.5  6006.8  5887.3
-``scan_*``       setup            32     -43.2  5680.7  5723.9  -16.1  5779.4  5795.4
-``scan_*``       hold             32     217.4  274.3   56.9    -9.4   31.8    41.3
-``scan_*``       clock to output  32     609.2  6249.3  5640.1  396.3  6150.6  5754.3
+``dg_*`` inputs  setup            439    141.9  382.4   240.5   57.9   475.0   417.1
+``dg_*`` inputs  hold             439    173.2  263.6   90.4    130.3  171.0   40.7
+``dg_ready``     clock to output  1      478.5  899.6   421.1   281.0  807.0   526.1
+``hint_*``       clock to output  107    455.0  899.6   444.7   273.0  807.0   534.0
+``lk_*`` inputs  setup            49     -88.6  247.4   336.0   -76.4  340.0   416.4
+``lk_*`` inputs  hold             49     213.4  263.6   50.2    147.5  171.0   23.5
+``lk_ready``     clock to output  1      586.0  849.6   263.6   339.4  757.0   417.6
+``ln_*``         clock to output  409    592.3  849.6   257.3   375.1  757.0   381.9
+APB              setup            18     87.5   5903.3  5815.8  33.9   5923.1  5889.3
+APB              hold             18     -15.7  51.7    67.4    4.3    31.9    27.5
+APB              clock to output  34     218.0  6026.7  5808.7  119.4  6006.9  5887.5
+``scan_*``       setup            32     -31.8  5691.4  5723.2  -6.0   5784.0  5790.0
+``scan_*``       hold             32     206.9  263.6   56.7    130.4  171.0   40.6
+``scan_*``       clock to output  32     597.3  6238.6  5641.3  387.4  6146.0  5758.6
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 
 Every arc of every port fits its budget at both corners.
 
 The sign-off command times the same ports on the block itself, with 5% OCV
-and the drivers of section 8.1. There ``lk_addr[47]`` misses hold at FF by
-2.5 ps on its path to ``u_lookup.l1_addr[47]``, and ``lk_addr[41]`` and
-``lk_addr[44]`` miss by 0.4 and 0.2 ps, in both modes (run P9, flow commit
-4a0257b, sign-off run S6). The model's nominal margin of 21.5 ps for the
-``lk_*`` inputs does not show them, and each is a miss of the block. Every
-other port, the scan ports in ``shift`` included, meets its budget there at
-every corner.
+and the drivers of section 8.1, and every port meets its budget there at
+every corner, the scan ports in ``shift`` included (run P10, flow commit
+3189703, sign-off run S7). The smallest margin is hold at FF on
+``lk_addr[2]`` to ``u_lookup.l1_addr[2]``, 0.8 ps, against the model's
+nominal 23.5 ps for the ``lk_*`` inputs, which has neither the derate nor
+the uncertainty.
 
 9. Hand-off views
 =================
@@ -445,7 +445,7 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 (``flow/views.tcl``), the run, and the mean clock arrival at the registers
 from which section 8.2 counts. The abstract opens with the same comment.
 
-The LEF and the two Liberty files of run P9 (flow commit 4a0257b) are
+The LEF and the two Liberty files of run P10 (flow commit 3189703) are
 committed under ``views/``.
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed

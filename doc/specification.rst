@@ -379,7 +379,7 @@ rails, straps on M5 and M6 over the logic and the macros, which join the
 macros' M4 supply pins, M7 straps, and an M8 and M9 mesh. The M9 straps are
 the block's supply pins and are fed from the core's grid. The static drop
 limit is 3% per rail, which is 21 mV of the 0.7 V supply that the static
-analysis uses (sign-off run S6 reads 15.4 mV as 2.20%).
+analysis uses (sign-off run S7 reads 15.4 mV as 2.20%).
 
 Macro power is taken from the figures below, which are estimates.
 

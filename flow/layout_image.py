@@ -42,7 +42,7 @@ macro_kinds = {
 # Class of a cell or net by its name
 def class_of(name):
     first = name.split(".")[0]
-    if re.match(r"u_\w+_gate($|_u_gate_clone)", first) or re.match(r"(clkbuf|clkload|clock_delay|delaybuf)", name):
+    if re.match(r"u_\w+_gate($|_u_gate_clone)", first) or re.match(r"(clkbuf|clkload|clock_delay|clock_late|eco_clock_repeat|delaybuf)", name):
         return "clock tree"
     if re.match(r"hold\d", name):
         return "hold buffers"

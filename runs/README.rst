@@ -32,14 +32,19 @@ P8     e194b4d     gl. route   +42.5     0.0         +12.3  0         -      -  
 P9     e194b4d     placement   +76.8     0.0         -      -         -      28,629      closure.rst
 P9     e194b4d     gl. route   +42.5     0.0         +12.3  0         -      29,833      closure.rst
 P9     e194b4d     GDS         +49.6     0.0         -2.5   0         0      29,835      closure.rst
+P10    e194b4d     placement   +76.8     0.0         -      -         -      28,629      closure.rst
+P10    e194b4d     gl. route   +23.5     0.0         +3.4   0         -      29,824      closure.rst
+P10    e194b4d     GDS         +53.7     0.0         +0.8   0         0      29,855      closure.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
-P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 and P9 at W = 10
-(trial synthesis record). P8 took the W = 10 trial placement through the
+P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
+(trial synthesis record). P10 is the closing run, ``make signoff`` from a
+clean checkout with an empty build folder, with the clock tree and ECO of
+flow commit 3189703; its placement is byte for byte P9's
+(``runs/closure.rst``). P8 took the W = 10 trial placement through the
 clock tree and global route with the flow of commit 24af731 and was stopped
-in detailed routing, since P9 gave the same figures. P9 is the closing run,
-``make signoff`` from a clean checkout with an empty build folder
-(``runs/closure.rst``). P8 ran the flow of commit e194b4d, and its record also
+in detailed routing, since P9 gave the same figures. P9 was the closing run
+before it, also from a clean checkout. P8 ran the flow of commit e194b4d, and its record also
 gives the placements at W = 8 and W = 12 made with the same flow.
 P5's clock tree and global route ran with the flow of commit a774bff, P6's
 stages with that of commit f60b9b1; its placement, rebuilt over the new
@@ -51,6 +56,9 @@ DRC count is the deck's on 116 of 578 windows plus the router's check;
 P6's GDS row likewise, from run S4, with func hold at FF (shift hold at FF
 was -14.7 ps); P7's from run S5 (shift hold at SS was -10.0 ps) with the
 flow of commit 49cf67a; P9's from run S6 with the flow of commit 4a0257b,
-hold at FF in func and shift, and the deck's 258 rules on the whole layout.
+hold at FF in func and shift, and the deck's 258 rules on 116 of the die's
+578 windows;
+P10's from run S7 with the flow of commit 3189703, hold at FF in func and
+shift. P10's global-route hold is the flow's FF figure.
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.
