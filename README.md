@@ -6,7 +6,8 @@ page-add, shift-ALU and constant-build sequences across two groups, packs
 lines of six slots into a 256-set, 4-way cache of 384-bit lines, and serves
 one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
 `ucf`, at 900 MHz, with 22 SRAM macros and 50,740 placed cells after
-detailed placement (59,651 on the final layout, run P10).
+detailed placement (59,651 on the final layout; run P10, RTL e194b4d, flow
+commit 3189703, sign-off run S7).
 
 ![Layout, run P10](runs/images/layout_p10_small.png)
 
@@ -107,7 +108,7 @@ Closed: specification and review table, reference model, full RTL at
 W = 10 (depth set at e194b4d on the sign-off command's placed cell count),
 testbench of twelve runs (all pass, coverage 99.1% of lines and 98.9% of
 branches, mutants 29 of 30 and 20 of 20 in control logic in sign-off run S7
-of P10; seeds 1 and 2 at W = 10 in `runs/mutants.rst`), the own gate idle
+of P10, RTL e194b4d, flow commit 3189703; seeds 1 and 2 at W = 10 in `runs/mutants.rst`), the own gate idle
 check that catches mutant 14, constraints for func and shift with the clock
 slew limit, and run P10 from a clean checkout: scan chains that flush
 through all 32 chains on the final netlist, a clock tree within the
@@ -119,6 +120,6 @@ GDS, hand-off views and a whole `signoff run` (S7, recorded in
 `runs/signoff.csv`) that passes.
 
 Open: no miss. Weaknesses and items not run stand in `runs/closure.rst`,
-section 6: hold at FF with 0.8 ps of margin, the DRC deck on a draw of the
+section 6: hold at FF with 0.8 ps of margin (P10, S7), the DRC deck on a draw of the
 die's windows, mutant 14 caught by the own check only and mutant 8 of seed 2
 surviving.
