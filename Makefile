@@ -175,9 +175,9 @@ SCAN_DB ?= $(BUILD)/detail_place.odb
 scan-shift: $(SCAN_DB)
 	bash tests/scan_shift/run.sh $(SCAN_DB)
 
-# Fill gate enables against the idle rule in every testbench run, and the
-# check failing on a fill path that never goes idle
-.PHONY: gate-idle gate-idle-case
+# Clock gate enables against the idle and reset rules in every testbench
+# run, and the check failing on a fill path that never goes idle
+.PHONY: gate-idle gate-idle-case reset-random reset-random-case
 
 gate-idle:
 	bash tests/gate_idle/run.sh
@@ -190,13 +190,41 @@ gate-idle-case:
 	grep -q 'F1 gate enable is 1 after 6 cycles with no group accepted' $(LOGS)/gate_idle_case.log
 	grep -qx 'GATE IDLE FAIL' $(LOGS)/gate_idle_case.log
 
+# Reset runs of the testbench from random starts, with the gate checks, and
+# the check failing on a lookup gate that is off in reset
+reset-random:
+	bash tests/reset_random/run.sh
+
+reset-random-case:
+	@mkdir -p $(LOGS)
+	RESET_RANDOM_OUT=build/reset_random_case bash tests/reset_random/run.sh \
+	  tests/cases/reset_late_inverted.patch > $(LOGS)/reset_random_case.log 2>&1 && exit 1 || true
+	grep 'FAIL' $(LOGS)/reset_random_case.log
+	grep -q 'FAIL  test=reset_clk,start_seed=1: [0-9]* violations of the reset rule' $(LOGS)/reset_random_case.log
+	grep -q 'ucf_tb.dut.u_lookup_gate.u_gate enable is 0 with clk in reset' $(LOGS)/reset_random_case.log
+	grep -qx 'RESET RANDOM FAIL' $(LOGS)/reset_random_case.log
+
+# Placed cells of the final layout by kind and by the stage that added them,
+# as text and as a reStructuredText table. The databases are read as they
+# stand and no stage is rebuilt, so a finished run can be counted in place
+# with the tables written elsewhere (CELL_REPORTS).
+.PHONY: cell_breakdown
+
+CELL_REPORTS ?= $(BUILD)/reports
+
+cell_breakdown:
+	@mkdir -p $(CELL_REPORTS)
+	UCF_BUILD=$(BUILD) UCF_CELL_REPORTS=$(CELL_REPORTS) $(OPENROAD) -no_init -exit -threads 1 \
+	  flow/cell_breakdown.tcl 2>&1 | tee $(CELL_REPORTS)/cell_breakdown.log
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Every own check runs even when an earlier one fails, then the sign-off
 # command, and the target fails if any of them did
-OWN_CHECKS := check-floorplan four-state gate-idle gate-idle-case clock_report clock_report_case \
+OWN_CHECKS := check-floorplan four-state gate-idle gate-idle-case reset-random reset-random-case \
+              clock_report clock_report_case \
               scan-shift check-targets check-targets-case check-power check-power-case \
               port_budgets port_budgets_case
 
@@ -209,7 +237,7 @@ signoff: $(BUILD)/final.gds views
 	$(SIGNOFF) run signoff/ucf.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-test: rtl-checks four-state gate-idle gate-idle-case check-floorplan early
+test: rtl-checks four-state gate-idle gate-idle-case reset-random reset-random-case check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

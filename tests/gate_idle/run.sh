@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : fill gate idle check over every testbench run
+# run.sh : clock gate idle and reset checks over every run
 # ============================================================================
 #
 # Usage: tests/gate_idle/run.sh [PATCH]   (from any directory)
@@ -35,6 +35,8 @@ if [[ $# -gt 0 ]]; then
     || { cat "$out/patch.log"; fail "patch $1 does not apply"; }
   files=("${files[@]/#/$out/rtl/}")
 fi
+gates=$(cat "${files[@]}" | grep -cE '^\s*ucf_clock_gate\b' || true)
+[[ $gates -gt 0 ]] || fail "no clock gate in the RTL"
 
 # Clock gate model
 # The RTL instantiates the LVT gate, and the kit ships the model under its
@@ -68,32 +70,22 @@ xargs -P "$jobs" -L 1 bash -c \
   < "$out/runs.txt" || true
 
 # Verdict
+source tests/gate_idle/verdict.sh
 failures=0
 checked=0
 while read -r name _; do
   log=$out/runs/$name.log
-  summary=$(grep -m1 "^GATE IDLE run " "$log" || true)
-  if [[ -z $summary ]]; then
-    echo "FAIL  $name: the run ended without the check's summary ($(tail -1 "$log"))"
-    failures=$((failures + 1))
-    continue
-  fi
-  read -r f1 fill cycles violations < <(echo "$summary" \
-    | sed -E 's/.*F1 ([0-9]+) fill pipeline ([0-9]+), ([0-9]+) idle cycles checked, ([0-9]+) violations/\1 \2 \3 \4/')
-  checked=$((checked + cycles))
-  if [[ $f1 -ne 1 || $fill -ne 1 ]]; then
-    echo "FAIL  $name: the probe found $f1 F1 gates and $fill fill pipeline gates, not one of each"
-    failures=$((failures + 1))
-  elif [[ $violations -gt 0 ]]; then
-    echo "FAIL  $name: $violations violations of the idle rule, the first being"
-    grep -m1 "^GATE IDLE clk cycle" "$log" | sed 's/^GATE IDLE /        /'
+  idle_cycles=0
+  if ! gate_verdict "$log" "$gates" > "$out/runs/$name.verdict"; then
+    echo "FAIL  $name: $(cat "$out/runs/$name.verdict")"
     failures=$((failures + 1))
   elif ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
     echo "FAIL  $name: the testbench did not pass"
     failures=$((failures + 1))
   else
-    echo "PASS  $name: $cycles idle cycles checked"
+    echo "PASS  $name: $(cat "$out/runs/$name.verdict")"
   fi
+  checked=$((checked + idle_cycles))
 done < "$out/runs.txt"
 
 [[ $checked -gt 0 ]] || { echo "FAIL  no idle cycle was checked in any run"; failures=$((failures + 1)); }

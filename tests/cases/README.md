@@ -19,3 +19,7 @@ starts with a comment naming the generator. The testbench reads them with
 | hints.hex         | fusion hints (block, bits)                                      |
 | pclk_stim.hex     | APB inputs per pclk cycle, with a capture tag                   |
 | pclk_expect.hex   | APB outputs per pclk cycle                                      |
+
+The patches change a copy of the RTL for the failing cases of the own checks:
+`fill_busy_stuck.patch` for `make gate-idle-case` and
+`reset_late_inverted.patch` for `make reset-random-case`.
