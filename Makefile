@@ -226,7 +226,7 @@ cell_breakdown:
 OWN_CHECKS := check-floorplan four-state gate-idle gate-idle-case reset-random reset-random-case \
               clock_report clock_report_case \
               scan-shift check-targets check-targets-case check-power check-power-case \
-              port_budgets port_budgets_case
+              port_budgets port_budgets_case cell_breakdown
 
 signoff: $(BUILD)/final.gds views
 	@failed=""; \

@@ -440,7 +440,12 @@ slew again on the extracted layout and gives a net with a pin within 4 ps of
 the limit at SS the next larger driver, or a repeater halfway to a lone load
 behind a BUFx24. It routes those nets and extracts the layout again before
 it repairs setup and hold, so that the data repair reads the clock as
-routed.
+routed. Hold is then repaired wherever the flow's extraction reads less
+than 5 ps at SS or FF, not only where it misses, because the sign-off
+extraction read 0.6 ps less than the flow's on the closing run P10. In func
+the repair session does this for every endpoint, and in shift a delay cell
+goes ahead of each scan input under 5 ps. The margin lies on top of the
+10 ps hold uncertainty.
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer (BUFx12) at its

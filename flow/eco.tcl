@@ -102,9 +102,10 @@ foreach corner {slow fast} {
 # scan_in[10] to u_counters.snapshot[149]). Hold repair in the func
 # session cannot see these paths, and the global-route repair that frees
 # scan_en stopped on its 24 scan_en endpoints (RSZ-0064), which sign-off
-# holds constant. So each SI pin below margin on a path from a scan_in
-# port gets delay cells in this session, with scan_en held as sign-off
-# holds it, and nothing else is changed. The cells' names go to the repair
+# holds constant. So each SI pin below margin in shift, on a path from a
+# scan_in port or from the register before it in its chain, gets delay
+# cells in this session, with scan_en held as sign-off holds it, and
+# nothing else is changed. The cells' names go to the repair
 # session, which routes their nets with its own.
 if {$step eq "shift"} {
 
@@ -113,12 +114,18 @@ if {$step eq "shift"} {
   puts "eco shift: paths from scan_en"
   report_checks -from [get_ports scan_en] -path_delay min_max
 
+  # The new nets get their guides from an incremental global route of this
+  # session, saved with the database, since the repair session's own
+  # incremental route leaves a net alone that it did not see created (seen
+  # on P10's routed database: the delay cell's net to
+  # u_fill_queue.meta[3767] SI stayed open)
   set shift_cells {}
   set shift_cell HB4xp67_ASAP7_75t_L
+  global_route -start_incremental
   unset_dont_use $hold_cells
   for {set round 1} {$round <= 4} {incr round} {
     set found {}
-    foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
+    foreach path_end [find_timing_paths -path_delay min \
                         -group_path_count 1000 -endpoint_path_count 1 \
                         -slack_max $eco_hold_margin] {
       set pin [[$path_end vertex] pin]
@@ -159,6 +166,7 @@ if {$step eq "shift"} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
   }
   set_dont_use $hold_cells
+  global_route -end_incremental
   if {[dict size $found]} {
     puts "eco shift: [dict size $found] scan input paths still below margin after [llength $shift_cells] delay cells"
   }
@@ -421,8 +429,15 @@ set handle [open $build/eco_shift.cells]
 set shift_cells [split [string trim [read $handle]] \n]
 close $handle
 
-if {$setup >= 0 && $hold >= 0 && ![llength $shift_cells]} {
-  puts "eco: no violation, the routed database is kept"
+# Hold is repaired up to the flow's margin, not only where it misses: the
+# sign-off extraction read 0.6 ps less than the flow's on P10 (flow +1.4 ps,
+# sign-off +0.8 ps on lk_addr[2] to u_lookup.l1_addr[2] at FF), and a repair
+# on a miss alone left P10 with under 1 ps. In shift the same data paths
+# have the same slack (P10, sign-off S7: the ten worst hold endpoints at FF
+# are equal in func and shift), so this func session covers them; the paths
+# only shift times, into scan inputs, are the shift session's.
+if {$setup >= 0 && 1e12 * $hold >= $eco_hold_margin && ![llength $shift_cells]} {
+  puts "eco: setup met and hold at least $eco_hold_margin ps, the routed database is kept"
   keep_routed eco_shift eco
   exit
 }
