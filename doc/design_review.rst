@@ -13,7 +13,8 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. Each finding came with a failing case, and
 the plan was then fixed. Rows 1 to 9 are the findings of that review. Rows A1
 to A4 are further cases found afterwards, whose fixes are now part of the
-Boerne-UCF interface specification. A run named ``test=NAME`` is the testbench
+Boerne-UCF interface specification. Rows R1 to R4 are the findings of the
+review of the closing run P10, fixed in release 1.0 (``runs/release.rst``). A run named ``test=NAME`` is the testbench
 run selected by that plusarg.
 
 The table gives each case, its severity, its fix and the run that covers it.
@@ -87,12 +88,33 @@ The table gives each case, its severity, its fix and the run that covers it.
 |      | accepted a transfer into logic that    |          | domains.                               | ``test=reset_min``       |
 |      | was being reset.                       |          |                                        |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| R1   | Hold at FF had 0.8 ps of margin in the | medium   | The ECO repairs hold to its 5 ps       | release run R1, sign-off |
+|      | closing run P10 (lk_addr[2] to         |          | margin in func, and puts a delay cell  | run S8: hold at FF       |
+|      | u_lookup.l1_addr[2]), since the ECO    |          | ahead of every scan input under 5 ps   | +5.3 ps, func and shift  |
+|      | repaired hold only on a miss and the   |          | in shift. The 10 ps hold uncertainty   |                          |
+|      | sign-off extraction reads 0.6 ps less  |          | is unchanged.                          |                          |
+|      | than the flow's.                       |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| R2   | The reset runs started from the        | medium   | Reset runs from random starts, and the | make reset-random, make  |
+|      | simulator's fixed start, so a gate     |          | rule that every gate is on while its   | reset-random-case, make  |
+|      | that stays off in reset (sign-off      |          | domain is in reset, checked in every   | gate-idle                |
+|      | mutant 8 of seed 2) went unseen.       |          | run.                                   |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| R3   | The final layout held 59,651 placed    | low      | A breakdown by kind, path served and   | make cell_breakdown, R1: |
+|      | cells against 50,740 at detailed       |          | adding stage, read from the stage      | 59,659 placed cells      |
+|      | placement, and no record said which    |          | databases. The planned 50,000 is the   |                          |
+|      | cells the back end adds.               |          | count at detailed placement.           |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| R4   | The checkout of P10 moved forward      | low      | The release run is one make signoff    | release run R1 from      |
+|      | twice during the run, so no single     |          | from a clean checkout of one commit.   | commit 4769115           |
+|      | commit had made its results.           |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
 
 Findings 8 and 9 first rested on the estimates in the Boerne-UCF design
 specification, sections 11 and 13. Finding 8 is now covered by the full
-passes P6 to P10, which check hold at FF with the delay cells in place; in
-the closing run P10 (sign-off run S7) every macro input meets hold at FF,
-the nearest by 1.4 ps (``runs/closure.rst``).
+passes P6 to P10 and the release run R1, which check hold at FF with the delay cells in place; in
+the release run R1 (sign-off run S8) every macro input meets hold at FF,
+the nearest by 5.3 ps (``runs/release.rst``).
 Finding 9 is covered by the trial synthesis record, whose placements at
 W = 8, 10 and 12 set W = 10.
 

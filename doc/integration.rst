@@ -17,14 +17,14 @@ behaviour at the ports is defined in the Boerne-UCF interface specification
 and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
-slot between decode and rename. The figures below come from run P10, the
-closing run, whose RTL has the window depth W = 10 and whose layout was
-built with the flow of commit 3189703. The figures of the sign-off command
-come from the sign-off run S7 of P10. Each table names the run and the
-script that wrote it, and the tables are written again on every run that is
-handed off. The outline, the pins and the straps are those of run P9, flow
-commit 4a0257b: P10 ran the same stages up to detailed placement and gave
-the same database.
+slot between decode and rename. The figures below come from run R1, the
+release run of release 1.0 (commit 4769115), whose RTL has the window depth
+W = 10 and whose layout was built with the flow of commit 735a3d1. The
+figures of the sign-off command come from the sign-off run S8 of R1. Each
+table names the run and the script that wrote it, and the tables are written
+again on every run that is handed off. The outline, the pins and the straps
+are those of run P9, flow commit 4a0257b: P10 and R1 ran the same stages up
+to detailed placement and gave the same database.
 
 The outline of run P9 (flow commit 4a0257b) is given below.
 
@@ -125,7 +125,7 @@ The static drop limit of 3% per rail (21 mV of the 0.7 V supply that the
 static analysis uses) covers the core's grid
 and the block together, since their drops add. The block's own drop,
 measured from its M9 straps with every strap as a source, is 2.20% on VDD and
-2.15% on VSS (run P10, flow commit 3189703, sign-off run S7, estimate). The
+2.15% on VSS (run R1, flow commit 735a3d1, sign-off run S8, estimate). The
 block therefore takes 2.2% of the limit, and the core's grid must bring each
 rail to the M9 straps within 0.8% (5.6 mV).
 
@@ -138,15 +138,15 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        24.0 mW at TT, estimate (run P10, flow
-                                 commit 3189703)
-standard cells, idle             3.1 mW at TT, estimate (run P10, flow
-                                 commit 3189703)
+standard cells, full load        24.0 mW at TT, estimate (run R1, flow
+                                 commit 735a3d1)
+standard cells, idle             3.1 mW at TT, estimate (run R1, flow
+                                 commit 735a3d1)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
-core runs from its loop buffer or waits on memory. In run P10 (flow commit
-3189703) the idle power of the standard cells is 12.85% of their full-load
+core runs from its loop buffer or waits on memory. In run R1 (flow commit
+735a3d1) the idle power of the standard cells is 12.85% of their full-load
 power, within the specification's limit of 15%.
 
 4. Keep-outs
@@ -183,8 +183,8 @@ Its tables follow, written by ``flow/clock_table.py``.
 
 The table gives the late arrival of the rising clock edge at every register
 and SRAM clock pin (the sinks), the skew between them and the largest slew at
-any pin of the tree, in ps, from ``make clock_report`` on run P10, flow commit
-3189703.
+any pin of the tree, in ps, from ``make clock_report`` on run R1, flow commit
+735a3d1.
 
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 Mode   Clock     Corner  Sinks  Min    Mean   Max    Skew  Slew
@@ -200,14 +200,14 @@ shift  ``pclk``  FF      76     46.5   49.0   51.6   5.1   22.9
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 
 The report checks the slew at every pin of the clock tree against 60 ps, and
-counts a failure for each pin and corner over it. In run P10 no pin is over
+counts a failure for each pin and corner over it. In run R1 no pin is over
 the limit in either mode. The largest slew is 53.6 ps at SS, at the output
 of the clock buffer of a fill queue macro
 (``clkbuf_u_fill_queue_g_slot_4__u_column_u_macro/Y``), and the largest at
 a register or SRAM clock pin is 45.0 ps at SS.
 
 The table gives the failures of the report by kind, from ``make clock_report``
-on run P10, flow commit 3189703.
+on run R1, flow commit 735a3d1.
 
 =========  ====  =====
 Failure    func  shift
@@ -220,8 +220,8 @@ structure  0     0
 =========  ====  =====
 
 The table gives the arrival at the port registers of each interface in ps, the
-same in func and shift, from ``make clock_report`` on run P10, flow commit
-3189703.
+same in func and shift, from ``make clock_report`` on run R1, flow commit
+735a3d1.
 
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 Interface        Clock     Registers  SS min  SS mean  SS max  FF min  FF mean  FF max
@@ -238,7 +238,7 @@ APB              ``pclk``  52         73.0    74.8     77.7    46.5    48.6     
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 
 The table gives the arrival at every SRAM clock pin in ps, the same in func
-and shift, from ``make clock_report`` on run P10, flow commit 3189703.
+and shift, from ``make clock_report`` on run R1, flow commit 735a3d1.
 
 ===================================================  ====  =====  =====
 Instance                                             Pin   SS     FF
@@ -255,7 +255,7 @@ Instance                                             Pin   SS     FF
 ``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   316.7  202.4
 ``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   301.3  190.1
 ``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   306.8  204.5
-``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  282.2  183.6
+``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  282.1  183.6
 ``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  282.2  183.6
 ``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  287.5  189.7
 ``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  287.4  189.6
@@ -276,7 +276,7 @@ Instance                                             Pin   SS     FF
 The timing models count from the clock port instead, driven ideally and
 without derate. In them the mean arrival of the rising edge at the
 registers is 273.6 ps for ``clk`` and 61.7 ps for ``pclk`` at SS, and
-181.0 ps and 41.9 ps at FF (run P10, flow commit 3189703), as each model's
+181.0 ps and 41.9 ps at FF (run R1, flow commit 735a3d1), as each model's
 opening comment gives; section 8 counts from it.
 
 6. Resets
@@ -324,7 +324,7 @@ In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. In ``shift`` both
 are 1 and both clocks run at 100 MHz. The block's constraints hold both
 constant in each mode, and the core must do the same: ``scan_en`` reaches
 every flop and clock gate through a buffer tree, and the timing models give
-it up to 2,080.0 ps of setup to ``clk`` at SS (run P10, flow commit 3189703),
+it up to 2,080.0 ps of setup to ``clk`` at SS (run R1, flow commit 735a3d1),
 which no mode times.
 
 8. Port timing
@@ -369,7 +369,7 @@ core's own timing applies. Clock-to-output is read at the load of section
 port_budgets``).
 
 The table gives the worst arc of each interface in the timing models of run
-P10, flow commit 3189703, the budget that it must fit and the margin, in ps.
+R1, flow commit 735a3d1, the budget that it must fit and the margin, in ps.
 The budgets count from the clock port, with the mean arrival at the registers
 that the models give (273.6 ps for clk and 61.7 ps for pclk at SS and 181.0 ps
 for clk and 41.9 ps for pclk at FF).
@@ -381,9 +381,9 @@ Interface        Check            Ports  SS     SS      SS      FF     FF      F
 ``dg_*`` inputs  setup            439    141.9  382.4   240.5   57.9   475.0   417.1
 ``dg_*`` inputs  hold             439    173.2  263.6   90.4    130.3  171.0   40.7
 ``dg_ready``     clock to output  1      478.5  899.6   421.1   281.0  807.0   526.1
-``hint_*``       clock to output  107    455.0  899.6   444.7   273.0  807.0   534.0
+``hint_*``       clock to output  107    455.0  899.6   444.6   273.0  807.0   534.0
 ``lk_*`` inputs  setup            49     -88.6  247.4   336.0   -76.4  340.0   416.4
-``lk_*`` inputs  hold             49     213.4  263.6   50.2    147.5  171.0   23.5
+``lk_*`` inputs  hold             49     210.5  263.6   53.1    142.2  171.0   28.8
 ``lk_ready``     clock to output  1      586.0  849.6   263.6   339.4  757.0   417.6
 ``ln_*``         clock to output  409    592.3  849.6   257.3   375.1  757.0   381.9
 APB              setup            18     87.5   5903.3  5815.8  33.9   5923.1  5889.3
@@ -398,10 +398,10 @@ Every arc of every port fits its budget at both corners.
 
 The sign-off command times the same ports on the block itself, with 5% OCV
 and the drivers of section 8.1, and every port meets its budget there at
-every corner, the scan ports in ``shift`` included (run P10, flow commit
-3189703, sign-off run S7). The smallest margin is hold at FF on
-``lk_addr[2]`` to ``u_lookup.l1_addr[2]``, 0.8 ps, against the model's
-nominal 23.5 ps for the ``lk_*`` inputs, which has neither the derate nor
+every corner, the scan ports in ``shift`` included (run R1, flow commit
+735a3d1, sign-off run S8). The smallest margin at a port is hold at FF on
+``lk_addr[28]`` to ``u_lookup.l1_addr[28]``, 5.4 ps, against the model's
+nominal 28.8 ps for the ``lk_*`` inputs, which has neither the derate nor
 the uncertainty.
 
 9. Hand-off views
@@ -445,7 +445,7 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 (``flow/views.tcl``), the run, and the mean clock arrival at the registers
 from which section 8.2 counts. The abstract opens with the same comment.
 
-The LEF and the two Liberty files of run P10 (flow commit 3189703) are
+The LEF and the two Liberty files of run R1 (flow commit 735a3d1) are
 committed under ``views/``.
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed

@@ -588,6 +588,14 @@ read mux has 64 inputs. The planned size of 50,000 placed cells stands,
 since the 50,740 placed cells at W = 10 are 1.5% over it and no depth comes
 nearer.
 
+The planned 50,000 is the count at detailed placement. The back end adds
+cells after it: the leaf clock gates, tree buffers, pads above and below the
+gates and enable buffers of the clock tree (section 11), the repair buffers
+of the post-tree repair, and the hold buffers of the tree stage, global
+route and the ECO. The final layout of the release run R1 holds 59,659
+placed cells, of which 46,771 are logic, 4,399 repair buffers, 1,685 clock
+tree cells and 6,802 hold buffers (``runs/release.rst``, section 2.3).
+
 SLVT cells are used only where LVT misses timing.
 
 14. Targets

@@ -35,6 +35,9 @@ P9     e194b4d     GDS         +49.6     0.0         -2.5   0         0      29,
 P10    e194b4d     placement   +76.8     0.0         -      -         -      28,629      closure.rst
 P10    e194b4d     gl. route   +23.5     0.0         +3.4   0         -      29,824      closure.rst
 P10    e194b4d     GDS         +53.7     0.0         +0.8   0         0      29,855      closure.rst
+R1     e194b4d     placement   +76.8     0.0         -      -         -      28,629      release.rst
+R1     e194b4d     gl. route   +23.5     0.0         +3.4   0         -      29,824      release.rst
+R1     e194b4d     GDS         +53.7     0.0         +5.3   0         0      29,856      release.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -60,5 +63,9 @@ hold at FF in func and shift, and the deck's 258 rules on 116 of the die's
 578 windows;
 P10's from run S7 with the flow of commit 3189703, hold at FF in func and
 shift. P10's global-route hold is the flow's FF figure.
+R1 is the release run of release 1.0, ``make signoff`` from a clean
+checkout of commit 4769115 with the flow of commit 735a3d1; its databases up
+to detailed routing are byte for byte P10's, and its GDS row gives the
+release sign-off run S8 (``runs/release.rst``).
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.
