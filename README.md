@@ -18,17 +18,18 @@ power mesh is left out.*
 
 ## Release 1.0
 
-Release 1.0 is commit 4769115. Its sign-off run is R1: one `make signoff
-RUN=R1 FLOW_COMMIT=735a3d1 SIGNOFF_ARGS="--record --release"` from a clean
-checkout of that commit with an empty build folder (`runs/release.rst`).
+Release 1.0 is commit 4769115. Its release run is R1, made from a clean
+checkout of that commit with an empty build folder and `make signoff
+RUN=R1 FLOW_COMMIT=735a3d1 SIGNOFF_ARGS=--release` (`runs/release.rst`).
 Its whole sign-off run S8, with the release bars, gave `SIGNOFF PASS ucf:
 30 passed; not applicable: frozen, antenna, levels, faults`, and every own
 check passed on the same layout, the reset runs from random starts
-included. `signoff/pending` is empty. The first `make signoff` had built
-every stage and passed every own check, but the sign-off command refused
-`--record` together with `--release`, so the sign-off run was made by a
-second `make signoff` with `--release` alone on the same build folder, and
-the figures were recorded by a run of their own (S9, also SIGNOFF PASS).
+included. `signoff/pending` is empty. A first `make signoff`, asked for
+`--record --release`, built every stage and passed every own check, but the
+sign-off command refused the two flags together, so S8 came from a second
+`make signoff` with `--release` alone on the same build folder, which
+rebuilt nothing, and the figures were recorded by a run of their own (S9,
+also SIGNOFF PASS).
 
 ### Targets and results
 
@@ -54,7 +55,7 @@ and are estimates.
 | Detailed route violations | 0 | 0 | R1, after the ECO route |
 | SLVT cells | <= 35% | 0% (LVT only) | R1, `make check-targets` |
 | Outline | 2:1 at 52% start | 333.18 x 166.59 um (55,504 um2), 51.9% at start | R1, S8 die_aspect and die_area_um2 goals |
-| Placed cells | 50,000 planned | 50,740 after detailed placement, 59,659 on the final layout (`placed_cells`) | R1, S8, `make cell_breakdown` |
+| Placed cells | 50,000 planned, at detailed placement | 50,740 after detailed placement; 59,659 on the final layout (`placed_cells`): 46,771 logic, 4,399 repair buffers, 1,685 clock tree cells, 6,802 hold buffers, 2 ties | R1, S8, `make cell_breakdown` |
 | Static IR drop | <= 3% per rail | 2.20% on VDD, 2.15% on VSS (estimate) | R1, S8 |
 | Max slew and capacitance | Liberty and SDC limits | pass | R1, S8 |
 | DRC, routing, LVS | clean | pass; the DRC deck's 258 rules ran on a draw of 116 of the die's 578 windows with no judged marker | R1, S8 |
