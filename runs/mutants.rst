@@ -179,13 +179,15 @@ in every bench run of ``make gate-idle`` and in the random-start reset runs
 of ``make reset-random``, which start every flop and macro word at a random
 value (reset_clk, reset_apb and reset_min, seeds 1 to 3). With the mutant applied
 as ``tests/cases/reset_late_inverted.patch``, ``make reset-random-case``
-sees all nine random-start runs fail::
+sees all nine random-start runs fail (release run R1, commit 4769115, RTL
+e194b4d)::
 
    FAIL  test=reset_clk,start_seed=1: 186 violations of the reset rule, the first being
            clk cycle 3 ucf_tb.dut.u_lookup_gate.u_gate enable is 0 with clk in reset
 
 The bench's own output checks rarely see it: in 200 random starts of
-reset_min with the mutant, run once by hand and not committed, three
+reset_min with the mutant on RTL e194b4d, run once by hand at commit
+a8bf427 and not committed, three
 (seeds 83, 93 and 108) failed, on ``ln_uops`` or ``ln_hit`` in cycle 4,
 where the lookup valids and the synchronizer's last stage started at 0 and
 the line register kept its random start. The sign-off mutant check runs the

@@ -83,16 +83,21 @@ Nothing is open in `signoff/pending`. These weaknesses stay, with their
 figures in `runs/release.rst`, section 7:
 
 - Hold at FF has 5.3 ps of margin on a data macro input and 5.4 ps on
-  `lk_addr[28]`, the ECO's margin less what the sign-off extraction reads
-  below the flow's.
-- The sign-off DRC deck runs on a draw of 116 of the die's 578 windows.
+  `lk_addr[28]` (R1, S8), the ECO's margin less what the sign-off
+  extraction reads below the flow's.
+- The sign-off DRC deck ran on a draw of 116 of the die's 578 windows (R1,
+  S8 and S9); the draws of seeds 1 and 2 ran on P10 only.
 - Sign-off mutant 14 is caught by the own gate check only, and mutant 8 of
-  seed 2 by the own reset runs from random starts only; the sign-off mutant
-  check lists both as survivors of their draws.
-- SRAM timing, idle power (TT) and IR drop rest on abstract macro models and
-  are estimates.
+  seed 2 by the own reset runs from random starts only (R1); the sign-off
+  mutant check lists both as survivors of their draws (S8: 29 of 30 and
+  20 of 20 in control logic, seed 0).
+- SRAM timing, idle power (TT, 12.85% in R1) and IR drop (2.20% in R1, S8)
+  rest on abstract macro models and are estimates.
 - The clock report and the port budgets are made at SS and FF only, and pin
   sides are checked on the placed database only.
+- Not run: a second release run from an empty build folder with
+  `--release` alone; the release run R1 is two `make signoff` calls on one
+  build folder (section above).
 
 ## Use
 
