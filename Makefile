@@ -93,6 +93,7 @@ $(eval $(call stage,global_place,$(BUILD)/scan_insert.odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/global_place.odb))
 $(eval $(call stage,repair,$(BUILD)/scan_stitch.odb))
 $(eval $(call stage,detail_place,$(BUILD)/repair.odb))
+INPUTS_scan_stitch += flow/scan_units.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -135,12 +136,15 @@ check-targets: $(TARGETS_DB)
 	UCF_CHECK_DB=$(TARGETS_DB) $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  flow/check_targets.tcl 2>&1 | tee $(LOGS)/check_targets.log
 
-# A damaged copy must fail both the hold buffer and the SLVT check
+# A damaged copy must fail the hold buffer share, the scan input hold
+# buffers and the SLVT check
 check-targets-case: $(TARGETS_DB)
 	UCF_CHECK_DB=$(TARGETS_DB) UCF_CHECK_CASE=tests/targets/damage.tcl \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/check_targets.tcl \
 	  > $(LOGS)/check_targets_case.log 2>&1 && exit 1 || true
-	grep -q 'FAIL  hold buffers take' $(LOGS)/check_targets_case.log
+	grep -q 'FAIL  hold buffers take .* not under 10' $(LOGS)/check_targets_case.log
+	grep -q 'FAIL  hold buffers take .* release 1.1 goal' $(LOGS)/check_targets_case.log
+	grep -q 'FAIL  hold buffers serving scan inputs are' $(LOGS)/check_targets_case.log
 	grep -q 'FAIL  SLVT cells are' $(LOGS)/check_targets_case.log
 
 # Activity of the full-load and idle windows, simulated once for each
@@ -156,13 +160,15 @@ check-power: $(POWER_VCDS)
 	  UCF_POWER_IDLE_VCD=$(POWER_DIR)/idle_pins.vcd \
 	  $(OPENROAD) -no_init -exit -threads 4 flow/check_power.tcl 2>&1 | tee $(POWER_DIR)/power.log
 
-# Idle power against a limit below the measured ratio must fail
+# Idle power against a limit below the measured ratio, and full-load power
+# against a limit below the measured figure, must fail
 check-power-case: $(POWER_VCDS)
-	UCF_CHECK_DB=$(TARGETS_DB) UCF_IDLE_LIMIT_PCT=5 \
+	UCF_CHECK_DB=$(TARGETS_DB) UCF_IDLE_LIMIT_PCT=5 UCF_FULL_LIMIT_MW=1 \
 	  UCF_POWER_FULL_VCD=$(POWER_DIR)/full_pins.vcd UCF_POWER_IDLE_VCD=$(POWER_DIR)/idle_pins.vcd \
 	  $(OPENROAD) -no_init -exit -threads 4 flow/check_power.tcl \
 	  > $(LOGS)/check_power_case.log 2>&1 && exit 1 || true
 	grep -q 'FAIL  idle standard-cell power' $(LOGS)/check_power_case.log
+	grep -q 'FAIL  full-load standard-cell power is .* not lower than 1 mW' $(LOGS)/check_power_case.log
 
 
 # Four-state reset simulation in Icarus, and a scan shift through every

@@ -294,12 +294,42 @@ The port valid and ready flops, the synchronizers, the sweep control and the
 8. Scan
 =======
 
-Every flop is a scan flop (SDFH, QN output). There are 32 chains, stitched by
-placement, each of at most about 320 flops. Chains 0 to 30 are in ``clk`` and
-chain 31 is in ``pclk``, so no chain crosses a clock. No chain ends on a
-synchronizer's first stage. ``scan_mode`` holds the reset synchronizer outputs
-inactive during shift, and ``scan_en`` forces every clock gate on. The
-ports are ``scan_in[31:0]`` and ``scan_out[31:0]`` on the east edge.
+Every flop is a scan flop (SDFH, QN output). There are 32 chains, each of at
+most about 320 flops. Chains 0 to 30 are in ``clk`` and chain 31 is in
+``pclk``, so no chain crosses a clock. A synchronizer's stages follow each
+other in order, and no chain ends on a synchronizer's first stage.
+``scan_mode`` holds the reset synchronizer outputs inactive during shift, and
+``scan_en`` forces every clock gate on. The ports are ``scan_in[31:0]`` and
+``scan_out[31:0]`` on the east edge.
+
+The chains are stitched twice. At global placement they run as a serpentine
+through eight horizontal strips of the die, so that placement sees short
+links. Once the clock tree stage has fixed its leaf groups (the leaf gates,
+the leaf buffers of the free registers and the last-level nets) and padded
+its branches, and before it repairs hold, they are stitched again in tree
+order by these rules:
+
+- The flops of one leaf net follow each other in a chain. A leaf net is split
+  between two chains only where a chain reaches its length.
+- A chain passes from one leaf net to the next in the order of falling mean
+  clock arrival at FF, the corner that rules hold, so that every link between
+  leaf nets runs from the later arrival to the earlier and the skew adds to
+  its hold slack. No link runs the other way, so no lockup latch is needed.
+  The stage stops if the order breaks this.
+- Inside a leaf net, whose flops' arrivals differ by a few picoseconds, the
+  flops follow the shortest next step, since each link adds its wire to a QN
+  net that also drives logic.
+- The 31 ``clk`` chains take near-equal shares of the ``clk`` flops along the
+  serpentine of the leaf nets' centres, so that each stays in one part of
+  the die; the ``pclk`` flops form chain 31.
+
+The reason is shift hold. A QN-to-SI link has almost no delay of its own, so
+a link whose launching flop is clocked earlier than its capturing flop
+needs a hold buffer for the difference. Stitched before the tree existed,
+6,395 of the 9,144 flop-to-flop links of release 1.0 (run R1) crossed from
+one leaf net to another (the tree stage's log, "as stitched at
+placement"), and its final layout held 4,444 hold buffers serving scan
+inputs, 4,223 of them added by the tree stage (``make cell_breakdown``).
 
 9. Floorplan
 ============

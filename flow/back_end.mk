@@ -17,7 +17,7 @@ BACK_END_SETUP := flow/back_end.tcl $(STAGE_SETUP)
 # Clock tree
 # ----------------------------------------------------------------------------
 
-INPUTS_cts := flow/cts.tcl $(BACK_END_SETUP)
+INPUTS_cts := flow/cts.tcl flow/scan_order.tcl flow/scan_units.tcl $(BACK_END_SETUP)
 
 cts: $(BUILD)/cts.odb
 

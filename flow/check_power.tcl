@@ -7,6 +7,11 @@ source flow/settings.tcl
 set idle_limit_pct 15.0
 if {[info exists ::env(UCF_IDLE_LIMIT_PCT)]} { set idle_limit_pct $::env(UCF_IDLE_LIMIT_PCT) }
 
+# Release 1.1 goal: full-load standard-cell power lower than release 1.0's,
+# 24.0068 mW by this check on run R1
+set full_limit_mw 24.0068
+if {[info exists ::env(UCF_FULL_LIMIT_MW)]} { set full_limit_mw $::env(UCF_FULL_LIMIT_MW) }
+
 set failures {}
 proc fail {message} {
   lappend ::failures $message
@@ -136,6 +141,10 @@ puts [format "standard cells, idle        %9.4f mW  (macros by Liberty %.4f mW, 
 if {$full_mw <= 0.0} {
   fail "full-load standard-cell power is $full_mw mW"
   set full_mw 1.0
+}
+puts [format "full load against release 1.0  %9.4f mW  (goal lower than %s mW)" $full_mw $full_limit_mw]
+if {!($full_mw < $full_limit_mw)} {
+  fail [format "full-load standard-cell power is %.4f mW, not lower than %s mW" $full_mw $full_limit_mw]
 }
 set ratio_pct [expr {100.0 * $idle_mw / $full_mw}]
 puts [format "idle / full load            %9.2f %%  (limit at most %s %%)" $ratio_pct $idle_limit_pct]

@@ -2,14 +2,24 @@
 # check_targets.tcl : hold buffer and SLVT shares of the standard cells
 # ============================================================================
 
+# Limits: hold buffers under 10% of the standard-cell area (requirements,
+# targets) and SLVT cells at most 35% of them; for release 1.1, hold
+# buffers at most 5% of that area and at most 1,000 hold buffers serving
+# scan inputs (release 1.0, run R1: 8.13% and 4,444).
+
 read_db $::env(UCF_CHECK_DB)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Limits in percent
+source flow/settings.tcl
+source flow/hold_paths.tcl
+
+# Limits in percent, and in cells
 set hold_limit_pct 10.0
+set hold_goal_pct  5.0
 set slvt_limit_pct 35.0
+set scan_hold_limit 1000
 if {[info exists ::env(UCF_HOLD_LIMIT_PCT)]} { set hold_limit_pct $::env(UCF_HOLD_LIMIT_PCT) }
 if {[info exists ::env(UCF_SLVT_LIMIT_PCT)]} { set slvt_limit_pct $::env(UCF_SLVT_LIMIT_PCT) }
 
@@ -46,6 +56,7 @@ set cell_count 0
 set cell_area  0.0
 set hold_count 0
 set hold_area  0.0
+set hold_paths {}
 set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -56,6 +67,11 @@ foreach inst [$block getInsts] {
   if {[is_hold_buffer $inst]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
+    # A cell without the buffer's input pin is counted, not classified
+    set path ""
+    if {[$inst findITerm A] ne "NULL"} { set path [hold_path $inst] }
+    if {$path eq ""} { set path unclassified }
+    dict incr hold_paths $path
   }
   if {[string match *_SL [$master getName]]} {
     incr slvt_count
@@ -78,6 +94,23 @@ puts [format "hold buffers    %6d cells  %10.2f um2 of %10.2f um2  %6.2f %%  (li
 if {!($hold_pct < $hold_limit_pct)} {
   fail [format "hold buffers take %.2f %% of the standard-cell area, not under %s %%" \
     $hold_pct $hold_limit_pct]
+}
+
+puts [format "hold buffers    %6.2f %%  (release 1.1 goal at most %s %%)" $hold_pct $hold_goal_pct]
+if {$hold_pct > $hold_goal_pct} {
+  fail [format "hold buffers take %.2f %% of the standard-cell area, more than the release 1.1 goal of %s %%" \
+    $hold_pct $hold_goal_pct]
+}
+
+# By the path each serves (hold_paths.tcl)
+foreach path {hold_scan hold_port hold_macro hold_register unclassified} {
+  set count [expr {[dict exists $hold_paths $path] ? [dict get $hold_paths $path] : 0}]
+  puts [format "  %-14s %6d" $path $count]
+}
+set scan_holds [expr {[dict exists $hold_paths hold_scan] ? [dict get $hold_paths hold_scan] : 0}]
+puts [format "hold buffers serving scan inputs %d  (release 1.1 goal at most %d)" $scan_holds $scan_hold_limit]
+if {$scan_holds > $scan_hold_limit} {
+  fail "hold buffers serving scan inputs are $scan_holds, more than $scan_hold_limit"
 }
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,13 @@ if {[info exists ::env(UCF_MODE)] && $::env(UCF_MODE) eq "shift"} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 1 [get_ports {scan_en scan_mode}]
   unset_dont_use $hold_cells
+  # Scan inputs to their own margin, then every other endpoint that shift
+  # alone times (the scan ports) to the flow's
+  set si_pins [get_pins */SI]
+  repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 12
+  set_false_path -hold -to $si_pins
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12
+  unset_path_exceptions -hold -to $si_pins
   set_dont_use $hold_cells
   detailed_placement
   check_placement -verbose
@@ -1112,6 +1118,15 @@ write_db $build/cts_registers.odb
 report_clock_latency -clocks clk > $build/reports/cts_registers.latency.rpt
 if {[info exists ::env(UCF_CTS_PROBE)]} { exit }
 
+# ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+# The leaf groups and their arrivals are fixed from here on (the pads that
+# go below the gates later delay the gates' registers as the pads above
+# did), so the chains are stitched again on them before any hold repair
+source flow/scan_order.tcl
+
 estimate_parasitics -placement
 report_clock_latency -clocks {clk pclk} > $build/reports/cts.latency.rpt
 report_corners cts_tree
@@ -1140,6 +1155,9 @@ repair_timing -setup -repair_tns 100 -skip_last_gasp
 # The kit's delay cells give four times a BUFx2's delay in about twice its
 # area, so they are freed for hold repair alone
 unset_dont_use $hold_cells
+# Scan inputs are the shift session's, which repairs them to their own
+# margin (back_end.tcl)
+set_false_path -hold -to [get_pins */SI]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12} message]} {
   puts "hold repair stopped: $message"
 }

@@ -2,6 +2,25 @@
 # damage.tcl : SLVT swaps and renamed hold buffers in memory
 # ============================================================================
 
+# A hold buffer ahead of 1,200 scan inputs, as hold repair names them
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set added 0
+foreach inst [$block getInsts] {
+  if {$added >= 1200} break
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set si [$inst findITerm SI]
+  set net [$si getNet]
+  if {$net eq "NULL"} continue
+  set buffer [odb::dbInst_create $block $buffer_master hold_case_$added]
+  set output [odb::dbNet_create $block hold_case_${added}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $si disconnect
+  $si connect $output
+  incr added
+}
+
 # SLVT twins for two cells in five
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
