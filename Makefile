@@ -210,6 +210,26 @@ reset-random-case:
 	grep -q 'ucf_tb.dut.u_lookup_gate.u_gate enable is 0 with clk in reset' $(LOGS)/reset_random_case.log
 	grep -qx 'RESET RANDOM FAIL' $(LOGS)/reset_random_case.log
 
+# The built LEF's PIN sections against release 1.0's (commit 4769115), and
+# a damaged copy that must differ
+.PHONY: pins-r1 pins-r1-case
+
+PINS_R1_COMMIT := 4769115
+
+$(BUILD)/views/ucf_r1.lef:
+	@mkdir -p $(@D)
+	git show $(PINS_R1_COMMIT):views/ucf.lef > $@.new && mv $@.new $@
+
+pins-r1: $(BUILD)/views/ucf_r1.lef views
+	python3 tests/views/pins_equal.py $(BUILD)/views/ucf_r1.lef $(BUILD)/views/ucf.lef \
+	  | tee $(LOGS)/pins_r1.log
+
+pins-r1-case: $(BUILD)/views/ucf_r1.lef views
+	python3 tests/views/pins_equal.py $(BUILD)/views/ucf_r1.lef $(BUILD)/views/ucf.lef --damage \
+	  > $(LOGS)/pins_r1_case.log 2>&1 && exit 1 || true
+	grep -q 'damage: first rectangle of pin' $(LOGS)/pins_r1_case.log
+	grep -qx 'PINS DIFFER' $(LOGS)/pins_r1_case.log
+
 # Placed cells of the final layout by kind and by the stage that added them,
 # as text and as a reStructuredText table. The databases are read as they
 # stand and no stage is rebuilt, so a finished run can be counted in place
@@ -232,7 +252,7 @@ cell_breakdown:
 OWN_CHECKS := check-floorplan four-state gate-idle gate-idle-case reset-random reset-random-case \
               clock_report clock_report_case \
               scan-shift check-targets check-targets-case check-power check-power-case \
-              port_budgets port_budgets_case cell_breakdown
+              port_budgets port_budgets_case cell_breakdown pins-r1 pins-r1-case
 
 signoff: $(BUILD)/final.gds views
 	@failed=""; \

@@ -475,7 +475,12 @@ than 5 ps at SS or FF, not only where it misses, because the sign-off
 extraction read 0.6 ps less than the flow's on the closing run P10. In func
 the repair session does this for every endpoint, and in shift a delay cell
 goes ahead of each scan input under 5 ps. The margin lies on top of the
-10 ps hold uncertainty.
+10 ps hold uncertainty. At the tree stage, hold is repaired on placement
+parasitics to 15 ps in func, scan inputs left out, and in shift each scan
+input is repaired to 10 ps: its link is a QN-to-SI net of a few microns,
+within one leaf net or between leaf nets in tree order (section 8), whose
+placement estimate differs little from the routed net, and the ECO repairs
+it to 5 ps on the extracted layout.
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer (BUFx12) at its
