@@ -16,9 +16,10 @@ set hold_margin       15
 # A scan input's link is a QN-to-SI net of a few microns within one leaf
 # net or between leaf nets in tree order (scan_order.tcl), so its
 # placement estimate differs little from the routed net; the tree stage
-# repairs it to the ECO's margin plus 5 ps rather than to hold_margin. On
-# R1's tree with the chains in tree order, 1,715 of the 9,176 scan inputs
-# had 10 to 15 ps of hold slack at FF before repair, and 87 less than 10.
+# repairs it to the ECO's margin plus 5 ps rather than to hold_margin, and
+# so does the global route stage (route.tcl). On R1's tree with the chains
+# in tree order, 2,046 of the 9,176 scan inputs had 10 to 15 ps of hold
+# slack at FF before repair, and 116 less than 10.
 set scan_hold_margin  10
 set eco_hold_margin   5
 set hold_pad_cell     BUFx2_ASAP7_75t_L

@@ -46,6 +46,9 @@ if {$step eq "global"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   unset_dont_use $hold_cells
+  # Scan inputs are repaired last, to their own margin (back_end.tcl)
+  set si_pins [get_pins */SI]
+  set_false_path -hold -to $si_pins
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 12
 
   # The scan chains are timed in shift alone, and the tree stage repaired
@@ -60,6 +63,8 @@ if {$step eq "global"} {
   free_scan
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 12
+  unset_path_exceptions -hold -to $si_pins
+  repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 12
   hold_scan
   estimate_parasitics -global_routing
   set_dont_use $hold_cells
