@@ -210,6 +210,16 @@ reset-random-case:
 	grep -q 'ucf_tb.dut.u_lookup_gate.u_gate enable is 0 with clk in reset' $(LOGS)/reset_random_case.log
 	grep -qx 'RESET RANDOM FAIL' $(LOGS)/reset_random_case.log
 
+# Hold slack into the scan inputs on a tree stage database (by default
+# cts_tree, before any hold repair), read as it stands: no stage is rebuilt
+.PHONY: scan_hold_report
+SCAN_HOLD_DB ?= cts_tree
+
+scan_hold_report:
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) UCF_SCAN_HOLD_DB=$(SCAN_HOLD_DB) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/scan_hold_report.tcl 2>&1 | tee $(LOGS)/scan_hold_report.log; exit $${PIPESTATUS[0]}
+
 # The built LEF's PIN sections against release 1.0's (commit 4769115), and
 # a damaged copy that must differ
 .PHONY: pins-r1 pins-r1-case
@@ -252,7 +262,7 @@ cell_breakdown:
 OWN_CHECKS := check-floorplan four-state gate-idle gate-idle-case reset-random reset-random-case \
               clock_report clock_report_case \
               scan-shift check-targets check-targets-case check-power check-power-case \
-              port_budgets port_budgets_case cell_breakdown pins-r1 pins-r1-case
+              port_budgets port_budgets_case cell_breakdown pins-r1 pins-r1-case scan_hold_report
 
 signoff: $(BUILD)/final.gds views
 	@failed=""; \
