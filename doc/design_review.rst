@@ -14,7 +14,9 @@ reviewers who had no part in it. Each finding came with a failing case, and
 the plan was then fixed. Rows 1 to 9 are the findings of that review. Rows A1
 to A4 are further cases found afterwards, whose fixes are now part of the
 Boerne-UCF interface specification. Rows R1 to R4 are the findings of the
-review of the closing run P10, fixed in release 1.0 (``runs/release.rst``). A run named ``test=NAME`` is the testbench
+review of the closing run P10, fixed in release 1.0 (``runs/release.rst``),
+and rows R5 and R6 the hazards of the scan chain order of release 1.1
+(``runs/release_1_1.rst``). A run named ``test=NAME`` is the testbench
 run selected by that plusarg.
 
 The table gives each case, its severity, its fix and the run that covers it.
@@ -108,6 +110,23 @@ The table gives each case, its severity, its fix and the run that covers it.
 | R4   | The checkout of P10 moved forward      | low      | The release run is one make signoff    | release run R1 from      |
 |      | twice during the run, so no single     |          | from a clean checkout of one commit.   | commit 4769115           |
 |      | commit had made its results.           |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| R5   | Shift hold at FF where a chain passes  | medium   | The chains are stitched again at the   | release run R2, sign-off |
+|      | from one leaf net to another: stitched |          | tree stage in tree order (Boerne-UCF   | run S12: shift hold at   |
+|      | before the tree, 6,395 of R1's 9,144   |          | design specification, section 8): leaf | FF +5.8 ps, at SS        |
+|      | links crossed leaf nets, and 4,444     |          | nets by falling mean arrival at FF, no | +14.3 ps; make           |
+|      | hold buffers served scan inputs.       |          | link against that order (the stage     | check-targets: 139 hold  |
+|      |                                        |          | stops otherwise); scan inputs repaired | buffers serving scan     |
+|      |                                        |          | to 10 ps at the tree stage and global  | inputs                   |
+|      |                                        |          | route and to 5 ps by the ECO.          |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| R6   | A chain stitched again no longer       | high     | The stitch stops if the flops it       | make scan-shift on R2's  |
+|      | flushes: a flop left out or stitched   |          | stitched differ in number from the     | final netlist: 32 chains |
+|      | twice, a tail left on the old last     |          | scan flops. The shift check traces the | traced and flushed;      |
+|      | flop, a chain across a clock or ending |          | 32 chains on the final netlist, counts | sign-off run S12,        |
+|      | on a synchronizer's first stage.       |          | every scan flop in them and flushes    | crossings                |
+|      |                                        |          | them; sign-off's crossings check       |                          |
+|      |                                        |          | judges the chain ends.                 |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
 
 Findings 8 and 9 first rested on the estimates in the Boerne-UCF design

@@ -17,14 +17,15 @@ behaviour at the ports is defined in the Boerne-UCF interface specification
 and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
-slot between decode and rename. The figures below come from run R1, the
-release run of release 1.0 (commit 4769115), whose RTL has the window depth
-W = 10 and whose layout was built with the flow of commit 735a3d1. The
-figures of the sign-off command come from the sign-off run S8 of R1. Each
-table names the run and the script that wrote it, and the tables are written
-again on every run that is handed off. The outline, the pins and the straps
-are those of run P9, flow commit 4a0257b: P10 and R1 ran the same stages up
-to detailed placement and gave the same database.
+slot between decode and rename. The figures below come from run R2, the
+release run of release 1.1 (commit aa727b6), whose RTL has the window depth
+W = 10 and whose layout was built with the flow of commit 877f2a7. The
+figures of the sign-off command come from the sign-off run S12 on the layout
+of R2. Each table names the run and the script that wrote it, and the tables
+are written again on every run that is handed off. The outline, the pins and
+the straps are those of run P9, flow commit 4a0257b: P10, R1 and R2 ran the
+same stages up to detailed placement and gave the same database, and the
+LEF's PIN sections of R2 equal those of release 1.0 (``make pins-r1``).
 
 The outline of run P9 (flow commit 4a0257b) is given below.
 
@@ -125,7 +126,7 @@ The static drop limit of 3% per rail (21 mV of the 0.7 V supply that the
 static analysis uses) covers the core's grid
 and the block together, since their drops add. The block's own drop,
 measured from its M9 straps with every strap as a source, is 2.20% on VDD and
-2.15% on VSS (run R1, flow commit 735a3d1, sign-off run S8, estimate). The
+2.15% on VSS (run R2, flow commit 877f2a7, sign-off run S12, estimate). The
 block therefore takes 2.2% of the limit, and the core's grid must bring each
 rail to the M9 straps within 0.8% (5.6 mV).
 
@@ -138,15 +139,15 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        24.0 mW at TT, estimate (run R1, flow
-                                 commit 735a3d1)
-standard cells, idle             3.1 mW at TT, estimate (run R1, flow
-                                 commit 735a3d1)
+standard cells, full load        23.7 mW at TT, estimate (run R2, flow
+                                 commit 877f2a7)
+standard cells, idle             3.1 mW at TT, estimate (run R2, flow
+                                 commit 877f2a7)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
-core runs from its loop buffer or waits on memory. In run R1 (flow commit
-735a3d1) the idle power of the standard cells is 12.85% of their full-load
+core runs from its loop buffer or waits on memory. In run R2 (flow commit
+877f2a7) the idle power of the standard cells is 13.15% of their full-load
 power, within the specification's limit of 15%.
 
 4. Keep-outs
@@ -183,31 +184,31 @@ Its tables follow, written by ``flow/clock_table.py``.
 
 The table gives the late arrival of the rising clock edge at every register
 and SRAM clock pin (the sinks), the skew between them and the largest slew at
-any pin of the tree, in ps, from ``make clock_report`` on run R1, flow commit
-735a3d1.
+any pin of the tree, in ps, from ``make clock_report`` on run R2, flow commit
+877f2a7.
 
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 Mode   Clock     Corner  Sinks  Min    Mean   Max    Skew  Slew
 =====  ========  ======  =====  =====  =====  =====  ====  ====
-func   ``clk``   SS      9,146  274.9  309.5  330.6  55.7  53.6
-func   ``clk``   FF      9,146  175.8  200.3  214.4  38.6  47.0
-func   ``pclk``  SS      76     73.0   75.2   77.7   4.7   28.1
-func   ``pclk``  FF      76     46.5   49.0   51.6   5.1   22.9
-shift  ``clk``   SS      9,146  274.9  309.5  330.6  55.7  53.6
-shift  ``clk``   FF      9,146  175.8  200.3  214.4  38.6  47.0
-shift  ``pclk``  SS      76     73.0   75.2   77.7   4.7   28.1
-shift  ``pclk``  FF      76     46.5   49.0   51.6   5.1   22.9
+func   ``clk``   SS      9,146  277.5  305.8  324.2  46.8  55.8
+func   ``clk``   FF      9,146  177.3  196.3  212.7  35.4  46.5
+func   ``pclk``  SS      76     73.0   75.1   77.5   4.5   28.1
+func   ``pclk``  FF      76     46.5   49.0   51.4   4.9   22.9
+shift  ``clk``   SS      9,146  277.5  305.8  324.2  46.8  55.8
+shift  ``clk``   FF      9,146  177.3  196.3  212.7  35.4  46.5
+shift  ``pclk``  SS      76     73.0   75.1   77.5   4.5   28.1
+shift  ``pclk``  FF      76     46.5   49.0   51.4   4.9   22.9
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 
 The report checks the slew at every pin of the clock tree against 60 ps, and
-counts a failure for each pin and corner over it. In run R1 no pin is over
-the limit in either mode. The largest slew is 53.6 ps at SS, at the output
-of the clock buffer of a fill queue macro
-(``clkbuf_u_fill_queue_g_slot_4__u_column_u_macro/Y``), and the largest at
-a register or SRAM clock pin is 45.0 ps at SS.
+counts a failure for each pin and corner over it. In run R2 no pin is over
+the limit in either mode. The largest slew is 55.8 ps at SS, at the clock
+input of a leaf gate of the fill pipeline (``u_fill_gate_u_gate_clone_43/CLK``),
+and the largest at a register or SRAM clock pin is 53.4 ps at SS, at a fill
+queue macro (``u_fill_queue.g_slot[1].u_column.u_macro/wclk``).
 
 The table gives the failures of the report by kind, from ``make clock_report``
-on run R1, flow commit 735a3d1.
+on run R2, flow commit 877f2a7.
 
 =========  ====  =====
 Failure    func  shift
@@ -220,63 +221,63 @@ structure  0     0
 =========  ====  =====
 
 The table gives the arrival at the port registers of each interface in ps, the
-same in func and shift, from ``make clock_report`` on run R1, flow commit
-735a3d1.
+same in func and shift, from ``make clock_report`` on run R2, flow commit
+877f2a7.
 
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 Interface        Clock     Registers  SS min  SS mean  SS max  FF min  FF mean  FF max
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
-``dg_*`` inputs  ``clk``   439        282.7   291.9    298.2   177.4   191.5    197.6
-``dg_ready``     ``clk``   1          300.5   300.5    300.5   186.1   186.1    186.1
-``hint_*``       ``clk``   107        300.9   308.9    322.8   196.0   201.0    208.4
-``lk_*`` inputs  ``clk``   49         274.9   301.3    324.9   175.8   195.9    212.0
-``lk_ready``     ``clk``   1          300.5   300.5    300.5   186.1   186.1    186.1
-``ln_*``         ``clk``   409        299.1   312.1    322.4   192.5   203.5    214.4
-APB              ``pclk``  52         73.0    74.8     77.7    46.5    48.6     51.6
-``scan_*``       ``clk``   62         290.7   310.6    326.6   191.1   200.8    210.8
-``scan_*``       ``pclk``  2          74.8    75.8     76.8    48.7    49.7     50.7
+``dg_*`` inputs  ``clk``   439        277.5   286.9    295.5   177.3   186.7    194.5
+``dg_ready``     ``clk``   1          306.5   306.5    306.5   190.5   190.5    190.5
+``hint_*``       ``clk``   107        296.9   304.8    317.7   191.2   196.8    203.9
+``lk_*`` inputs  ``clk``   49         279.3   300.7    322.2   179.3   194.8    209.6
+``lk_ready``     ``clk``   1          306.5   306.5    306.5   190.5   190.5    190.5
+``ln_*``         ``clk``   409        296.5   309.4    321.8   189.5   200.3    212.7
+APB              ``pclk``  52         73.0    74.8     77.5    46.5    48.6     51.4
+``scan_*``       ``clk``   62         277.5   304.6    324.0   177.3   195.6    211.8
+``scan_*``       ``pclk``  2          74.3    75.5     76.8    47.8    49.2     50.7
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 
 The table gives the arrival at every SRAM clock pin in ps, the same in func
-and shift, from ``make clock_report`` on run R1, flow commit 735a3d1.
+and shift, from ``make clock_report`` on run R2, flow commit 877f2a7.
 
 ===================================================  ====  =====  =====
 Instance                                             Pin   SS     FF
 ===================================================  ====  =====  =====
-``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   295.1  190.4
-``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   308.1  197.6
-``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   316.7  198.9
-``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   294.7  189.6
-``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   318.9  204.5
-``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   308.9  196.9
-``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   313.7  199.1
-``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   307.8  194.6
-``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   307.0  195.0
-``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   316.7  202.4
-``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   301.3  190.1
-``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   306.8  204.5
-``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  282.1  183.6
-``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  282.2  183.6
-``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  287.5  189.7
-``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  287.4  189.6
-``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  293.8  191.6
-``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  292.9  190.8
-``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  294.2  193.6
-``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  293.6  193.0
-``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  297.1  196.3
-``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  297.2  196.3
-``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  296.2  195.3
-``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  297.0  196.2
-``u_tag_array.g_way[0].u_tag.u_macro``               clk   317.1  205.0
-``u_tag_array.g_way[1].u_tag.u_macro``               clk   306.6  202.4
-``u_tag_array.g_way[2].u_tag.u_macro``               clk   309.6  198.5
-``u_tag_array.g_way[3].u_tag.u_macro``               clk   306.3  196.2
+``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   291.4  186.4
+``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   296.6  189.7
+``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   311.8  193.6
+``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   291.0  185.7
+``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   314.9  200.3
+``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   305.9  192.9
+``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   309.5  195.0
+``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   302.0  188.8
+``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   303.2  190.2
+``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   312.0  197.7
+``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   296.4  185.5
+``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   305.6  202.2
+``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  286.6  182.3
+``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  286.7  182.3
+``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  290.9  188.2
+``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  291.8  189.0
+``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  287.9  185.9
+``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  287.0  185.1
+``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  288.6  187.5
+``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  288.5  187.5
+``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  293.9  192.2
+``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  294.0  192.3
+``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  292.7  190.8
+``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  293.6  191.6
+``u_tag_array.g_way[0].u_tag.u_macro``               clk   312.5  200.5
+``u_tag_array.g_way[1].u_tag.u_macro``               clk   305.3  200.4
+``u_tag_array.g_way[2].u_tag.u_macro``               clk   305.7  194.1
+``u_tag_array.g_way[3].u_tag.u_macro``               clk   302.6  191.8
 ===================================================  ====  =====  =====
 
 The timing models count from the clock port instead, driven ideally and
 without derate. In them the mean arrival of the rising edge at the
-registers is 273.6 ps for ``clk`` and 61.7 ps for ``pclk`` at SS, and
-181.0 ps and 41.9 ps at FF (run R1, flow commit 735a3d1), as each model's
+registers is 270.1 ps for ``clk`` and 61.7 ps for ``pclk`` at SS, and
+177.3 ps and 41.8 ps at FF (run R2, flow commit 877f2a7), as each model's
 opening comment gives; section 8 counts from it.
 
 6. Resets
@@ -307,7 +308,10 @@ in the Boerne-UCF interface specification, sections 9 and 10.
 =======
 
 The block has 32 scan chains of at most 320 flops each. Chains 0 to 30 are
-clocked by ``clk`` and chain 31 by ``pclk``. The scan ports are listed below.
+clocked by ``clk`` and chain 31 by ``pclk``. In run R2 the ``clk`` chains
+hold 292 to 296 flops and chain 31 holds 74, so a full load or unload takes
+296 shift cycles; the chains follow the clock tree's order (Boerne-UCF
+design specification, section 8). The scan ports are listed below.
 
 ================  =====  ======  =============================================
 Port              Dir    Width   Function
@@ -324,7 +328,7 @@ In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. In ``shift`` both
 are 1 and both clocks run at 100 MHz. The block's constraints hold both
 constant in each mode, and the core must do the same: ``scan_en`` reaches
 every flop and clock gate through a buffer tree, and the timing models give
-it up to 2,080.0 ps of setup to ``clk`` at SS (run R1, flow commit 735a3d1),
+it up to 2,047.6 ps of setup to ``clk`` at SS (run R2, flow commit 877f2a7),
 which no mode times.
 
 8. Port timing
@@ -369,40 +373,40 @@ core's own timing applies. Clock-to-output is read at the load of section
 port_budgets``).
 
 The table gives the worst arc of each interface in the timing models of run
-R1, flow commit 735a3d1, the budget that it must fit and the margin, in ps.
+R2, flow commit 877f2a7, the budget that it must fit and the margin, in ps.
 The budgets count from the clock port, with the mean arrival at the registers
-that the models give (273.6 ps for clk and 61.7 ps for pclk at SS and 181.0 ps
-for clk and 41.9 ps for pclk at FF).
+that the models give (270.1 ps for clk and 61.7 ps for pclk at SS and 177.3 ps
+for clk and 41.8 ps for pclk at FF).
 
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 Interface        Check            Ports  SS     SS      SS      FF     FF      FF
                                          model  budget  margin  model  budget  margin
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
-``dg_*`` inputs  setup            439    141.9  382.4   240.5   57.9   475.0   417.1
-``dg_*`` inputs  hold             439    173.2  263.6   90.4    130.3  171.0   40.7
-``dg_ready``     clock to output  1      478.5  899.6   421.1   281.0  807.0   526.1
-``hint_*``       clock to output  107    455.0  899.6   444.6   273.0  807.0   534.0
-``lk_*`` inputs  setup            49     -88.6  247.4   336.0   -76.4  340.0   416.4
-``lk_*`` inputs  hold             49     210.5  263.6   53.1    142.2  171.0   28.8
-``lk_ready``     clock to output  1      586.0  849.6   263.6   339.4  757.0   417.6
-``ln_*``         clock to output  409    592.3  849.6   257.3   375.1  757.0   381.9
-APB              setup            18     87.5   5903.3  5815.8  33.9   5923.1  5889.3
-APB              hold             18     -15.7  51.7    67.4    4.3    31.9    27.5
-APB              clock to output  34     218.0  6026.7  5808.7  119.4  6006.9  5887.5
-``scan_*``       setup            32     -31.8  5691.4  5723.2  -6.0   5784.0  5790.0
-``scan_*``       hold             32     206.9  263.6   56.7    130.4  171.0   40.6
-``scan_*``       clock to output  32     597.3  6238.6  5641.3  387.4  6146.0  5758.6
+``dg_*`` inputs  setup            439    69.1   385.9   316.8   15.3   478.7   463.4
+``dg_*`` inputs  hold             439    171.9  260.1   88.3    128.3  167.3   39.0
+``dg_ready``     clock to output  1      491.9  896.1   404.3   287.4  803.3   515.9
+``hint_*``       clock to output  107    453.4  896.1   442.8   270.3  803.3   533.0
+``lk_*`` inputs  setup            49     -72.3  250.9   323.2   -71.6  343.7   415.3
+``lk_*`` inputs  hold             49     212.2  260.1   47.9    140.2  167.3   27.1
+``lk_ready``     clock to output  1      607.7  846.1   238.4   354.1  753.3   399.2
+``ln_*``         clock to output  409    636.2  846.1   209.9   396.0  753.3   357.3
+APB              setup            18     89.0   5903.3  5814.3  34.6   5923.2  5888.6
+APB              hold             18     -15.3  51.7    66.9    4.4    31.8    27.5
+APB              clock to output  34     237.9  6026.7  5788.8  128.9  6006.8  5878.0
+``scan_*``       setup            32     -32.0  5694.9  5726.9  -14.6  5787.7  5802.3
+``scan_*``       hold             32     17.5   51.7    34.2    11.7   31.8    20.2
+``scan_*``       clock to output  32     596.7  6235.1  5638.5  380.5  6142.3  5761.8
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 
 Every arc of every port fits its budget at both corners.
 
 The sign-off command times the same ports on the block itself, with 5% OCV
 and the drivers of section 8.1, and every port meets its budget there at
-every corner, the scan ports in ``shift`` included (run R1, flow commit
-735a3d1, sign-off run S8). The smallest margin at a port is hold at FF on
-``lk_addr[28]`` to ``u_lookup.l1_addr[28]``, 5.4 ps, against the model's
-nominal 28.8 ps for the ``lk_*`` inputs, which has neither the derate nor
-the uncertainty.
+every corner, the scan ports in ``shift`` included (run R2, flow commit
+877f2a7, sign-off run S12). The smallest hold margin of the layout at FF,
+5.8 ps, is at a data macro input (``u_fill_queue.b_data[89]`` to
+``wd_in[89]``), so every port path has at least that much; the models'
+nominal margins above have neither the derate nor the uncertainty.
 
 9. Hand-off views
 =================
@@ -445,7 +449,7 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 (``flow/views.tcl``), the run, and the mean clock arrival at the registers
 from which section 8.2 counts. The abstract opens with the same comment.
 
-The LEF and the two Liberty files of run R1 (flow commit 735a3d1) are
+The LEF and the two Liberty files of run R2 (flow commit 877f2a7) are
 committed under ``views/``.
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed

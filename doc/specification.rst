@@ -321,7 +321,9 @@ order by these rules:
   net that also drives logic.
 - The 31 ``clk`` chains take near-equal shares of the ``clk`` flops along the
   serpentine of the leaf nets' centres, so that each stays in one part of
-  the die; the ``pclk`` flops form chain 31.
+  the die; the ``pclk`` flops form chain 31. The ``clk`` chains hold 292 to
+  296 flops and chain 31 holds 74, so a full load or unload takes 296 shift
+  cycles.
 
 The reason is shift hold. A QN-to-SI link has almost no delay of its own, so
 a link whose launching flop is clocked earlier than its capturing flop
@@ -627,9 +629,11 @@ The planned 50,000 is the count at detailed placement. The back end adds
 cells after it: the leaf clock gates, tree buffers, pads above and below the
 gates and enable buffers of the clock tree (section 11), the repair buffers
 of the post-tree repair, and the hold buffers of the tree stage, global
-route and the ECO. The final layout of the release run R1 holds 59,659
-placed cells, of which 46,771 are logic, 4,399 repair buffers, 1,685 clock
-tree cells and 6,802 hold buffers (``runs/release.rst``, section 2.3).
+route and the ECO. The final layout of the release run R2 (release 1.1)
+holds 55,527 placed cells, of which 46,771 are logic, 4,427 repair buffers,
+1,685 clock tree cells, 2,642 hold buffers and 2 ties
+(``runs/release_1_1.rst``); that of R1 (release 1.0), with the chains in
+placement order, held 59,659, 6,802 of them hold buffers.
 
 SLVT cells are used only where LVT misses timing.
 

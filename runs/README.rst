@@ -38,6 +38,12 @@ P10    e194b4d     GDS         +53.7     0.0         +0.8   0         0      29,
 R1     e194b4d     placement   +76.8     0.0         -      -         -      28,629      release.rst
 R1     e194b4d     gl. route   +23.5     0.0         +3.4   0         -      29,824      release.rst
 R1     e194b4d     GDS         +53.7     0.0         +5.3   0         0      29,856      release.rst
+T1     e194b4d     gl. route   +21.9     0.0         +10.0  0         -      29,434      release_1_1.rst
+T1     e194b4d     GDS         +12.3     0.0         +5.8   0         0      29,436      release_1_1.rst
+T2     e194b4d     fill        +51.8     0.0         +0.6   0         -      -           release_1_1.rst
+R2     e194b4d     placement   +76.8     0.0         -      -         -      28,629      release_1_1.rst
+R2     e194b4d     gl. route   +21.9     0.0         +10.0  0         -      29,434      release_1_1.rst
+R2     e194b4d     GDS         +12.3     0.0         +5.8   0         0      29,436      release_1_1.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -67,5 +73,15 @@ R1 is the release run of release 1.0, ``make signoff`` from a clean
 checkout of commit 4769115 with the flow of commit 735a3d1; its databases up
 to detailed routing are byte for byte P10's, and its GDS row gives the
 release sign-off run S8 (``runs/release.rst``).
+T1 and T2 are trials of release 1.1 on R1's placement, each in a build folder
+of its own: T1 with the tree-order scan chains of flow commit 877f2a7, T2
+with the scan link buffers of ``runs/trials/scan_link_buffers.patch`` on
+top. Their last rows give the flow's own figures on the final database;
+T1's GDS was also signed off by run S11, while T2 was not streamed or
+signed off. R2 is the release run
+of release 1.1, ``make signoff`` from a clean checkout of commit aa727b6
+with the flow of commit 877f2a7; its placement is R1's and its databases
+from the clock tree on are T1's, byte for byte, and its GDS row gives the
+release sign-off run S12 (``runs/release_1_1.rst``).
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.
