@@ -6,72 +6,103 @@ page-add, shift-ALU and constant-build sequences across two groups, packs
 lines of six slots into a 256-set, 4-way cache of 384-bit lines, and serves
 one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
 `ucf`, at 900 MHz, with 22 SRAM macros and 50,740 placed cells after
-detailed placement (59,659 on the final layout; release run R1).
+detailed placement (55,527 on the final layout; release run R2).
 
-![Layout, release run R1](runs/images/layout_r1_small.png)
+![Layout, release run R2](runs/images/layout_r2_small.png)
 
-*Routed layout of the release run R1 (commit 4769115), north up, drawn by
+*Routed layout of the release run R2 (commit aa727b6), north up, drawn by
 `make layout_image`. Standard cells are coloured by RTL unit and the clock
 tree routing is drawn over them in black. Logic that synthesis left without
 a hierarchical name takes the unit of the cells it drives. The M8 and M9
 power mesh is left out.*
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 4769115. Its release run is R1, made from a clean
-checkout of that commit with an empty build folder and `make signoff
-RUN=R1 FLOW_COMMIT=735a3d1 SIGNOFF_ARGS=--release` (`runs/release.rst`).
-Its whole sign-off run S8, with the release bars, gave `SIGNOFF PASS ucf:
-30 passed; not applicable: frozen, antenna, levels, faults`, and every own
-check passed on the same layout, the reset runs from random starts
-included. `signoff/pending` is empty. A first `make signoff`, asked for
-`--record --release`, built every stage and passed every own check, but the
-sign-off command refused the two flags together, so S8 came from a second
-`make signoff` with `--release` alone on the same build folder, which
-rebuilt nothing, and the figures were recorded by a run of their own (S9,
-also SIGNOFF PASS).
+Release 1.1 is commit 4757cc8. Its layout is that of the release run R2,
+made from a clean checkout of commit aa727b6 (the same RTL, flow and views;
+4757cc8 adds only the record of R2's figures) with an empty build folder
+and one call, `make signoff RUN=R2 FLOW_COMMIT=877f2a7
+SIGNOFF_ARGS=--release` (`runs/release_1_1.rst`). That call built every
+stage and passed every own check; its sign-off step S10 compared the
+figures with the record that aa727b6 carried, which was still release
+1.0's, and gave `SIGNOFF FAIL ucf (not signed off): 29 passed; failed:
+record` (setup slack, cell area and wire length differ from release 1.0's
+by more than 2%). The record of R2's layout was written during R2
+by S11, `signoff run --record` on the build folder of the trial T1, whose
+databases R2 rebuilt byte for byte, and committed as 4757cc8. The release
+sign-off S12, `signoff run signoff/ucf.toml --release` from a clean
+checkout of 4757cc8 on R2's build folder, gave `SIGNOFF PASS ucf: 30
+passed; not applicable: frozen, antenna, levels, faults`, its record check
+included. A second record run on R2's own build folder (S13, SIGNOFF PASS)
+wrote the same `runs/signoff.csv`. `signoff/pending` is empty.
+
+Release 1.1 keeps the RTL, the testbench, the outline and the pins of
+release 1.0 and changes the back end: the scan chains, stitched at global
+placement before the clock tree exists, are stitched again at the tree
+stage in tree order (Boerne-UCF design specification, section 8). The
+flops of one leaf net follow each other, leaf nets follow in the order of
+falling clock arrival at FF, so that every link between leaf nets runs from
+the later arrival to the earlier, and scan inputs are repaired to their own
+10 ps hold margin at the tree stage and global route and to 5 ps by the
+ECO. The hold buffers serving scan inputs fell from 4,444 to 139.
+
+### Goals of release 1.1
+
+Measured on the final layout of R2 by the project's own checks, each of
+which has a damaged case that fails (`make check-targets-case`, `make
+check-power-case`, `make pins-r1-case`).
+
+| Goal | Limit | R1 (release 1.0) | R2 (release 1.1) | Source |
+|---|---|---|---|---|
+| Hold buffers serving scan inputs | at most 1,000 | 4,444 | 139 | `make check-targets` |
+| Hold buffer area | at most 5% of cell area | 8.13% | 3.32% | `make check-targets` |
+| Standard-cell power, full load, TT, workload | lower than R1 | 24.0068 mW | 23.7179 mW | `make check-power` |
+| Idle standard-cell power | at most 15% of full load | 12.85% (3.085 mW) | 13.15% (3.118 mW) | `make check-power` |
+| LEF PIN sections | equal to release 1.0's | - | equal (1,159 pins) | `make pins-r1` |
 
 ### Targets and results
 
 The targets are the specification's (`signoff/ucf.limits.toml`,
-`doc/specification.rst`). Every figure comes from R1 on the extracted final
-layout; the sign-off figures are those of its sign-off run S8
-(`runs/signoff.csv`). SRAM paths and power rest on abstract macro models
-and are estimates.
+`doc/specification.rst`). Every figure comes from R2 on the extracted final
+layout; the sign-off figures are those of the sign-off run S12 on R2's
+build folder (section above). SRAM paths and power rest on abstract macro
+models and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Decode groups per cycle | 1.0 | 1.0 | R1, S8 bench, test=workload |
-| Lines out per cycle | 1.0 | 1.0 | R1, S8 bench, test=workload |
-| Setup, func, SS, clk 1.111 ns | WNS >= 0 | +53.7 ps | R1, S8 |
-| Hold, func | >= 0 | +5.3 ps at FF (`u_fill_queue.b_data[69]` to a data macro input), +20.1 ps at SS | R1, S8 |
-| Hold, shift | >= 0 | +5.3 ps at FF, the same path; every scan input met | R1, S8 |
-| Clock insertion delay | <= 350 ps | 274.9 to 330.6 ps at SS | R1, `make clock_report` |
-| Clock skew within clk | <= 80 ps | 55.7 ps at SS, 38.6 ps at FF | R1, `make clock_report` |
-| Clock slew, every tree pin | <= 60 ps | 53.6 ps at SS, 47.0 ps at FF | R1, `make clock_report`, S8 electrical |
-| Hold buffers | < 10% of cell area | 8.13% | R1, `make check-targets` |
-| Idle standard-cell power | <= 15% of full load | 12.85% (TT, estimate) | R1, `make check-power` |
-| Routing overflow | 0 | 0 | R1 global route |
-| Detailed route violations | 0 | 0 | R1, after the ECO route |
-| SLVT cells | <= 35% | 0% (LVT only) | R1, `make check-targets` |
-| Outline | 2:1 at 52% start | 333.18 x 166.59 um (55,504 um2), 51.9% at start | R1, S8 die_aspect and die_area_um2 goals |
-| Placed cells | 50,000 planned, at detailed placement | 50,740 after detailed placement; 59,659 on the final layout (`placed_cells`): 46,771 logic, 4,399 repair buffers, 1,685 clock tree cells, 6,802 hold buffers, 2 ties | R1, S8, `make cell_breakdown` |
-| Static IR drop | <= 3% per rail | 2.20% on VDD, 2.15% on VSS (estimate) | R1, S8 |
-| Max slew and capacitance | Liberty and SDC limits | pass | R1, S8 |
-| DRC, routing, LVS | clean | pass; the DRC deck's 258 rules ran on a draw of 116 of the die's 578 windows with no judged marker | R1, S8 |
-| Signal layers | M1 to M7 | M1 to M7 | R1 |
+| Target | Limit | R2 (release 1.1) | R1 (release 1.0) | Source |
+|---|---|---|---|---|
+| Decode groups per cycle | 1.0 | 1.0 | 1.0 | S12 bench, test=workload |
+| Lines out per cycle | 1.0 | 1.0 | 1.0 | S12 bench, test=workload |
+| Setup, func, SS, clk 1.111 ns | WNS >= 0 | +12.3 ps (`u_clk_reset_sync.stage[2]` to `u_replace.tree_high[205]`; see the open weaknesses) | +53.7 ps | S12 |
+| Hold, func | >= 0 | +5.8 ps at FF (`u_fill_queue.b_data[89]` to a data macro input), +19.5 ps at SS | +5.3 ps at FF, +20.1 ps at SS | S12 |
+| Hold, shift | >= 0 | +5.8 ps at FF, the same path; +14.3 ps at SS | +5.3 ps at FF, +20.1 ps at SS | S12 |
+| Clock insertion delay | <= 350 ps | 277.5 to 324.2 ps at SS | 274.9 to 330.6 ps | `make clock_report` |
+| Clock skew within clk | <= 80 ps | 46.8 ps at SS, 35.4 ps at FF | 55.7 ps, 38.6 ps | `make clock_report` |
+| Clock slew, every tree pin | <= 60 ps | 55.8 ps at SS, 46.5 ps at FF | 53.6 ps, 47.0 ps | `make clock_report`, S12 electrical |
+| Hold buffers | < 10% of cell area | 3.32% | 8.13% | `make check-targets` |
+| Idle standard-cell power | <= 15% of full load | 13.15% (TT, estimate) | 12.85% | `make check-power` |
+| Routing overflow | 0 | 0 | 0 | global route |
+| Detailed route violations | 0 | 0 | 0 | after the ECO route |
+| SLVT cells | <= 35% | 0% (LVT only) | 0% | `make check-targets` |
+| Outline | 2:1 at 52% start | 333.18 x 166.59 um (55,504 um2), 51.9% at start | the same | S12 die_aspect and die_area_um2 goals |
+| Placed cells | 50,000 planned, at detailed placement | 50,740 after detailed placement; 55,527 on the final layout (`placed_cells`) | 50,740; 59,659 | S12, `make cell_breakdown` |
+| Static IR drop | <= 3% per rail | 2.20% on VDD, 2.15% on VSS (estimate) | 2.20% on VDD, 2.15% on VSS | S12 |
+| Max slew and capacitance | Liberty and SDC limits | pass | pass | S12 |
+| DRC, routing, LVS | clean | pass; the DRC deck's 258 rules on a draw of 116 of the die's 578 windows in S12, and on the draws of seeds 1 and 2, with no judged marker | pass, 116 of 578 windows | S12 |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | |
 
 ### Hand-off views
 
 The views for the core's integration are written from the final layout of
-R1. The LEF and the two Liberty files under `views/` are the ones that R1
+R2. The LEF and the two Liberty files under `views/` are the ones that R2
 built, and the sign-off command's `rebuilt` check requires them to equal
-the views of each whole sign-off run.
+the views of each whole sign-off run. The LEF's PIN sections equal those of
+release 1.0 (`make pins-r1`, 1,159 pins).
 
-    make views RUN=R1 FLOW_COMMIT=735a3d1        # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC in build/ucf/views
-    make port_budgets RUN=R1 FLOW_COMMIT=735a3d1 # the models' worst port arcs against their budgets
-    make clock_report RUN=R1 FLOW_COMMIT=735a3d1 # clock arrival, skew and slew, tables in build/ucf/reports
+    make views RUN=R2 FLOW_COMMIT=877f2a7        # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC in build/ucf/views
+    make port_budgets RUN=R2 FLOW_COMMIT=877f2a7 # the models' worst port arcs against their budgets
+    make clock_report RUN=R2 FLOW_COMMIT=877f2a7 # clock arrival, skew and slew, tables in build/ucf/reports
     make cell_breakdown                          # placed cells by kind and adding stage, in build/ucf/reports
+    make scan_hold_report                        # scan inputs by hold slack on the tree stage database
 
 The run's name is written into the views and the tables.
 `doc/integration.rst` describes the views, the pins, the supply, the clocks
@@ -80,24 +111,53 @@ and the port budgets.
 ### Open weaknesses
 
 Nothing is open in `signoff/pending`. These weaknesses stay, with their
-figures in `runs/release.rst`, section 7:
+figures in `runs/release_1_1.rst`:
 
-- Hold at FF has 5.3 ps of margin on a data macro input and 5.4 ps on
-  `lk_addr[28]` (R1, S8), the ECO's margin less what the sign-off
-  extraction reads below the flow's.
-- The sign-off DRC deck ran on a draw of 116 of the die's 578 windows (R1,
-  S8 and S9); the draws of seeds 1 and 2 ran on P10 only.
+- Setup at SS has 12.3 ps of margin, against 53.7 ps in release 1.0. In
+  tree order a chain's tail or a link between leaf nets can run up to
+  110 um, on a QN net that also drives logic; the worst is the tail on
+  `u_clk_reset_sync.stage[2]`, whose reset fan-out holds the worst paths.
+  The `ln_*` outputs' clock-to-output in the timing model grew from 592.3 to
+  636.2 ps at SS for the same reason, within its budget. Trial T2 buffered
+  every link and tail over 20 um at its launching flop
+  (`runs/trials/scan_link_buffers.patch`) and read +51.7 ps at SS after
+  detailed routing; it ran after the release run had started and is not in
+  release 1.1.
+- Hold at FF has 5.8 ps of margin (R2, S12), the ECO's 5 ps margin on the
+  flow's extraction.
+- The release run R2 is one `make signoff` call, but its sign-off step (S10)
+  compared R2 with the record of release 1.0 that its commit carried and
+  failed on that record alone; the release verdict is S12, `signoff run --release` from a
+  clean checkout of the next commit, which carries R2's own figures, on
+  R2's build folder (section above). No release run was made from an empty
+  build folder at 4757cc8 itself.
 - Sign-off mutant 14 is caught by the own gate check only, and mutant 8 of
-  seed 2 by the own reset runs from random starts only (R1); the sign-off
-  mutant check lists both as survivors of their draws (S8: 29 of 30 and
+  seed 2 by the own reset runs from random starts only; the sign-off
+  mutant check lists both as survivors of their draws (S12: 29 of 30 and
   20 of 20 in control logic, seed 0).
-- SRAM timing, idle power (TT, 12.85% in R1) and IR drop (2.20% in R1, S8)
-  rest on abstract macro models and are estimates.
+- SRAM timing, idle power and IR drop rest on abstract macro models and
+  are estimates.
 - The clock report and the port budgets are made at SS and FF only, and pin
-  sides are checked on the placed database only.
-- Not run: a second release run from an empty build folder with
-  `--release` alone; the release run R1 is two `make signoff` calls on one
-  build folder (section above).
+  sides are checked on the placed database only. The DRC deck ran on three
+  draws of 116 of the die's 578 windows, which may overlap; the rest were
+  not checked.
+
+## Release 1.0
+
+Release 1.0 is commit 4769115, with run R1 (`runs/release.rst`): sign-off
+run S8 gave `SIGNOFF PASS ucf: 30 passed` with `--release`, with setup at SS
++53.7 ps, hold at FF +5.3 ps, 59,659 placed cells and hold buffers at 8.13%
+of cell area. R1 was two `make signoff` calls on one build folder, since
+the first, asked for `--record --release`, was refused at the sign-off
+step. An outside rebuild of release 1.0, one call from a clean checkout of
+6fe0e7c (whose flow and views are those of 4769115) with an empty build
+folder and no lock folder beside it, took 142 minutes on 15 cores and gave
+`SIGNOFF PASS ucf: 29 passed; not applicable: lock, frozen, antenna, levels,
+faults`, with R1's figures to the digit and a LEF equal byte for byte to
+the committed one. To rebuild release 1.0:
+
+    git checkout 4769115
+    make signoff RUN=R1 FLOW_COMMIT=735a3d1 SIGNOFF_ARGS=--release
 
 ## Use
 
@@ -127,7 +187,7 @@ reruns only when the content of its inputs changes.
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | synthesis settings and the Tcl stages |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table, run records, pictures and the patch of trial T2 (`runs/trials/`) |
 
 ## Status
 
@@ -136,10 +196,15 @@ W = 10 (depth set at e194b4d on the sign-off command's placed cell count),
 testbench of twelve runs, the own gate check (idle rule of the fill gates,
 every gate on in reset) that catches sign-off mutant 14, the reset runs from
 random starts that catch mutant 8 of seed 2, constraints for func and shift
-with the clock slew limit, and the release run R1 of release 1.0 from one
-clean checkout: scan chains that flush through all 32 chains on the final
-netlist, a clock tree within the latency, skew and slew limits at SS and FF
-in both modes, global and detailed routing with no overflow or violation, an
-ECO stage that repairs clock slew, extracts again and repairs hold to its
-5 ps margin in both modes, fill, GDS, hand-off views and a whole `signoff
-run --release` (S8, recorded in `runs/signoff.csv`). Open: no miss; the weaknesses above.
+with the clock slew limit, release 1.0 (R1) and release 1.1 (R2): scan
+chains stitched again in tree order at the clock tree stage and flushed
+through all 32 chains on the final netlist, a clock tree within the
+latency, skew and slew limits at SS and FF in both modes, global and
+detailed routing with no overflow or violation, an ECO stage that repairs
+clock slew, extracts again and repairs hold to its 5 ps margin in both
+modes, fill, GDS, hand-off views with the pins of release 1.0, the goals of
+release 1.1 (139 hold buffers serving scan inputs, hold buffers at 3.32% of
+cell area, full-load power 23.7179 mW against 24.0068 mW) and a whole
+`signoff run --release` (S12, SIGNOFF PASS; figures recorded by S11 in
+`runs/signoff.csv`). Open: no miss; the weaknesses above, of which the
+setup margin at SS (12.3 ps) has a tried fix waiting for the next release.
