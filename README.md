@@ -113,16 +113,18 @@ and the port budgets.
 Nothing is open in `signoff/pending`. These weaknesses stay, with their
 figures in `runs/release_1_1.rst`:
 
-- Setup at SS has 12.3 ps of margin, against 53.7 ps in release 1.0. In
-  tree order a chain's tail or a link between leaf nets can run up to
-  110 um, on a QN net that also drives logic; the worst is the tail on
+- Setup at SS has 12.3 ps of margin (R2, commit aa727b6, S12), against
+  53.7 ps in release 1.0 (R1, commit 4769115, S8). In tree order a chain's
+  tail or a link between leaf nets can run up to about 110 um, on a QN net
+  that also drives logic; the worst is the tail on
   `u_clk_reset_sync.stage[2]`, whose reset fan-out holds the worst paths.
-  The `ln_*` outputs' clock-to-output in the timing model grew from 592.3 to
-  636.2 ps at SS for the same reason, within its budget. Trial T2 buffered
-  every link and tail over 20 um at its launching flop
-  (`runs/trials/scan_link_buffers.patch`) and read +51.7 ps at SS after
-  detailed routing; it ran after the release run had started and is not in
-  release 1.1.
+  The `ln_*` outputs' clock-to-output in the timing model grew from 592.3
+  (R1) to 636.2 ps (R2) at SS for the same reason, within its budget (`make
+  port_budgets`). Trial T2 (flow of 877f2a7 with
+  `runs/trials/scan_link_buffers.patch`, on R1's placement) buffered the
+  212 links and tails over 20 um at their launching flop and read +51.7 ps
+  at SS in the flow's extraction after detailed routing; it ran after the
+  release run had started, was not signed off and is not in release 1.1.
 - Hold at FF has 5.8 ps of margin (R2, S12), the ECO's 5 ps margin on the
   flow's extraction.
 - The release run R2 is one `make signoff` call, but its sign-off step (S10)
@@ -135,12 +137,12 @@ figures in `runs/release_1_1.rst`:
   seed 2 by the own reset runs from random starts only; the sign-off
   mutant check lists both as survivors of their draws (S12: 29 of 30 and
   20 of 20 in control logic, seed 0).
-- SRAM timing, idle power and IR drop rest on abstract macro models and
-  are estimates.
+- SRAM timing, idle power (13.15%, R2, `make check-power`) and IR drop
+  (2.20%, R2, S12) rest on abstract macro models and are estimates.
 - The clock report and the port budgets are made at SS and FF only, and pin
   sides are checked on the placed database only. The DRC deck ran on three
-  draws of 116 of the die's 578 windows, which may overlap; the rest were
-  not checked.
+  draws of 116 of the die's 578 windows on R2 (S12, seeds 1 and 2), which
+  may overlap; the rest were not checked.
 
 ## Release 1.0
 
