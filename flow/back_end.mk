@@ -57,12 +57,13 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.md5
 # touched nets routed again; a clean database passes through unchanged.
 # Extraction runs in sessions of its own: once on the routed database, and
 # again after the clock slew repair when that changed anything, so that the
-# setup and hold repair reads the clock as routed.
+# setup and hold repair reads the clock as routed; and once more after that
+# repair, for a settling round on its routed nets.
 INPUTS_eco := flow/eco.tcl $(BACK_END_SETUP)
 
 eco: $(BUILD)/eco.odb
 
-ECO_STEPS := extract clock extract_clock shift repair
+ECO_STEPS := extract clock extract_clock shift repair extract_repair settle
 
 $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)

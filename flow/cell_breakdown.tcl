@@ -17,6 +17,7 @@ set stages {
   detail_route   {Detailed route}
   eco_clock      ECO
   eco_shift      ECO
+  eco_repair     ECO
   eco            ECO
 }
 set columns {Placement {Clock tree} {Global route} {Detailed route} ECO}
@@ -97,6 +98,7 @@ set added_names {
   {^clock_late_\d+$}                                        pad_below
   {^clock_delay_\d+$}                                       pad_above
   {^enable_buffer_\d+$}                                     enable_buffer
+  {^scan_link_\d+$}                                         scan_link
   {^(clkbuf_|clkload\d+$|delaybuf_\d+_$|eco_clock_repeat_)} tree_buffer
   {^(hold\d+$|eco_scan_hold_)}                              hold
   {^(place|wire|input|output|load_slew|max_length)\d+$}     repair
@@ -170,6 +172,7 @@ set rows {
   pad_above      {Clock pads above branches}
   pad_below      {Clock pads below gates}
   enable_buffer  {Gate enable buffers}
+  scan_link      {Scan link buffers}
   hold_scan      {Hold, scan input}
   hold_register  {Hold, register data}
   hold_macro     {Hold, macro input}

@@ -2,7 +2,7 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 
-# Five sessions (UCF_ECO_STEP), each reading the database the one before it
+# Seven sessions (UCF_ECO_STEP), each reading the database the one before it
 # saved:
 #   extract        detail_route.odb  extracts it, writes detail_route.spef
 #   clock          detail_route.odb  repairs clock slew on that SPEF, routes
@@ -14,7 +14,11 @@
 #                                    inputs short of hold, saves eco_shift.odb
 #   repair         eco_shift.odb     setup and hold repair in func, routes
 #                                    the nets that it or the shift session
-#                                    touched, saves eco.odb
+#                                    touched, saves eco_repair.odb
+#   extract_repair eco_repair.odb    extracts it, writes eco_repair.spef
+#   settle         eco_repair.odb    repairs once more what the routed repair
+#                                    left short of setup or of the hold
+#                                    margin, saves eco.odb
 # The clock repair changes the clock arrival of every register behind a
 # repaired net, and in one session with the data repair its new nets had no
 # parasitics: hold at FF was repaired on a clock 2.5 ps earlier than the
@@ -23,6 +27,11 @@
 # therefore reads the extracted clock repair. Extraction drops the router's
 # patches from the database of its session, so the sessions that save never
 # extract.
+# The repair session sees its own new nets without parasitics, and routing
+# them changes the loads of the nets that they split: on trial T2 the repair
+# read every hold endpoint at 5.0 ps or more, and the final extraction read
+# +0.6 ps at FF (sweep_running to u_tag_array.g_way[0].u_tag.u_macro we_in).
+# The settle session therefore reads the routed repair, extracted.
 
 source flow/back_end.tcl
 set ::clock_tree_built 1
@@ -33,6 +42,8 @@ switch -- $step {
   extract_clock { open_back_end eco_clock }
   shift         { open_back_end eco_clock shift }
   repair        { open_back_end eco_shift }
+  extract_repair { open_back_end eco_repair }
+  settle        { open_back_end eco_repair }
   default       { error "eco: unknown step $step" }
 }
 set_propagated_clock [all_clocks]
@@ -60,10 +71,13 @@ proc clock_fix_count {} {
   return $count
 }
 
-if {$step eq "extract" || $step eq "extract_clock"} {
+if {$step in {extract extract_clock extract_repair}} {
   if {$step eq "extract"} {
     set spef $build/detail_route.spef
     set label eco_initial
+  } elseif {$step eq "extract_repair"} {
+    set spef $build/eco_repair.spef
+    set label eco_repair
   } else {
     set spef $build/eco_clock.spef
     set label eco_clock
@@ -87,7 +101,11 @@ if {$step eq "extract" || $step eq "extract_clock"} {
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-set spef [expr {$step eq "clock" ? "$build/detail_route.spef" : "$build/eco_clock.spef"}]
+switch -- $step {
+  clock   { set spef $build/detail_route.spef }
+  settle  { set spef $build/eco_repair.spef }
+  default { set spef $build/eco_clock.spef }
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -425,34 +443,68 @@ if {$step eq "clock"} {
 # Setup and hold session
 # ----------------------------------------------------------------------------
 
-set handle [open $build/eco_shift.cells]
-set shift_cells [split [string trim [read $handle]] \n]
-close $handle
+if {$step eq "repair"} {
 
-# Hold is repaired up to the flow's margin, not only where it misses: the
-# sign-off extraction read 0.6 ps less than the flow's on P10 (flow +1.4 ps,
-# sign-off +0.8 ps on lk_addr[2] to u_lookup.l1_addr[2] at FF), and a repair
-# on a miss alone left P10 with under 1 ps. In shift the same data paths
-# have the same slack (P10, sign-off S7: the ten worst hold endpoints at FF
-# are equal in func and shift), so this func session covers them; the paths
-# only shift times, into scan inputs, are the shift session's.
-if {$setup >= 0 && 1e12 * $hold >= $eco_hold_margin && ![llength $shift_cells]} {
-  puts "eco: setup met and hold at least $eco_hold_margin ps, the routed database is kept"
-  keep_routed eco_shift eco
+  set handle [open $build/eco_shift.cells]
+  set shift_cells [split [string trim [read $handle]] \n]
+  close $handle
+
+  # Hold is repaired up to the flow's margin, not only where it misses: the
+  # sign-off extraction read 0.6 ps less than the flow's on P10 (flow +1.4 ps,
+  # sign-off +0.8 ps on lk_addr[2] to u_lookup.l1_addr[2] at FF), and a repair
+  # on a miss alone left P10 with under 1 ps. In shift the same data paths
+  # have the same slack (P10, sign-off S7: the ten worst hold endpoints at FF
+  # are equal in func and shift), so this func session covers them; the paths
+  # only shift times, into scan inputs, are the shift session's.
+  if {$setup >= 0 && 1e12 * $hold >= $eco_hold_margin && ![llength $shift_cells]} {
+    puts "eco: setup met and hold at least $eco_hold_margin ps, the routed database is kept"
+    keep_routed eco_shift eco_repair
+    exit
+  }
+  set before [snapshot]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+  set_dont_use $hold_cells
+  legalize_changes $before $shift_cells
+
+  set violations [route_changes]
+  if {$violations > 0} {
+    puts "eco: $violations routing violations remain, so the clock session's database is kept and the misses stand"
+    keep_routed eco_clock eco_repair
+    exit
+  }
+  save_stage eco_repair
   exit
 }
-set before [snapshot]
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-set_dont_use $hold_cells
-legalize_changes $before $shift_cells
 
-set violations [route_changes]
-if {$violations > 0} {
-  puts "eco: $violations routing violations remain, so the clock session's database is kept and the misses stand"
-  keep_routed eco_clock eco
+# ----------------------------------------------------------------------------
+# Settle session
+# ----------------------------------------------------------------------------
+
+# One more round of the same repair on the extracted result of the last one;
+# what it cannot route clean leaves the repair session's database standing
+if {$step eq "settle"} {
+  if {$setup >= 0 && 1e12 * $hold >= $eco_hold_margin} {
+    puts "eco settle: setup met and hold at least $eco_hold_margin ps, the repaired database is kept"
+    keep_routed eco_repair eco
+    exit
+  }
+  set before [snapshot]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+  set_dont_use $hold_cells
+  legalize_changes $before {}
+  set violations [route_changes]
+  if {$violations > 0} {
+    puts "eco settle: $violations routing violations remain, so the repair session's database is kept"
+    keep_routed eco_repair eco
+    exit
+  }
+  save_stage eco
   exit
 }
-save_stage eco
+error "eco: no session for step $step"

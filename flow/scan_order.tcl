@@ -397,6 +397,61 @@ puts [format "scan order: flop-to-flop links %.0f um long, against %.0f um as st
   [lindex [link_summary] 0] [lindex $links_before 0]]
 
 # ----------------------------------------------------------------------------
+# Long links
+# ----------------------------------------------------------------------------
+
+# A link adds its wire to a QN net that also drives logic. Links between
+# leaf nets, and chain tails to the output buffers on the east edge, run up
+# to about 110 um; in run R2 (release 1.1) the tail of one chain on
+# u_clk_reset_sync.stage[2] loaded that flop's QN with 15 fF and cost its
+# reset fan-out 41 ps of setup at SS after routing (+12.3 ps, against
+# +51.7 ps with these buffers, trial T2). A link or tail
+# longer than scan_link_length from its launching flop therefore gets a
+# BUFx2 beside that flop, which alone loads the QN net and drives the wire.
+set scan_link_length 20.0
+set scan_link_master BUFx2_ASAP7_75t_L
+set link_buffers 0
+
+proc object_point {object} {
+  if {[string match *dbBTerm* $object]} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[$object getInst] getLocation]
+}
+
+proc buffer_link {flop load} {
+  set block  [ord::get_db_block]
+  set index  [incr ::link_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_link_master] scan_link_$index]
+  set output [odb::dbNet_create $block scan_link_${index}_net]
+  [$buffer findITerm A] connect [[$flop findITerm QN] getNet]
+  [$buffer findITerm Y] connect $output
+  $load disconnect
+  $load connect $output
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set link_limit [expr {int($scan_link_length * [$block getDbUnitsPerMicron])}]
+foreach chain $order_chains tail $tails {
+  set loads {}
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    lappend loads $from [$to findITerm SI]
+  }
+  lappend loads [lindex $chain end] [lindex $tail 1]
+  foreach {from load} $loads {
+    lassign [$from getLocation] x1 y1
+    lassign [object_point $load] x2 y2
+    if {abs($x1 - $x2) + abs($y1 - $y2) > $link_limit} {
+      buffer_link $from $load
+    }
+  }
+}
+puts "scan order: $link_buffers links and tails longer than $scan_link_length um buffered at their launching flop"
+
+# ----------------------------------------------------------------------------
 # Report and rule check
 # ----------------------------------------------------------------------------
 
