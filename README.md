@@ -144,6 +144,17 @@ figures in `runs/release_1_1.rst`:
   draws of 116 of the die's 578 windows on R2 (S12, seeds 1 and 2), which
   may overlap; the rest were not checked.
 
+## Next release candidate
+
+The flow at commit 692543b and later differs from release 1.1's: scan
+links and chain tails over 20 um get a buffer at their launching flop, and
+the ECO repairs the extracted result of its repair once more. The views and
+`runs/signoff.csv` on this branch are those of the trial T3
+(`runs/trial_t3.rst`, sign-off run S14: SIGNOFF PASS, setup at SS
++51.8 ps, hold at FF +5.0 ps, 138 hold buffers serving scan inputs,
+23.7351 mW at full load). No run from an empty build folder has built that
+layout yet; release 1.1 is rebuilt from its own commit (section above).
+
 ## Release 1.0
 
 Release 1.0 is commit 4769115, with run R1 (`runs/release.rst`): sign-off
