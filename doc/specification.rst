@@ -319,6 +319,12 @@ order by these rules:
 - Inside a leaf net, whose flops' arrivals differ by a few picoseconds, the
   flops follow the shortest next step, since each link adds its wire to a QN
   net that also drives logic.
+- From flow commit 692543b on (the candidate of the next release), a link or
+  a chain tail longer than 20 um from its launching flop gets a BUFx2 beside
+  that flop, which alone loads the QN net and drives the wire: release
+  1.1's worst setup path at SS started at ``u_clk_reset_sync.stage[2]``,
+  whose QN carried such a tail (+12.3 ps, run R2; +51.8 ps with the
+  buffers, trial T3).
 - The 31 ``clk`` chains take near-equal shares of the ``clk`` flops along the
   serpentine of the leaf nets' centres, so that each stays in one part of
   the die; the ``pclk`` flops form chain 31. The ``clk`` chains hold 292 to
@@ -482,7 +488,12 @@ parasitics to 15 ps in func, scan inputs left out, and in shift each scan
 input is repaired to 10 ps: its link is a QN-to-SI net of a few microns,
 within one leaf net or between leaf nets in tree order (section 8), whose
 placement estimate differs little from the routed net, and the ECO repairs
-it to 5 ps on the extracted layout.
+it to 5 ps on the extracted layout. From flow commit 692543b on, the ECO
+extracts its repaired layout once more and repairs again what that
+extraction reads short of setup or of the 5 ps margin, since the repair
+sees its own new nets without parasitics (trial T2: the repair read 5.0 ps,
+the final extraction +0.6 ps at FF; trial T3 with the second round: +5.0
+ps).
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer (BUFx12) at its
