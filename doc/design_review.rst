@@ -15,8 +15,9 @@ the plan was then fixed. Rows 1 to 9 are the findings of that review. Rows A1
 to A4 are further cases found afterwards, whose fixes are now part of the
 Boerne-UCF interface specification. Rows R1 to R4 are the findings of the
 review of the closing run P10, fixed in release 1.0 (``runs/release.rst``),
-and rows R5 and R6 the hazards of the scan chain order of release 1.1
-(``runs/release_1_1.rst``). A run named ``test=NAME`` is the testbench
+rows R5 and R6 the hazards of the scan chain order of release 1.1
+(``runs/release_1_1.rst``), and rows R7 and R8 those of the candidate of the
+next release (``runs/trial_t3.rst``). A run named ``test=NAME`` is the testbench
 run selected by that plusarg.
 
 The table gives each case, its severity, its fix and the run that covers it.
@@ -127,6 +128,22 @@ The table gives each case, its severity, its fix and the run that covers it.
 |      | on a synchronizer's first stage.       |          | every scan flop in them and flushes    | crossings                |
 |      |                                        |          | them; sign-off's crossings check       |                          |
 |      |                                        |          | judges the chain ends.                 |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| R7   | In tree order a chain tail or a link   | medium   | A link or tail longer than 20 um from  | trial T3, sign-off run   |
+|      | between leaf nets runs up to about 110 |          | its launching flop gets a BUFx2 beside | S14: setup at SS +51.8   |
+|      | um on a QN net that also drives logic: |          | that flop, which alone loads the QN    | ps; make scan-shift on   |
+|      | release 1.1's worst setup path at SS   |          | net (flow commit 692543b; Boerne-UCF   | T3's final netlist       |
+|      | started at u_clk_reset_sync.stage[2],  |          | design specification, section 8).      |                          |
+|      | whose QN carried such a tail (+12.3    |          |                                        |                          |
+|      | ps, run R2, against +53.7 ps in R1).   |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| R8   | The ECO's repair session sees its own  | medium   | A settle session extracts the repaired | trial T3, sign-off run   |
+|      | new nets without parasitics, and       |          | layout and repairs once more what      | S14: hold at FF +5.0 ps  |
+|      | routing them changes the loads of the  |          | reads short of setup or of the 5 ps    | in func and shift        |
+|      | nets they split: on trial T2 the       |          | hold margin (flow commit 692543b;      |                          |
+|      | repair read every hold endpoint at 5.0 |          | specification, section 11).            |                          |
+|      | ps or more and the final extraction    |          |                                        |                          |
+|      | +0.6 ps at FF.                         |          |                                        |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
 
 Findings 8 and 9 first rested on the estimates in the Boerne-UCF design
