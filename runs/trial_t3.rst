@@ -87,6 +87,41 @@ LEF PIN sections vs release 1.0 equal              equal              equal
 Port budgets                    fit                fit                fit
 ==============================  =================  =================  =================
 
+Clock, from ``make clock_report`` on T3 (``clk``, 9,146 sinks, the same in
+func and shift): latency 281.7 to 332.4 ps, skew 50.7 ps and slew at most
+54.1 ps at SS; 178.3 to 218.5 ps, 40.2 ps and 47.0 ps at FF. ``pclk`` (76
+sinks): 73.0 to 77.5 ps at SS, 46.5 to 51.4 ps at FF.
+
+Port budgets, from ``make port_budgets`` on T3's timing models (the worst
+arc of each interface, in ps; the budgets count from the clock port with
+the mean register arrival that the models give, 275.8 ps for ``clk`` and
+61.7 ps for ``pclk`` at SS, 181.8 ps and 41.8 ps at FF)::
+
+  ===============  ===============  =====  =====  ======  ======  =====  ======  ======
+  Interface        Check            Ports  SS     SS      SS      FF     FF      FF
+                                           model  budget  margin  model  budget  margin
+  ===============  ===============  =====  =====  ======  ======  =====  ======  ======
+  ``dg_*`` inputs  setup            439    64.4   380.2   315.8   11.0   474.2   463.3
+  ``dg_*`` inputs  hold             439    180.2  265.8   85.6    133.9  171.8   37.9
+  ``dg_ready``     clock to output  1      484.2  901.8   417.6   283.0  807.8   524.8
+  ``hint_*``       clock to output  107    442.7  901.8   459.1   266.3  807.8   541.4
+  ``lk_*`` inputs  setup            49     -77.5  245.2   322.7   -76.1  339.2   415.3
+  ``lk_*`` inputs  hold             49     213.5  265.8   52.3    141.6  171.8   30.1
+  ``lk_ready``     clock to output  1      610.0  851.8   241.8   351.9  757.8   405.9
+  ``ln_*``         clock to output  409    571.8  851.8   280.0   360.7  757.8   397.0
+  APB              setup            18     89.0   5903.3  5814.4  34.6   5923.2  5888.6
+  APB              hold             18     -15.5  51.7    67.2    4.2    31.8    27.6
+  APB              clock to output  34     210.1  6026.7  5816.6  116.9  6006.8  5890.0
+  ``scan_*``       setup            32     7.0    5689.2  5682.2  -14.6  5783.2  5797.8
+  ``scan_*``       hold             32     17.1   51.7    34.5    11.3   31.8    20.6
+  ``scan_*``       clock to output  32     635.3  6240.8  5605.5  389.1  6146.8  5757.7
+  ===============  ===============  =====  =====  ======  ======  =====  ======  ======
+
+Every arc of every port fits its budget at both corners. The Boerne-UCF
+integration notes give release 1.1's figures (run R2); for the candidate's
+views, the clock and port figures above and those of the table stand in
+their place.
+
 The worst setup path at SS is now ``u_tag_array.g_way[3].u_tag.u_macro``
 ``rd_out[34]`` to ``u_replace.tree_root[31]``, a macro read path, as in
 R1. The worst hold path at FF, in both modes, is
@@ -111,7 +146,18 @@ The cell breakdown (``make cell_breakdown``, T3)::
   Tie cells                          2           0             0               0    0       2
   Total                         50,628       5,017            88               0   10  55,743
 
-4. Open and not run
+4. Layout
+=========
+
+.. image:: images/layout_t3.png
+
+Drawn by ``make layout_image`` on T3's final database
+(``images/layout_t3_small.png`` is the smaller copy). The 212 scan link
+buffers carry no unit in their names and are drawn as the picture draws
+logic without a hierarchical name, in the colour of the unit that they
+drive.
+
+5. Open and not run
 ===================
 
 - No one-call run from an empty build folder has built this layout; the
@@ -124,4 +170,3 @@ The cell breakdown (``make cell_breakdown``, T3)::
   the two releases.
 - Setup at SS is 1.9 ps below release 1.0's.
 - DRC: only the default draw of 116 of 578 windows (S14).
-- The layout picture was not drawn for T3.
