@@ -83,7 +83,7 @@ Cell area                       8,535.4 um2        8,115.4 um2        8,129.4 um
 Full-load power, TT             24.0068 mW         23.7179 mW         23.7351 mW
 Idle / full load                12.85%             13.15%             13.14%
 Scan shift                      pass               pass, 424 cycles   pass, 424 cycles
-LEF pins against release 1.0   equal              equal              equal
+LEF pins against release 1.0    equal              equal              equal
 Port budgets                    fit                fit                fit
 ==============================  =================  =================  =================
 
