@@ -17,11 +17,15 @@ behaviour at the ports is defined in the Boerne-UCF interface specification
 and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
-slot between decode and rename. The figures below come from run R2, the
-release run of release 1.1 (commit aa727b6), whose RTL has the window depth
-W = 10 and whose layout was built with the flow of commit 877f2a7. The
-figures of the sign-off command come from the sign-off run S12 on the layout
-of R2. Each table names the run and the script that wrote it, and the tables
+slot between decode and rename. The figures below are those of release 1.1
+(commit b30e1be). They come from run R2 (commit aa727b6), whose RTL has the
+window depth W = 10 and whose layout was built with the flow of commit
+877f2a7; the release run R3 rebuilt that layout byte for byte and its own
+checks wrote the same figures. The figures of the sign-off command come
+from the sign-off run S12 on the layout of R2, which S15, R3's sign-off
+step, read again. The views committed after b30e1be are those of trial T3,
+the candidate of the next release: its clock figures and port budgets,
+which differ from these, are given in its run record (``runs/trial_t3.rst``). Each table names the run and the script that wrote it, and the tables
 are written again on every run that is handed off. The outline, the pins and
 the straps are those of run P9, flow commit 4a0257b: P10, R1 and R2 ran the
 same stages up to detailed placement and gave the same database, and the
@@ -449,8 +453,10 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 (``flow/views.tcl``), the run, and the mean clock arrival at the registers
 from which section 8.2 counts. The abstract opens with the same comment.
 
-The LEF and the two Liberty files of run R2 (flow commit 877f2a7) are
-committed under ``views/``.
+The LEF and the two Liberty files of release 1.1 (run R3, flow commit
+877f2a7, equal to R2's but for the run's name) are committed under
+``views/`` at commit b30e1be; later commits carry those of trial T3 (flow
+commit 692543b).
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed
 with each run that is handed off.

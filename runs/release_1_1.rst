@@ -1,16 +1,88 @@
 .. ============================================================================
-.. release_1_1.rst    release 1.1 and its sign-off run R2
+.. release_1_1.rst    release 1.1, its release run R3 and the run R2 before it
 .. ============================================================================
 
-==================
-Release 1.1, R2
-==================
+======================
+Release 1.1, R2 and R3
+======================
 
 1. Run
 ======
 
-Release 1.1 is commit 4757cc8: the RTL, flow and views of commit aa727b6,
-and the record of R2's figures. Run R2 was made from a clean checkout of
+1.1 Release run R3
+------------------
+
+Release 1.1 is commit b30e1be. Its release run R3 was made from a clean
+checkout of b30e1be with an empty build folder, eight threads in every
+stage, as one call, with no commit moved in during the run:
+
+.. code-block:: sh
+
+   git clone /work/main ucf_r3                     # at b30e1be
+   ln -s /var/cache/boerne-ucf/r3 build            # empty folder
+   make signoff RUN=R3 FLOW_COMMIT=877f2a7 SIGNOFF_ARGS=--release
+
+Commit b30e1be carries the RTL, flow and record of commit 4757cc8 (the
+record of R2's layout, section 1.2) and the views of R2 with R3 named in
+their header; the commits between them change documents only. Its
+sign-off step, run S15, ended the call with these verdict lines, and
+``make signoff`` with exit status 0 (no own check failed)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 279 s
+   PASS  mutants      2 of 2 items passed, 310 s
+           note: survivor 14 (all): rtl/ucf_fill_path.sv:109: u_fill_path.busy stuck at 1
+   PASS  drc          3 of 3 items passed, 1151 s
+           note: the deck ran on 116 of the die's 578 windows; --seed draws others
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ucf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+R3's databases from detailed placement to the final layout (``detail_place``,
+``cts``, ``global_route``, ``detail_route``, ``eco`` and ``final``, and the
+DEF) have the same bytes as R2's. The synthesized netlist differs only in
+the source paths that Yosys writes into it, the SPEF only in its date, and
+the views only in the run's name. Every own check wrote the same figures
+as in R2 (hold buffers, power, cell breakdown, port budgets and clock
+tables apart from the run's name), and S15's figures equal S12's apart from
+the RTL simulation's run time. The figures of sections 4 and 5, measured on
+R2, are therefore R3's as well.
+
+A record run on R3's build folder, ``signoff run signoff/ucf.toml --record``
+from the same checkout with an output folder of its own (S16), is given in
+section 3.
+
+The stages took the times below, read from the modification times of
+their logs and databases. Trial T3 (``runs/trial_t3.rst``) and a CI run ran
+beside the stages up to the ECO, and T3's own checks and sign-off beside
+R3's ECO.
+
+==========================================  ========  ========  =======
+Stage                                       Start     End       Minutes
+==========================================  ========  ========  =======
+synthesis                                   16:53:22  16:57:15  3.9
+floorplan to detailed placement             16:57:15  17:13:56  16.7
+clock tree, chains in tree order            17:13:56  17:32:14  18.3
+global route                                17:32:14  17:44:30  12.3
+detailed route                              17:44:30  18:37:28  53.0
+ECO: extraction                             18:37:28  18:40:55  3.5
+ECO: clock slew repair and its route        18:40:55  19:04:47  23.9
+ECO: extraction after the clock repair      19:04:47  19:07:52  3.1
+ECO: shift session                          19:07:52  19:10:00  2.1
+ECO: setup and hold repair and its route    19:10:00  19:32:31  22.5
+fill and GDS                                19:32:31  19:35:06  2.6
+views                                       19:35:06  19:38:00  2.9
+own checks                                  19:38:00  20:08:15  30.3
+sign-off run S15                            20:08:15  20:27:34  19.3
+==========================================  ========  ========  =======
+
+1.2 Release run R2
+------------------
+
+Before R3, release 1.1 was commit 4757cc8: the RTL, flow and views of
+commit aa727b6, and the record of R2's figures. Run R2 was made from a
+clean checkout of
 aa727b6 with an empty build folder, eight threads in every stage, as one
 call, with no commit moved in during the run:
 
@@ -38,7 +110,7 @@ sign-off step of R2's own call, S10, compared with release 1.0's record
 (section 3); the release sign-off S12 ran from a clean checkout of 4757cc8
 on R2's build folder.
 
-The stages took the times below, read from the modification times of
+R2's stages took the times below, read from the modification times of
 their logs and databases. Sign-off runs on T1's build folder (S11) and on
 R2's (S12, two DRC draws and a second record run, section 3) ran beside the
 later stages, as did two trials and a CI run, so the later stages took
@@ -400,28 +472,34 @@ Failed:
 
 - S10, the sign-off step of R2's single ``make signoff`` call, failed on
   its record check alone, since commit aa727b6 carried release 1.0's
-  record (section 3). The release verdict is S12, from the next commit.
+  record (section 3). S12 then passed from the next commit on R2's build
+  folder, and the release run R3 from b30e1be passed in one call (S15,
+  section 1.1).
 - The first global route of T1 found 1,809 endpoints under its 15 ps hold
   margin, almost all scan inputs, and was stopped (section 2.3).
 
 Not run or partly run:
 
-- No release run was made from an empty build folder at 4757cc8; the
-  release verdict S12 is a sign-off run on R2's build folder from a clean
-  checkout of that commit.
-- The DRC deck ran on three draws of 116 of the die's 578 windows (S12 and
-  seeds 1 and 2); the windows outside them were not checked.
+- The DRC deck ran on three draws of 116 of the die's 578 windows (the
+  default draw in S12 and S15, seeds 1 and 2 on R2); the windows outside
+  them were not checked.
 - The clock report and the port budgets are made at SS and FF only; the
   sign-off command times TT as well.
-- Trial T2 was not streamed or signed off (section 6).
+- Trial T2 was not streamed or signed off (section 6); trial T3, T2's
+  routed database through the ECO with a settle round, was, and is the
+  candidate of the next release (``runs/trial_t3.rst``).
 - Mutant seeds 1 and 2 were not run again; the RTL is that of release 1.0.
 - ``.ci/run`` passed on clean clones of a88fe0a (24.5 minutes, beside trial
   T1) and of 4757cc8 (49 minutes, beside R2's own checks, S12 and the DRC
-  draws, exit 0, empty HOME); no CI run was made on an idle machine.
+  draws, exit 0, empty HOME), and on clean clones of b30e1be (29.8 minutes,
+  beside R3's stages and trial T3) and e33af7b (26.5 minutes, beside R3's
+  own checks and sign-off and T3's DRC draws).
 
 Weaknesses left standing:
 
-- Setup at SS has 12.3 ps of margin against R1's 53.7 ps (section 6).
+- Setup at SS has 12.3 ps of margin against R1's 53.7 ps (section 6); the
+  fix is in the flow from commit 692543b on, and its trial T3 signed off
+  at +51.8 ps (S14), but it is not in release 1.1.
 - Hold at FF has 5.8 ps of margin, the ECO's 5 ps margin on the flow's
   extraction, on top of the 10 ps hold uncertainty.
 - The clock slew at SS reaches 55.8 ps at a leaf gate's clock input
