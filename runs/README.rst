@@ -44,6 +44,9 @@ T2     e194b4d     fill        +51.8     0.0         +0.6   0         -      -  
 R2     e194b4d     placement   +76.8     0.0         -      -         -      28,629      release_1_1.rst
 R2     e194b4d     gl. route   +21.9     0.0         +10.0  0         -      29,434      release_1_1.rst
 R2     e194b4d     GDS         +12.3     0.0         +5.8   0         0      29,436      release_1_1.rst
+R3     e194b4d     placement   +76.8     0.0         -      -         -      28,629      release_1_1.rst
+R3     e194b4d     gl. route   +21.9     0.0         +10.0  0         -      29,434      release_1_1.rst
+R3     e194b4d     GDS         +12.3     0.0         +5.8   0         0      29,436      release_1_1.rst
 T3     e194b4d     GDS         +51.8     0.0         +5.0   0         0      29,450      trial_t3.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
@@ -84,6 +87,9 @@ of release 1.1, ``make signoff`` from a clean checkout of commit aa727b6
 with the flow of commit 877f2a7; its placement is R1's and its databases
 from the clock tree on are T1's, byte for byte, and its GDS row gives the
 release sign-off run S12 (``runs/release_1_1.rst``).
+R3 is the release run of release 1.1, ``make signoff`` from a clean
+checkout of commit b30e1be with the flow of commit 877f2a7; its databases
+are R2's byte for byte, and its GDS row gives its sign-off step S15.
 T3 took T2's routed database through the ECO of flow commit 692543b (T2's
 scan link buffers and a settle session after the repair), fill, views and
 sign-off run S14, in a build folder of its own; its GDS row gives S14
