@@ -49,9 +49,12 @@ tables apart from the run's name), and S15's figures equal S12's apart from
 the RTL simulation's run time. The figures of sections 4 and 5, measured on
 R2, are therefore R3's as well.
 
-A record run on R3's build folder, ``signoff run signoff/ucf.toml --record``
-from the same checkout with an output folder of its own (S16), is given in
-section 3.
+After the call, a record run on R3's build folder, ``signoff run
+signoff/ucf.toml --record`` from the same checkout with an output folder of
+its own (S16, 20:35 to 20:58), gave ``SIGNOFF PASS ucf: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`` and wrote a
+``runs/signoff.csv`` equal byte for byte to the one that b30e1be carries,
+so no new record was committed.
 
 The stages took the times below, read from the modification times of
 their logs and databases. Trial T3 (``runs/trial_t3.rst``) and a CI run ran
