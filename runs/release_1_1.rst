@@ -495,8 +495,9 @@ Not run or partly run:
 - ``.ci/run`` passed on clean clones of a88fe0a (24.5 minutes, beside trial
   T1) and of 4757cc8 (49 minutes, beside R2's own checks, S12 and the DRC
   draws, exit 0, empty HOME), and on clean clones of b30e1be (29.8 minutes,
-  beside R3's stages and trial T3) and e33af7b (26.5 minutes, beside R3's
-  own checks and sign-off and T3's DRC draws).
+  beside R3's stages and trial T3), e33af7b (26.5 minutes, beside R3's
+  own checks and sign-off and T3's DRC draws) and df011b9 (20.7 minutes,
+  on an idle machine).
 
 Weaknesses left standing:
 
