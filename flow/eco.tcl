@@ -439,6 +439,21 @@ if {$step eq "clock"} {
   exit
 }
 
+# Setup repair, then hold repair up to the margin with the delay cells
+# freed; only new, resized or moved cells and the extra cells named lose
+# their wires, and those nets are routed again. Returns the violations left.
+proc repair_and_route {extra_cells} {
+  global hold_cells eco_hold_margin
+  set before [snapshot]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+  set_dont_use $hold_cells
+  legalize_changes $before $extra_cells
+  return [route_changes]
+}
+
 # ----------------------------------------------------------------------------
 # Setup and hold session
 # ----------------------------------------------------------------------------
@@ -461,15 +476,7 @@ if {$step eq "repair"} {
     keep_routed eco_shift eco_repair
     exit
   }
-  set before [snapshot]
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-  set_dont_use $hold_cells
-  legalize_changes $before $shift_cells
-
-  set violations [route_changes]
+  set violations [repair_and_route $shift_cells]
   if {$violations > 0} {
     puts "eco: $violations routing violations remain, so the clock session's database is kept and the misses stand"
     keep_routed eco_clock eco_repair
@@ -491,14 +498,7 @@ if {$step eq "settle"} {
     keep_routed eco_repair eco
     exit
   }
-  set before [snapshot]
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-  set_dont_use $hold_cells
-  legalize_changes $before {}
-  set violations [route_changes]
+  set violations [repair_and_route {}]
   if {$violations > 0} {
     puts "eco settle: $violations routing violations remain, so the repair session's database is kept"
     keep_routed eco_repair eco

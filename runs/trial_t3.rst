@@ -58,6 +58,13 @@ to 19:20. Every own check passed, and S14 gave::
 S14 wrote ``runs/signoff.csv``, which the views and this record were
 committed with.
 
+After T3, the setup and hold repair of the repair and settle sessions,
+written twice in ``flow/eco.tcl``, became one procedure
+(``repair_and_route``). The repair, ``extract_repair`` and settle sessions
+were run again with that script on T3's build folder, at eight threads,
+from 21:22 to 22:15, and wrote ``eco_repair.odb`` and ``eco.odb`` with the
+same bytes as before (``md5sum``).
+
 3. Figures
 ==========
 

@@ -154,7 +154,11 @@ the ECO repairs the extracted result of its repair once more. The views and
 +51.8 ps, hold at FF +5.0 ps, 138 hold buffers serving scan inputs,
 23.7351 mW at full load; DRC draws of seeds 1 and 2 pass). No run from an
 empty build folder has built that layout yet, so the candidate is not a
-release; release 1.1 is rebuilt from its own commit (section above).
+release; release 1.1 is rebuilt from its own commit (section above). Its
+release run names itself in the views' header first (the views say "T3,
+flow commit 692543b"), as b30e1be did for R3, and then makes one `make
+signoff RUN=NAME FLOW_COMMIT=COMMIT SIGNOFF_ARGS=--release` from a clean
+checkout of that commit with an empty build folder.
 
 ## Release 1.0
 
