@@ -92,7 +92,7 @@ models and are estimates.
 | Placed cells | 50,000 planned, at detailed placement | 50,740 after detailed placement; 55,527 on the final layout (`placed_cells`) | 50,740; 59,659 | S15, `make cell_breakdown` |
 | Static IR drop | <= 3% per rail | 2.20% on VDD, 2.15% on VSS (estimate) | 2.20% on VDD, 2.15% on VSS | S15 |
 | Max slew and capacitance | Liberty and SDC limits | pass | pass | S15 |
-| DRC, routing, LVS | clean | pass; the DRC deck's 258 rules on a draw of 116 of the die's 578 windows in S15, and on the draws of seeds 1 and 2, with no judged marker | pass, 116 of 578 windows | S15 |
+| DRC, routing, LVS | clean | pass; the DRC deck's 258 rules on a draw of 116 of the die's 578 windows in S15, and on the draws of seeds 1 and 2 on R2's layout (byte for byte R3's), with no judged marker | pass, 116 of 578 windows | S15 |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | |
 
 ### Hand-off views
@@ -221,8 +221,8 @@ latency, skew and slew limits at SS and FF in both modes, global and
 detailed routing with no overflow or violation, an ECO stage that repairs
 clock slew, extracts again and repairs hold to its 5 ps margin in both
 modes, fill, GDS, hand-off views with the pins of release 1.0, the goals of
-release 1.1 (139 hold buffers serving scan inputs, hold buffers at 3.32% of
-cell area, full-load power 23.7179 mW against 24.0068 mW) and a whole
+release 1.1 (R3: 139 hold buffers serving scan inputs, hold buffers at 3.32%
+of cell area, full-load power 23.7179 mW against R1's 24.0068 mW) and a whole
 release run from an empty build folder in one `make signoff` call (R3,
 sign-off step S15: SIGNOFF PASS with `--release`). Open: no miss; the
 weaknesses above, of which the setup margin at SS (12.3 ps) is recovered by
