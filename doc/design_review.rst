@@ -16,9 +16,9 @@ to A4 are further cases found afterwards, whose fixes are now part of the
 Boerne-UCF interface specification. Rows R1 to R4 are the findings of the
 review of the closing run P10, fixed in release 1.0 (``runs/release.rst``),
 rows R5 and R6 the hazards of the scan chain order of release 1.1
-(``runs/release_1_1.rst``), and rows R7 and R8 those of the candidate of the
-next release (``runs/trial_t3.rst``). A run named ``test=NAME`` is the testbench
-run selected by that plusarg.
+(``runs/release_1_1.rst``), and rows R7 and R8 those found on trial T2
+and fixed in release 1.2 (``runs/release_1_2.rst``). A run named
+``test=NAME`` is the testbench run selected by that plusarg.
 
 The table gives each case, its severity, its fix and the run that covers it.
 
@@ -129,17 +129,17 @@ The table gives each case, its severity, its fix and the run that covers it.
 |      |                                        |          | them; sign-off's crossings check       |                          |
 |      |                                        |          | judges the chain ends.                 |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
-| R7   | In tree order a chain tail or a link   | medium   | A link or tail longer than 20 um from  | trial T3, sign-off run   |
-|      | between leaf nets runs up to about 110 |          | its launching flop gets a BUFx2 beside | S14: setup at SS +51.8   |
-|      | um on a QN net that also drives logic: |          | that flop, which alone loads the QN    | ps; make scan-shift on   |
-|      | release 1.1's worst setup path at SS   |          | net (flow commit 692543b; Boerne-UCF   | T3's final netlist       |
-|      | started at u_clk_reset_sync.stage[2],  |          | design specification, section 8).      |                          |
+| R7   | In tree order a chain tail or a link   | medium   | A link or tail longer than 20 um from  | release run R4, sign-off |
+|      | between leaf nets runs up to about 110 |          | its launching flop gets a BUFx2 beside | run S17: setup at SS     |
+|      | um on a QN net that also drives logic: |          | that flop, which alone loads the QN    | +51.8 ps; make           |
+|      | release 1.1's worst setup path at SS   |          | net (flow commit 692543b; Boerne-UCF   | scan-shift on R4's final |
+|      | started at u_clk_reset_sync.stage[2],  |          | design specification, section 8).      | netlist                  |
 |      | whose QN carried such a tail (+12.3    |          |                                        |                          |
 |      | ps, run R2, against +53.7 ps in R1).   |          |                                        |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
-| R8   | The ECO's repair session sees its own  | medium   | A settle session extracts the repaired | trial T3, sign-off run   |
-|      | new nets without parasitics, and       |          | layout and repairs once more what      | S14: hold at FF +5.0 ps  |
-|      | routing them changes the loads of the  |          | reads short of setup or of the 5 ps    | in func and shift        |
+| R8   | The ECO's repair session sees its own  | medium   | A settle session extracts the repaired | release run R4, sign-off |
+|      | new nets without parasitics, and       |          | layout and repairs once more what      | run S17: hold at FF +5.0 |
+|      | routing them changes the loads of the  |          | reads short of setup or of the 5 ps    | ps in func and shift     |
 |      | nets they split: on trial T2 the       |          | hold margin (flow commit 692543b;      |                          |
 |      | repair read every hold endpoint at 5.0 |          | specification, section 11).            |                          |
 |      | ps or more and the final extraction    |          |                                        |                          |

@@ -17,19 +17,21 @@ behaviour at the ports is defined in the Boerne-UCF interface specification
 and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
-slot between decode and rename. The figures below are those of release 1.1
-(commit b30e1be). They come from run R2 (commit aa727b6), whose RTL has the
-window depth W = 10 and whose layout was built with the flow of commit
-877f2a7; the release run R3 rebuilt that layout byte for byte and its own
-checks wrote the same figures. The figures of the sign-off command come
-from the sign-off run S12 on the layout of R2, which S15, R3's sign-off
-step, read again. The views committed after b30e1be are those of trial T3,
-the candidate of the next release: its clock figures and port budgets,
-which differ from these, are given in its run record (``runs/trial_t3.rst``). Each table names the run and the script that wrote it, and the tables
-are written again on every run that is handed off. The outline, the pins and
-the straps are those of run P9, flow commit 4a0257b: P10, R1 and R2 ran the
-same stages up to detailed placement and gave the same database, and the
-LEF's PIN sections of R2 equal those of release 1.0 (``make pins-r1``).
+slot between decode and rename. The figures below are those of release 1.2
+(commit cbe34a9). They come from its release run R4, whose RTL has the window
+depth W = 10 and whose layout was built from an empty build folder with the
+flow of commit dd5d957. The figures of the sign-off command come from the
+sign-off run S17 on the layout of R4. Release 1.2 differs from release 1.1
+(commit b30e1be, run R3) in two stages of the flow. Scan links and chain
+tails longer than 20 um get a buffer at their launching flop, and the ECO
+extracts its repaired layout and repairs it once more (Boerne-UCF design
+specification, sections 8 and 11). The clock figures and port budgets below
+therefore differ from those of release 1.1. Each table names the run and the
+script that wrote it, and the tables are written again on every run that is
+handed off. The outline, the pins and the straps are those of run P9, flow
+commit 4a0257b. P10, R1, R2 and R4 ran the same stages up to detailed
+placement and gave the same database, and the LEF's PIN sections of R4 equal
+those of release 1.0 (``make pins-r1``).
 
 The outline of run P9 (flow commit 4a0257b) is given below.
 
@@ -130,7 +132,7 @@ The static drop limit of 3% per rail (21 mV of the 0.7 V supply that the
 static analysis uses) covers the core's grid
 and the block together, since their drops add. The block's own drop,
 measured from its M9 straps with every strap as a source, is 2.20% on VDD and
-2.15% on VSS (run R2, flow commit 877f2a7, sign-off run S12, estimate). The
+2.15% on VSS (run R4, flow commit dd5d957, sign-off run S17, estimate). The
 block therefore takes 2.2% of the limit, and the core's grid must bring each
 rail to the M9 straps within 0.8% (5.6 mV).
 
@@ -143,15 +145,15 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        23.7 mW at TT, estimate (run R2, flow
-                                 commit 877f2a7)
-standard cells, idle             3.1 mW at TT, estimate (run R2, flow
-                                 commit 877f2a7)
+standard cells, full load        23.7 mW at TT, estimate (run R4, flow
+                                 commit dd5d957)
+standard cells, idle             3.1 mW at TT, estimate (run R4, flow
+                                 commit dd5d957)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
-core runs from its loop buffer or waits on memory. In run R2 (flow commit
-877f2a7) the idle power of the standard cells is 13.15% of their full-load
+core runs from its loop buffer or waits on memory. In run R4 (flow commit
+dd5d957) the idle power of the standard cells is 13.14% of their full-load
 power, within the specification's limit of 15%.
 
 4. Keep-outs
@@ -188,31 +190,32 @@ Its tables follow, written by ``flow/clock_table.py``.
 
 The table gives the late arrival of the rising clock edge at every register
 and SRAM clock pin (the sinks), the skew between them and the largest slew at
-any pin of the tree, in ps, from ``make clock_report`` on run R2, flow commit
-877f2a7.
+any pin of the tree, in ps, from ``make clock_report`` on run R4, flow commit
+dd5d957.
 
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 Mode   Clock     Corner  Sinks  Min    Mean   Max    Skew  Slew
 =====  ========  ======  =====  =====  =====  =====  ====  ====
-func   ``clk``   SS      9,146  277.5  305.8  324.2  46.8  55.8
-func   ``clk``   FF      9,146  177.3  196.3  212.7  35.4  46.5
-func   ``pclk``  SS      76     73.0   75.1   77.5   4.5   28.1
+func   ``clk``   SS      9,146  281.7  311.6  332.4  50.7  54.1
+func   ``clk``   FF      9,146  178.3  200.8  218.5  40.2  47.0
+func   ``pclk``  SS      76     73.0   75.2   77.5   4.5   28.1
 func   ``pclk``  FF      76     46.5   49.0   51.4   4.9   22.9
-shift  ``clk``   SS      9,146  277.5  305.8  324.2  46.8  55.8
-shift  ``clk``   FF      9,146  177.3  196.3  212.7  35.4  46.5
-shift  ``pclk``  SS      76     73.0   75.1   77.5   4.5   28.1
+shift  ``clk``   SS      9,146  281.7  311.6  332.4  50.7  54.1
+shift  ``clk``   FF      9,146  178.3  200.8  218.5  40.2  47.0
+shift  ``pclk``  SS      76     73.0   75.2   77.5   4.5   28.1
 shift  ``pclk``  FF      76     46.5   49.0   51.4   4.9   22.9
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 
 The report checks the slew at every pin of the clock tree against 60 ps, and
-counts a failure for each pin and corner over it. In run R2 no pin is over
-the limit in either mode. The largest slew is 55.8 ps at SS, at the clock
-input of a leaf gate of the fill pipeline (``u_fill_gate_u_gate_clone_43/CLK``),
-and the largest at a register or SRAM clock pin is 53.4 ps at SS, at a fill
-queue macro (``u_fill_queue.g_slot[1].u_column.u_macro/wclk``).
+counts a failure for each pin and corner over it. In run R4 no pin is over
+the limit in either mode. The largest slew is 54.1 ps at SS, at the output
+of the buffer that drives the clock pins of a fill queue macro
+(``clkbuf_u_fill_queue_g_slot_4__u_column_u_macro/Y``), and the largest at a
+register or SRAM clock pin is 49.2 ps at SS, at that macro
+(``u_fill_queue.g_slot[4].u_column.u_macro/wclk``).
 
 The table gives the failures of the report by kind, from ``make clock_report``
-on run R2, flow commit 877f2a7.
+on run R4, flow commit dd5d957.
 
 =========  ====  =====
 Failure    func  shift
@@ -225,63 +228,63 @@ structure  0     0
 =========  ====  =====
 
 The table gives the arrival at the port registers of each interface in ps, the
-same in func and shift, from ``make clock_report`` on run R2, flow commit
-877f2a7.
+same in func and shift, from ``make clock_report`` on run R4, flow commit
+dd5d957.
 
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 Interface        Clock     Registers  SS min  SS mean  SS max  FF min  FF mean  FF max
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
-``dg_*`` inputs  ``clk``   439        277.5   286.9    295.5   177.3   186.7    194.5
-``dg_ready``     ``clk``   1          306.5   306.5    306.5   190.5   190.5    190.5
-``hint_*``       ``clk``   107        296.9   304.8    317.7   191.2   196.8    203.9
-``lk_*`` inputs  ``clk``   49         279.3   300.7    322.2   179.3   194.8    209.6
-``lk_ready``     ``clk``   1          306.5   306.5    306.5   190.5   190.5    190.5
-``ln_*``         ``clk``   409        296.5   309.4    321.8   189.5   200.3    212.7
-APB              ``pclk``  52         73.0    74.8     77.5    46.5    48.6     51.4
-``scan_*``       ``clk``   62         277.5   304.6    324.0   177.3   195.6    211.8
-``scan_*``       ``pclk``  2          74.3    75.5     76.8    47.8    49.2     50.7
+``dg_*`` inputs  ``clk``   439        285.5   293.7    300.2   178.3   192.0    199.1
+``dg_ready``     ``clk``   1          304.5   304.5    304.5   188.4   188.4    188.4
+``hint_*``       ``clk``   107        304.0   311.1    324.5   197.2   201.9    209.7
+``lk_*`` inputs  ``clk``   49         281.7   302.0    325.0   182.1   196.2    211.8
+``lk_ready``     ``clk``   1          304.5   304.5    304.5   188.4   188.4    188.4
+``ln_*``         ``clk``   409        299.6   315.3    329.1   191.7   205.0    218.5
+APB              ``pclk``  52         73.0    74.8     77.4    46.5    48.6     51.3
+``scan_*``       ``clk``   62         282.1   310.4    330.1   178.3   200.1    217.4
+``scan_*``       ``pclk``  2          74.3    75.6     76.8    47.8    49.3     50.8
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 
 The table gives the arrival at every SRAM clock pin in ps, the same in func
-and shift, from ``make clock_report`` on run R2, flow commit 877f2a7.
+and shift, from ``make clock_report`` on run R4, flow commit dd5d957.
 
 ===================================================  ====  =====  =====
 Instance                                             Pin   SS     FF
 ===================================================  ====  =====  =====
-``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   291.4  186.4
-``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   296.6  189.7
-``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   311.8  193.6
-``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   291.0  185.7
-``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   314.9  200.3
-``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   305.9  192.9
-``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   309.5  195.0
-``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   302.0  188.8
-``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   303.2  190.2
-``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   312.0  197.7
-``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   296.4  185.5
-``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   305.6  202.2
-``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  286.6  182.3
-``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  286.7  182.3
-``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  290.9  188.2
-``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  291.8  189.0
-``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  287.9  185.9
-``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  287.0  185.1
-``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  288.6  187.5
-``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  288.5  187.5
-``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  293.9  192.2
-``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  294.0  192.3
-``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  292.7  190.8
-``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  293.6  191.6
-``u_tag_array.g_way[0].u_tag.u_macro``               clk   312.5  200.5
-``u_tag_array.g_way[1].u_tag.u_macro``               clk   305.3  200.4
-``u_tag_array.g_way[2].u_tag.u_macro``               clk   305.7  194.1
-``u_tag_array.g_way[3].u_tag.u_macro``               clk   302.6  191.8
+``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   295.0  189.1
+``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   299.2  191.3
+``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   317.3  198.0
+``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   294.8  188.5
+``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   318.0  202.4
+``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   313.2  198.8
+``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   313.8  198.2
+``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   308.6  193.2
+``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   311.4  196.9
+``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   317.4  201.5
+``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   303.7  191.4
+``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   312.2  207.5
+``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  297.8  192.1
+``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  297.8  192.0
+``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  300.3  195.1
+``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  301.1  195.9
+``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  298.3  193.8
+``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  297.4  193.0
+``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  297.8  195.4
+``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  297.2  194.8
+``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  301.8  199.9
+``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  301.8  200.0
+``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  299.6  196.8
+``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  300.4  197.6
+``u_tag_array.g_way[0].u_tag.u_macro``               clk   320.0  206.1
+``u_tag_array.g_way[1].u_tag.u_macro``               clk   310.3  204.7
+``u_tag_array.g_way[2].u_tag.u_macro``               clk   312.7  199.7
+``u_tag_array.g_way[3].u_tag.u_macro``               clk   309.8  197.5
 ===================================================  ====  =====  =====
 
 The timing models count from the clock port instead, driven ideally and
 without derate. In them the mean arrival of the rising edge at the
-registers is 270.1 ps for ``clk`` and 61.7 ps for ``pclk`` at SS, and
-177.3 ps and 41.8 ps at FF (run R2, flow commit 877f2a7), as each model's
+registers is 275.8 ps for ``clk`` and 61.7 ps for ``pclk`` at SS, and
+181.8 ps and 41.8 ps at FF (run R4, flow commit dd5d957), as each model's
 opening comment gives; section 8 counts from it.
 
 6. Resets
@@ -312,7 +315,7 @@ in the Boerne-UCF interface specification, sections 9 and 10.
 =======
 
 The block has 32 scan chains of at most 320 flops each. Chains 0 to 30 are
-clocked by ``clk`` and chain 31 by ``pclk``. In run R2 the ``clk`` chains
+clocked by ``clk`` and chain 31 by ``pclk``. In run R4 the ``clk`` chains
 hold 292 to 296 flops and chain 31 holds 74, so a full load or unload takes
 296 shift cycles; the chains follow the clock tree's order (Boerne-UCF
 design specification, section 8). The scan ports are listed below.
@@ -332,7 +335,7 @@ In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. In ``shift`` both
 are 1 and both clocks run at 100 MHz. The block's constraints hold both
 constant in each mode, and the core must do the same: ``scan_en`` reaches
 every flop and clock gate through a buffer tree, and the timing models give
-it up to 2,047.6 ps of setup to ``clk`` at SS (run R2, flow commit 877f2a7),
+it up to 2,039.7 ps of setup to ``clk`` at SS (run R4, flow commit dd5d957),
 which no mode times.
 
 8. Port timing
@@ -377,39 +380,39 @@ core's own timing applies. Clock-to-output is read at the load of section
 port_budgets``).
 
 The table gives the worst arc of each interface in the timing models of run
-R2, flow commit 877f2a7, the budget that it must fit and the margin, in ps.
+R4, flow commit dd5d957, the budget that it must fit and the margin, in ps.
 The budgets count from the clock port, with the mean arrival at the registers
-that the models give (270.1 ps for clk and 61.7 ps for pclk at SS and 177.3 ps
+that the models give (275.8 ps for clk and 61.7 ps for pclk at SS and 181.8 ps
 for clk and 41.8 ps for pclk at FF).
 
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 Interface        Check            Ports  SS     SS      SS      FF     FF      FF
                                          model  budget  margin  model  budget  margin
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
-``dg_*`` inputs  setup            439    69.1   385.9   316.8   15.3   478.7   463.4
-``dg_*`` inputs  hold             439    171.9  260.1   88.3    128.3  167.3   39.0
-``dg_ready``     clock to output  1      491.9  896.1   404.3   287.4  803.3   515.9
-``hint_*``       clock to output  107    453.4  896.1   442.8   270.3  803.3   533.0
-``lk_*`` inputs  setup            49     -72.3  250.9   323.2   -71.6  343.7   415.3
-``lk_*`` inputs  hold             49     212.2  260.1   47.9    140.2  167.3   27.1
-``lk_ready``     clock to output  1      607.7  846.1   238.4   354.1  753.3   399.2
-``ln_*``         clock to output  409    636.2  846.1   209.9   396.0  753.3   357.3
-APB              setup            18     89.0   5903.3  5814.3  34.6   5923.2  5888.6
-APB              hold             18     -15.3  51.7    66.9    4.4    31.8    27.5
-APB              clock to output  34     237.9  6026.7  5788.8  128.9  6006.8  5878.0
-``scan_*``       setup            32     -32.0  5694.9  5726.9  -14.6  5787.7  5802.3
-``scan_*``       hold             32     17.5   51.7    34.2    11.7   31.8    20.2
-``scan_*``       clock to output  32     596.7  6235.1  5638.5  380.5  6142.3  5761.8
+``dg_*`` inputs  setup            439    64.4   380.2   315.8   11.0   474.2   463.3
+``dg_*`` inputs  hold             439    180.2  265.8   85.6    133.9  171.8   37.9
+``dg_ready``     clock to output  1      484.2  901.8   417.6   283.0  807.8   524.8
+``hint_*``       clock to output  107    442.7  901.8   459.1   266.3  807.8   541.4
+``lk_*`` inputs  setup            49     -77.5  245.2   322.7   -76.1  339.2   415.3
+``lk_*`` inputs  hold             49     213.5  265.8   52.3    141.6  171.8   30.1
+``lk_ready``     clock to output  1      610.0  851.8   241.8   351.9  757.8   405.9
+``ln_*``         clock to output  409    571.8  851.8   280.0   360.7  757.8   397.0
+APB              setup            18     89.0   5903.3  5814.4  34.6   5923.2  5888.6
+APB              hold             18     -15.5  51.7    67.2    4.2    31.8    27.6
+APB              clock to output  34     210.1  6026.7  5816.6  116.9  6006.8  5890.0
+``scan_*``       setup            32     7.0    5689.2  5682.2  -14.6  5783.2  5797.8
+``scan_*``       hold             32     17.1   51.7    34.5    11.3   31.8    20.6
+``scan_*``       clock to output  32     635.3  6240.8  5605.5  389.1  6146.8  5757.7
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 
 Every arc of every port fits its budget at both corners.
 
 The sign-off command times the same ports on the block itself, with 5% OCV
 and the drivers of section 8.1, and every port meets its budget there at
-every corner, the scan ports in ``shift`` included (run R2, flow commit
-877f2a7, sign-off run S12). The smallest hold margin of the layout at FF,
-5.8 ps, is at a data macro input (``u_fill_queue.b_data[89]`` to
-``wd_in[89]``), so every port path has at least that much; the models'
+every corner, the scan ports in ``shift`` included (run R4, flow commit
+dd5d957, sign-off run S17). The smallest hold margin of the layout at FF,
+5.0 ps, is at a data macro input (``u_fill_queue.b_data[128]`` to
+``wd_in[0]``), so every port path has at least that much; the models'
 nominal margins above have neither the derate nor the uncertainty.
 
 9. Hand-off views
@@ -453,10 +456,9 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 (``flow/views.tcl``), the run, and the mean clock arrival at the registers
 from which section 8.2 counts. The abstract opens with the same comment.
 
-The LEF and the two Liberty files of release 1.1 (run R3, flow commit
-877f2a7, equal to R2's but for the run's name) are committed under
-``views/`` at commit b30e1be; later commits carry those of trial T3 (flow
-commit 692543b).
+The LEF and the two Liberty files of release 1.2 (run R4, flow commit
+dd5d957) are committed under ``views/`` at commit cbe34a9, and those of
+release 1.1 (run R3, flow commit 877f2a7) at commit b30e1be.
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed
 with each run that is handed off.

@@ -319,12 +319,13 @@ order by these rules:
 - Inside a leaf net, whose flops' arrivals differ by a few picoseconds, the
   flops follow the shortest next step, since each link adds its wire to a QN
   net that also drives logic.
-- From flow commit 692543b on (the candidate of the next release), a link or
-  a chain tail longer than 20 um from its launching flop gets a BUFx2 beside
-  that flop, which alone loads the QN net and drives the wire: release
-  1.1's worst setup path at SS started at ``u_clk_reset_sync.stage[2]``,
-  whose QN carried such a tail (+12.3 ps, run R2; +51.8 ps with the
-  buffers, trial T3).
+- From flow commit 692543b on (release 1.2), a link or a chain tail longer
+  than 20 um from its launching flop gets a BUFx2 beside that flop, which
+  alone loads the QN net and drives the wire. Release 1.1's worst setup
+  path at SS started at ``u_clk_reset_sync.stage[2]``, whose QN carried
+  such a tail (+12.3 ps, run R2). With the 212 buffers the worst setup
+  slack at SS is +51.8 ps, on a tag macro read path (run R4, sign-off run
+  S17).
 - The 31 ``clk`` chains take near-equal shares of the ``clk`` flops along the
   serpentine of the leaf nets' centres, so that each stays in one part of
   the die; the ``pclk`` flops form chain 31. The ``clk`` chains hold 292 to
@@ -488,12 +489,13 @@ parasitics to 15 ps in func, scan inputs left out, and in shift each scan
 input is repaired to 10 ps: its link is a QN-to-SI net of a few microns,
 within one leaf net or between leaf nets in tree order (section 8), whose
 placement estimate differs little from the routed net, and the ECO repairs
-it to 5 ps on the extracted layout. From flow commit 692543b on, the ECO
-extracts its repaired layout once more and repairs again what that
-extraction reads short of setup or of the 5 ps margin, since the repair
-sees its own new nets without parasitics (trial T2: the repair read 5.0 ps,
-the final extraction +0.6 ps at FF; trial T3 with the second round: +5.0
-ps).
+it to 5 ps on the extracted layout. From flow commit 692543b on (release
+1.2), the ECO extracts its repaired layout once more and repairs again what
+that extraction reads short of setup or of the 5 ps margin, since the repair
+sees its own new nets without parasitics. Without this second round, on
+trial T2, the repair read 5.0 ps and the final extraction +0.6 ps at FF.
+With it, the final hold slack at FF is +5.0 ps (run R4, sign-off run
+S17).
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer (BUFx12) at its
@@ -639,12 +641,14 @@ nearer.
 The planned 50,000 is the count at detailed placement. The back end adds
 cells after it: the leaf clock gates, tree buffers, pads above and below the
 gates and enable buffers of the clock tree (section 11), the repair buffers
-of the post-tree repair, and the hold buffers of the tree stage, global
-route and the ECO. The final layout of the release run R2 (release 1.1)
-holds 55,527 placed cells, of which 46,771 are logic, 4,427 repair buffers,
-1,685 clock tree cells, 2,642 hold buffers and 2 ties
-(``runs/release_1_1.rst``); that of R1 (release 1.0), with the chains in
-placement order, held 59,659, 6,802 of them hold buffers.
+of the post-tree repair, the scan link buffers (section 8), and the hold
+buffers of the tree stage, global route and the ECO. The final layout of
+the release run R4 (release 1.2) holds 55,743 placed cells, of which 46,771
+are logic, 4,397 repair buffers, 1,685 clock tree cells, 212 scan link
+buffers, 2,676 hold buffers and 2 ties (``make cell_breakdown``). That of
+R2 (release 1.1) held 55,527, 2,642 of them hold buffers, and that of R1
+(release 1.0), with the chains in placement order, held 59,659, 6,802 of
+them hold buffers.
 
 SLVT cells are used only where LVT misses timing.
 

@@ -48,6 +48,9 @@ R3     e194b4d     placement   +76.8     0.0         -      -         -      28,
 R3     e194b4d     gl. route   +21.9     0.0         +10.0  0         -      29,434      release_1_1.rst
 R3     e194b4d     GDS         +12.3     0.0         +5.8   0         0      29,436      release_1_1.rst
 T3     e194b4d     GDS         +51.8     0.0         +5.0   0         0      29,450      trial_t3.rst
+R4     e194b4d     placement   +76.8     0.0         -      -         -      28,629      release_1_2.rst
+R4     e194b4d     gl. route   +20.4     0.0         +10.1  0         -      29,448      release_1_2.rst
+R4     e194b4d     GDS         +51.8     0.0         +5.0   0         0      29,450      release_1_2.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -93,7 +96,10 @@ are R2's byte for byte, and its GDS row gives its sign-off step S15.
 T3 took T2's routed database through the ECO of flow commit 692543b (T2's
 scan link buffers and a settle session after the repair), fill, views and
 sign-off run S14, in a build folder of its own; its GDS row gives S14
-(``runs/trial_t3.rst``). It is the candidate of the next release and has
-not been rebuilt from an empty build folder.
+(``runs/trial_t3.rst``). R4 is the release run of release 1.2, ``make
+signoff`` from a clean checkout of commit cbe34a9 with the flow of commit
+dd5d957; its databases are T3's byte for byte, its gl. route row gives the
+flow's figures with hold at FF, and its GDS row gives its sign-off step
+S17.
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.

@@ -149,6 +149,11 @@ and three cores:
 Both passed, in 287 s and 290 s. Over all modules, seed 1 proved one
 mutant equivalent and set one aside by rule, and seed 2 proved two
 equivalent and set one aside; in control logic each proved one equivalent.
+The same two draws were run again in the release run R4's checkout (commit
+cbe34a9, RTL unchanged), with output folders of their own beside R4's
+detailed route, and passed in 307 s and 315 s with the counts of the table
+(seed 1: 30 of 30; seed 2: 29 of 30, survivor 8). Each set 17 mutants aside
+by rule and drew others in their place.
 
 ======  ===========  ===========  ===========  ==========================================
 Seed    Depth        All          Control      Survivors

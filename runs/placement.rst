@@ -99,13 +99,13 @@ register and the 256-to-1 read ends in one. The bench and the mutant check
 pass on it, and the flow now sets the replacement flops in rows north of the
 tag macros before global placement, as the third attempt above did.
 
-=====================  ==========  ==========
-Figure                 P3          P5
-=====================  ==========  ==========
-global placement WNS   +16.7 ps    +44.0 ps
-detailed placement WNS +24.1 ps    +37.6 ps
-TNS                    0           0
-=====================  ==========  ==========
+======================  ==========  ==========
+Figure                  P3          P5
+======================  ==========  ==========
+global placement WNS    +16.7 ps    +44.0 ps
+detailed placement WNS  +24.1 ps    +37.6 ps
+TNS                     0           0
+======================  ==========  ==========
 
 The worst path is now the tag compare into the replacement state, with the
 flops beside the tags.

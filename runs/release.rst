@@ -349,3 +349,21 @@ Weaknesses left standing:
   1,628) differ from the breakdown's (6,802 and 1,685).
 - Pin sides are checked by the floorplan check on the placed database
   only.
+
+8. Rebuild
+==========
+
+Release 1.0 is rebuilt by one call from a clean checkout of its commit with
+an empty build folder:
+
+.. code-block:: sh
+
+   git checkout 4769115
+   make signoff RUN=R1 FLOW_COMMIT=735a3d1 SIGNOFF_ARGS=--release
+
+An outside rebuild of release 1.0, one call from a clean checkout of
+6fe0e7c (whose flow and views are those of 4769115) with an empty build
+folder and no lock folder beside it, took 142 minutes on 15 cores and gave
+``SIGNOFF PASS ucf: 29 passed; not applicable: lock, frozen, antenna,
+levels, faults``, with R1's figures to the digit and a LEF equal byte for
+byte to the committed one.

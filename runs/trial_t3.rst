@@ -167,9 +167,10 @@ drive.
 5. Open and not run
 ===================
 
-- No one-call run from an empty build folder has built this layout; the
-  next release needs one (``make signoff SIGNOFF_ARGS=--release`` from a
-  clean checkout).
+- No one-call run from an empty build folder had built this layout when
+  it was committed. The release run R4 of release 1.2 later built it from
+  an empty build folder with the same bytes, from detailed placement to
+  the final database (``runs/release_1_2.rst``).
 - Hold at FF is at the ECO's margin, +5.0 ps, below release 1.0's +5.3 ps
   and release 1.1's +5.8 ps. Clock latency at SS reaches 332.4 ps, 1.8 ps
   later than release 1.0 and 8.2 ps later than release 1.1, within the
