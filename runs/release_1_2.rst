@@ -62,6 +62,17 @@ no judged marker (4,635 s and 4,625 s). With S17's default draw, the
 deck ran on three draws of 116 of the die's 578 windows, which may
 overlap.
 
+After the call, a record run on R4's build folder, ``signoff run
+signoff/ucf.toml --record -j 6`` from the same checkout with an output
+folder of its own (S18, 02:37 to 03:24), gave ``SIGNOFF PASS ucf: 29
+passed; not applicable: frozen, antenna, levels, faults, record`` and
+wrote a ``runs/signoff.csv`` equal byte for byte to the one that cbe34a9
+carries, so no new record was committed.
+
+``.ci/run`` passed on clean clones of cbe34a9 (22.6 minutes, beside R4's
+first stages) and of 064ecf3 (28.9 minutes, beside S18), with exit status
+0 and an empty HOME.
+
 The stages took the times below, read from the modification times of
 their logs and databases. A CI run ran beside the first stages, two
 mutant draws beside detailed route, and two DRC draws beside the own
