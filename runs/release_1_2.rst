@@ -70,8 +70,9 @@ wrote a ``runs/signoff.csv`` equal byte for byte to the one that cbe34a9
 carries, so no new record was committed.
 
 ``.ci/run`` passed on clean clones of cbe34a9 (22.6 minutes, beside R4's
-first stages) and of 064ecf3 (28.9 minutes, beside S18), with exit status
-0 and an empty HOME.
+first stages), of 064ecf3 (28.9 minutes, beside S18) and of ab93703
+(26.2 minutes, with no other run on the machine), each with exit status 0
+and an empty HOME.
 
 The stages took the times below, read from the modification times of
 their logs and databases. A CI run ran beside the first stages, two
