@@ -5,11 +5,12 @@ takes one decode group of six micro-ops per cycle, fuses compare-branch,
 page-add, shift-ALU and constant-build sequences across two groups, packs
 lines of six slots into a 256-set, 4-way cache of 384-bit lines, and serves
 one fetch-address lookup per cycle to rename. It is one flat ASAP7 block,
-`ucf`, at 900 MHz, with 22 SRAM macros, 333.18 x 166.59 um.
+`ucf`, at 900 MHz, with 22 SRAM macros, 333.18 x 166.59 um (run R4,
+commit cbe34a9).
 
 ![Layout of release 1.2](runs/images/layout_r4_small.png)
 
-*Routed layout of release 1.2 (run R4), north up, drawn by `make
+*Routed layout of release 1.2 (run R4, commit cbe34a9), north up, drawn by `make
 layout_image`: cells coloured by RTL unit, clock routing in black, the M8
 and M9 power mesh left out.*
 
@@ -68,19 +69,26 @@ stage times and its figures.
 | Release | Commit | Run | Change | Rebuild |
 |---|---|---|---|---|
 | 1.0 | 4769115 | R1 | first release (`runs/release.rst`) | `make signoff RUN=R1 FLOW_COMMIT=735a3d1 SIGNOFF_ARGS=--release` |
-| 1.1 | b30e1be | R3 | scan chains stitched in tree order, 139 scan hold buffers against 4,444 (`runs/release_1_1.rst`) | `make signoff RUN=R3 FLOW_COMMIT=877f2a7 SIGNOFF_ARGS=--release` |
-| 1.2 | cbe34a9 | R4 | a buffer on every scan link over 20 um and a settle round in the ECO, setup at SS back to +51.8 ps from +12.3 ps (`runs/release_1_2.rst`) | `make signoff RUN=R4 FLOW_COMMIT=dd5d957 SIGNOFF_ARGS=--release` |
+| 1.1 | b30e1be | R3 | scan chains stitched in tree order, 139 scan hold buffers (R3) against 4,444 (R1) (`runs/release_1_1.rst`) | `make signoff RUN=R3 FLOW_COMMIT=877f2a7 SIGNOFF_ARGS=--release` |
+| 1.2 | cbe34a9 | R4 | a buffer on every scan link over 20 um and a settle round in the ECO, setup at SS back to +51.8 ps (R4, S17) from +12.3 ps (R3, S15) (`runs/release_1_2.rst`) | `make signoff RUN=R4 FLOW_COMMIT=dd5d957 SIGNOFF_ARGS=--release` |
 
 ## Open weaknesses
 
 Nothing is open in `signoff/pending`.
 
-- Hold at FF has 5.0 ps of margin (R4), the ECO's margin, against 5.3 ps in
-  R1 and 5.8 ps in R3.
-- Clock latency at SS reaches 332.4 ps (R4) against the 350 ps limit.
+- Hold at FF has 5.0 ps of margin (R4, S17), the ECO's margin, against
+  5.3 ps in R1 (S8) and 5.8 ps in R3 (S15).
+- Clock latency at SS reaches 332.4 ps (R4, `make clock_report`) against
+  the 350 ps limit.
+- Setup at SS is +51.8 ps (R4, S17), 1.9 ps below R1's +53.7 ps (S8), on
+  the same tag macro read path.
 - Sign-off mutant 14 is caught only by the own gate check, and mutant 8 of
-  seed 2 only by the own reset runs from random starts (S17).
+  seed 2 only by the own reset runs from random starts (R4: S17, and the
+  seed 2 draw beside it).
 - The DRC deck ran on three draws of 116 of the die's 578 windows on R4's
-  layout, so at most 348 windows were checked.
-- The clock report and the port budgets are made at SS and FF only, and
-  pin sides are checked on the placed database only.
+  layout (S17 and the seed 1 and 2 draws), so at most 348 windows were
+  checked; the rest were not run.
+- The clock report and the port budgets were not run at TT (R4: SS and FF
+  only), and pin sides are checked on the placed database only.
+- SRAM timing, power and IR drop (2.20%, R4, S17) rest on abstract macro
+  models and are estimates.
