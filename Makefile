@@ -29,7 +29,7 @@ SDC       := $(wildcard constraints/*.sdc)
 STAGE_SETUP := flow/stage.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth floorplan macro_place pin_place tapcell power_grid scan_insert \
-        global_place scan_stitch repair detail_place check-floorplan check-floorplan-case \
+        global_place scan_stitch spares repair detail_place check-floorplan check-floorplan-case \
         early rtl-checks four-state scan-shift check-targets check-targets-case \
         check-power check-power-case test clean signoff
 .DELETE_ON_ERROR:
@@ -91,7 +91,8 @@ $(eval $(call stage,power_grid,$(BUILD)/tapcell.odb))
 $(eval $(call stage,scan_insert,$(BUILD)/power_grid.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan_insert.odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/global_place.odb))
-$(eval $(call stage,repair,$(BUILD)/scan_stitch.odb))
+$(eval $(call stage,spares,$(BUILD)/scan_stitch.odb))
+$(eval $(call stage,repair,$(BUILD)/spares.odb))
 $(eval $(call stage,detail_place,$(BUILD)/repair.odb))
 INPUTS_scan_stitch += flow/scan_units.tcl
 
@@ -117,6 +118,30 @@ check-floorplan-case: $(BUILD)/detail_place.odb
 	grep -q 'breaks after' $(LOGS)/check_floorplan_case.log
 	grep -q 'is not on VDD' $(LOGS)/check_floorplan_case.log
 	grep -q 'settings route signals to M8' $(LOGS)/check_floorplan_case.log
+
+# Spares counted by master and found in place at every stage up to
+# SPARES_LAST, their ties and clocks, and each logic cell's reach to a
+# complete cluster on that stage's database
+.PHONY: check-spares check-spares-case
+SPARES_LAST ?= final
+
+check-spares: $(BUILD)/$(SPARES_LAST).odb
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) UCF_SPARES_LAST=$(SPARES_LAST) $(OPENROAD) -no_init -exit -threads 1 \
+	  flow/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log; exit $${PIPESTATUS[0]}
+
+# A moved, a resized, a removed and a chained spare must each fail
+check-spares-case: $(BUILD)/$(SPARES_LAST).odb
+	@mkdir -p $(LOGS)
+	UCF_BUILD=$(BUILD) UCF_SPARES_LAST=$(SPARES_LAST) UCF_CHECK_CASE=tests/cases/spares_damage.tcl \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/check_spares.tcl \
+	  > $(LOGS)/check_spares_case.log 2>&1 && exit 1 || true
+	grep 'FAIL' $(LOGS)/check_spares_case.log
+	grep -q 'spare_c01_nand2x1_0 is NAND2x1_ASAP7_75t_L' $(LOGS)/check_spares_case.log
+	grep -q 'spares of NOR2x2_ASAP7_75t_L, 0 at placement' $(LOGS)/check_spares_case.log
+	grep -q 'spare_c03_xor2x2_0 is removed' $(LOGS)/check_spares_case.log
+	grep -q 'spare_c04_sdfhx1_0/SI is on spare_damage_link' $(LOGS)/check_spares_case.log
+	grep -qx 'SPARES FAIL' $(LOGS)/check_spares_case.log
 
 early: $(BUILD)/detail_place.odb
 	$(SIGNOFF) run signoff/ucf.toml --early $(BUILD)/detail_place.odb
@@ -259,7 +284,7 @@ cell_breakdown:
 
 # Every own check runs even when an earlier one fails, then the sign-off
 # command, and the target fails if any of them did
-OWN_CHECKS := check-floorplan four-state gate-idle gate-idle-case reset-random reset-random-case \
+OWN_CHECKS := check-floorplan check-spares check-spares-case four-state gate-idle gate-idle-case reset-random reset-random-case \
               clock_report clock_report_case \
               scan-shift check-targets check-targets-case check-power check-power-case \
               port_budgets port_budgets_case cell_breakdown pins-r1 pins-r1-case scan_hold_report
@@ -274,6 +299,7 @@ signoff: $(BUILD)/final.gds views
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 test: rtl-checks four-state gate-idle gate-idle-case reset-random reset-random-case check-floorplan early
+	$(MAKE) --no-print-directory check-spares check-spares-case SPARES_LAST=detail_place
 
 clean:
 	rm -rf $(BUILD)

@@ -171,7 +171,7 @@ INPUTS_views := flow/views.tcl $(BACK_END_SETUP)
 
 # ASAP7 has one set of extraction rules, so both corners share the SPEF of
 # the final layout
-views: $(VIEWS)/ucf_ss.lib $(VIEWS)/ucf_ff.lib $(VIEWS)/ucf.lef
+views: $(VIEWS)/ucf_ss.lib $(VIEWS)/ucf_ff.lib $(VIEWS)/ucf.lef $(VIEWS)/ucf_spares.csv
 	cp $(BUILD)/final.gds $(VIEWS)/ucf.gds
 	cp $(BUILD)/final.v $(VIEWS)/ucf.v
 	cp constraints/*.sdc $(VIEWS)/
@@ -198,6 +198,12 @@ $(VIEWS)/ucf_ff.lib: $(VIEW_INPUTS)
 	UCF_BUILD=$(BUILD) UCF_VIEW_CORNER=ff UCF_RUN="$(RUN_LABEL)" \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/views.tcl \
 	  > $(LOGS)/views_ff.log 2>&1 || (tail -30 $(LOGS)/views_ff.log; exit 1)
+
+$(VIEWS)/ucf_spares.csv: $(BUILD)/final.odb flow/spare_table.tcl $(STAMPS)/views.run
+	@mkdir -p $(LOGS) $(@D)
+	UCF_BUILD=$(BUILD) UCF_SPARE_TABLE=$@ UCF_RUN="$(RUN_LABEL)" \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/spare_table.tcl \
+	  > $(LOGS)/spare_table.log 2>&1 || (tail -30 $(LOGS)/spare_table.log; exit 1)
 
 # Worst arc of each interface against its budget. An arc outside its budget
 # fails the target, and the table still lists it.

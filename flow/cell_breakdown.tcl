@@ -94,6 +94,7 @@ source flow/hold_paths.tcl
 # repair of its nets uses the resizer's names, so a repair buffer that
 # drives a clock net counts with the tree.
 set added_names {
+  {^spare_c\d+_}                                            spare
   {^.+_clone_\d+$}                                          leaf_gate
   {^clock_late_\d+$}                                        pad_below
   {^clock_delay_\d+$}                                       pad_above
@@ -178,6 +179,7 @@ set rows {
   hold_macro     {Hold, macro input}
   hold_port      {Hold, port input}
   tie            {Tie cells}
+  spare          {Spare cells}
 }
 
 proc grouped {number} {

@@ -291,6 +291,7 @@ proc scan_loads {net} {
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {

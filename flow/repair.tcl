@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/stage.tcl
-open_stage scan_stitch
+open_stage spares
 
 estimate_parasitics -placement
 

@@ -36,6 +36,11 @@ source flow/scan_units.tcl
 set order_corner fast
 set order_strips 8
 
+# Spare flops stay off the chains, with their SI on a tie cell
+proc is_scan_flop {inst} {
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
+
 # ----------------------------------------------------------------------------
 # Units and their leaf nets
 # ----------------------------------------------------------------------------
@@ -57,7 +62,7 @@ set order_flops 0
 set flop_arrival {}
 set flop_leaf {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![is_scan_flop $inst]} continue
   incr order_flops
   if {[dict exists $followers [$inst getName]]} continue
   set members {}
@@ -231,8 +236,6 @@ lappend order_chains [order_chain $pieces]
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-
-proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -535,7 +538,10 @@ foreach line [lrange $against 0 9] { puts "  $line" }
 # Hold slack at the fast corner into SI pins, on placement parasitics, before
 # any hold repair
 estimate_parasitics -placement
-set si_pins [get_pins -quiet */SI]
+set si_pins {}
+foreach pin [get_pins -quiet */SI] {
+  if {![string match spare_* [get_full_name $pin]]} { lappend si_pins $pin }
+}
 if {[llength $si_pins] != $order_flops} {
   error "scan order: [llength $si_pins] SI pins found, not $order_flops"
 }

@@ -140,7 +140,9 @@ def main():
 
     text, instances, assigns = read_netlist(args.netlist)
     chains, problems = trace(instances, assigns)
-    flops = sum(1 for master, _ in instances.values() if kind(master, SCAN_FLOPS))
+    # Spare flops stay off the chains
+    flops = sum(1 for name, (master, _) in instances.items()
+                if kind(master, SCAN_FLOPS) and not name.startswith("spare_"))
     stitched = sum(len(c[1]) for c in chains)
     print("chain  length  inverted  clock")
     for index, members, inverted, clocks in chains:
