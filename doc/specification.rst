@@ -715,3 +715,164 @@ Die area            55,504 um2
 Core area           53,364 um2
 Start utilization   51.9%
 ==================  ================
+
+16. Spare cells
+===============
+
+The base layers hold clusters of spare cells, so that a change of a few tens
+of gates can be made in the metal layers alone, without a new placement. The
+spares are placed by ``flow/spares.tcl`` after global placement and the
+placement stitch, before the placement repair, and every stage after that
+keeps them as placed.
+
+16.1 Content
+------------
+
+Each cluster holds the cells below, all in LVT like the logic. The flop is
+the design's own register cell.
+
+=====================  =====  ================================================
+Cell                   Count  Typical use
+=====================  =====  ================================================
+``INVx2``              2      inverted term, select of a mux
+``BUFx2``              2      delay for hold, short repeater
+``BUFx4f``             1      repeater on a long or heavily loaded net
+``NAND2x1``            2      enable terms
+``NOR2x1``             2      enable terms, AND of inverted inputs
+``AND2x2``             3      qualifying a flag or an enable
+``OR2x2``              2      an added term in a condition
+``AOI21x1``            1      two-level term, inverted
+``OAI21x1``            1      two-level term, inverted
+``AOI22x1``            1      two-level term, inverted
+``OAI22x1``            1      two-level term, inverted
+``XOR2x2``             1      compare, parity, polarity
+``XNOR2x2``            1      compare, polarity
+``AO22x1``             1      two-to-one select, with an ``INVx2``
+``SDFHx1``             2      register bit on ``clk``
+``TIELOx1``            3      input ties, at most 24 pins each
+=====================  =====  ================================================
+
+A cluster within 40 um of a ``pclk`` register holds two more ``SDFHx1`` on
+``pclk``, for changes in the register block. A cluster is complete when it
+holds one cell of every kind in the table.
+
+16.2 Placement
+--------------
+
+Cluster points lie on a lattice with a pitch of 30 um, on the points whose
+two indices have an even sum, so that every point of the core lies within
+30 um (Manhattan) of one. A lattice point whose diamond holds no logic cell
+is dropped. The cells of a cluster are placed in the free sites of the five
+rows nearest its point, within 4 um of it in x, widest first. Taps, macros,
+macro halos and spares already placed are kept clear; logic cells are not,
+since the legalizer that follows moves them aside. A point that finds no free
+sites moves a quarter or half pitch along x or y. After the lattice, any
+logic cell that is farther than 40 um from every cell of each complete
+cluster gets a cluster at the place that brings the most such cells within
+reach, until none is left.
+
+On the placement of release 1.2's netlist, this gives 43 clusters, 36 from
+the lattice and 7 added, with 1,126 cells and 126.3 um2 (1.72% of the
+standard-cell area at that stage). Four of them carry the ``pclk`` flops.
+The farthest logic cell is 38.9 um from a complete cluster. The figures of
+the final layout are in the release record.
+
+16.3 Ties, outputs and clocks
+-----------------------------
+
+Every input of a spare but a flop's clock is on a tie cell of its own
+cluster, and every output is open. No spare drives a net, so none can change
+the function, and the tie cells keep the inputs at a known level for leakage
+and for the gate-level simulation. The flops' D, SE and SI inputs are tied
+low. A spare flop is therefore on no scan chain. The placement stitch runs
+before the spares exist, and the stitch on the built tree and the scan checks
+leave every ``spare_*`` flop out.
+
+A spare flop's clock pin is on the free, ungated tree of its clock, where
+the port valid and ready flops and the synchronizers hang (section 7). Two
+other ways were rejected. A clock pin on a tie cell makes the flop an
+unclocked register to the sign-off timer's ``check_setup`` (seen on release
+1.2's layout with one such flop added), and no exception may hide it. A
+spare clock gate with its enable tied low would clock the flops without
+toggling them, but the tree stage clones, resizes and pads every clock gate
+(section 11), which no stage may do to a spare. On the free tree the flops
+are grouped with the free registers, at most 12 to a leaf buffer (section
+11), and their clock pins toggle in idle as at full load, so they count
+against the idle power limit of 15% of full load. Their D input is tied, so
+no data path ends at them and they need no hold repair until an ECO uses
+them.
+
+16.4 Protection
+---------------
+
+Spares are placed FIRM, so that no legalization moves them: the detailed
+placer leaves fixed cells alone, and the ECO locks only the PLACED cells
+around its legalization. The spare gates, the tie cells and the tie nets are
+``dont_touch``, so that no repair resizes, buffers or removes them. The spare
+flops are not, because a ``dont_touch`` register stops the tree builder; they
+have no data path, so the resizer has nothing to repair at them, and the tree
+stage only regroups their clock pins.
+
+``make check-spares`` reads every stage database from ``spares`` to
+``final`` and fails if a spare is removed, added, resized, moved or turned,
+by its count of each master and by each spare's master, place, orientation
+and status. On the last database it also checks the ties, the open outputs,
+the flops' clocks and the 40 um reach of every logic cell to a complete
+cluster. ``make check-spares-case`` moves, resizes, removes and chains one
+spare each (``tests/cases/spares_damage.tcl``), and the check must fail on
+all four. ``make cell_breakdown`` counts the spares in a row of their own.
+
+16.5 Cost
+---------
+
+The spares take 1.7% of the standard-cell area at placement. Their leakage
+and the clock power of the spare flops and their leaf buffers are read from
+the release run's power report and given in the release record.
+
+16.6 Planned change
+-------------------
+
+The next change is planned as one register bit that, when set, stops fusion
+of pairs and triples that straddle the two groups of the window. It needs
+the cells below. The straddling candidates are the four flags
+``straddle_pair``, ``straddle_compare``, ``straddle_triple_second`` and
+``straddle_triple_last`` of the matcher, which reach the window's match flag
+registers in F1.
+
+=======================  ===============================  ====================
+Part                     Cells                            Clusters near
+=======================  ===============================  ====================
+register bit             one ``pclk`` flop, a select      c34, 1.3 um from the
+                         (AO22 and INV) for the write,    mean of the
+                         an AND for the reset, an AND     ``pclk`` registers
+                         and an OR into the read data
+crossing into ``clk``    two ``clk`` flops                c34, 17 um from the
+                                                          ``FUSE_EN``
+                                                          synchronizer
+selector                 four AND2 and one INV on the     c21 and c25, 21 um
+                         straddle flags                   and 20 um from the
+                                                          match flag
+                                                          registers
+=======================  ===============================  ====================
+
+Distances are from a cluster's mean position to the mean of the registers
+named, on the placement of release 1.2's netlist. Cluster c34 holds the two
+``pclk`` and two ``clk`` flops and the gates of the register bit, and c21
+and c25 hold six AND2 and four INV between them. Typical fixes of a block
+like this one (an inverted term, an added enable term, a select on a
+register input, a pipeline flop, a compare) need one to three gates of the
+kinds listed, and one cluster within 40 um serves each.
+
+16.7 Metal-only changes
+-----------------------
+
+A metal-only change starts from the final database of a release, rebuilt
+from that release's commit by ``make``, whose databases are the same byte
+for byte from one run to the next at the same thread count. A later release
+whose RTL has changed rebuilds its base from the base release's commit in a
+checkout of its own. The stage ``flow/eco_metal.tcl`` applies a patch that
+takes spares and makes and breaks connections, and it creates, deletes,
+moves or resizes no cell. It routes the touched nets again, keeps the fill,
+extracts and writes the views. Sign-off of such a layout adds the
+``[frozen]`` check of its base layers, pins and outline against the base's
+final database (``signoff/ucf_eco.toml``).
