@@ -29,7 +29,7 @@ SDC       := $(wildcard constraints/*.sdc)
 STAGE_SETUP := flow/stage.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth floorplan macro_place pin_place tapcell power_grid scan_insert \
-        global_place scan_stitch spares repair detail_place check-floorplan check-floorplan-case \
+        global_place scan_stitch repair spares detail_place check-floorplan check-floorplan-case \
         early rtl-checks four-state scan-shift check-targets check-targets-case \
         check-power check-power-case test clean signoff
 .DELETE_ON_ERROR:
@@ -91,9 +91,9 @@ $(eval $(call stage,power_grid,$(BUILD)/tapcell.odb))
 $(eval $(call stage,scan_insert,$(BUILD)/power_grid.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan_insert.odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/global_place.odb))
-$(eval $(call stage,spares,$(BUILD)/scan_stitch.odb))
-$(eval $(call stage,repair,$(BUILD)/spares.odb))
-$(eval $(call stage,detail_place,$(BUILD)/repair.odb))
+$(eval $(call stage,repair,$(BUILD)/scan_stitch.odb))
+$(eval $(call stage,spares,$(BUILD)/repair.odb))
+$(eval $(call stage,detail_place,$(BUILD)/spares.odb))
 INPUTS_scan_stitch += flow/scan_units.tcl
 
 # ----------------------------------------------------------------------------

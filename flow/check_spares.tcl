@@ -7,7 +7,7 @@ source flow/stage.tcl
 set last  final
 if {[info exists ::env(UCF_SPARES_LAST)]} { set last $::env(UCF_SPARES_LAST) }
 
-set stages {spares repair detail_place cts_registers cts_tree cts global_route detail_route
+set stages {spares detail_place cts_registers cts_tree cts global_route detail_route
             eco_clock eco_shift eco_repair eco final}
 set index [lsearch -exact $stages $last]
 if {$index < 0} { error "check spares: no stage $last" }

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/stage.tcl
-open_stage repair
+open_stage spares
 
 detailed_placement
 optimize_mirroring

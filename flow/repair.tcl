@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/stage.tcl
-open_stage spares
+open_stage scan_stitch
 
 estimate_parasitics -placement
 

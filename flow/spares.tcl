@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/stage.tcl
-open_stage scan_stitch
+open_stage repair
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -41,8 +41,10 @@ set pclk_flops     2
 
 # Lattice pitch: every point of the plane lies within spare_pitch
 # (Manhattan) of a lattice point, and a cluster's cells stay within
-# spare_spread of it, so the 40 um goal holds with room for both
-set spare_reach    40.0
+# spare_spread of it. Clusters are placed to reach every logic cell
+# within spare_reach, 4 um inside the 40 um goal, for the legalization
+# that follows and the tree and hold buffers that later stages add.
+set spare_reach    36.0
 set spare_pitch    30.0
 set spare_spread   4.0
 set spare_rows     5
