@@ -130,7 +130,8 @@ check-spares: $(BUILD)/$(SPARES_LAST).odb
 	UCF_BUILD=$(BUILD) UCF_SPARES_LAST=$(SPARES_LAST) $(OPENROAD) -no_init -exit -threads 1 \
 	  flow/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log; exit $${PIPESTATUS[0]}
 
-# A moved, a resized, a removed and a chained spare must each fail
+# A moved, a resized, a removed, a chained and a reclocked spare must each
+# fail
 check-spares-case: $(BUILD)/$(SPARES_LAST).odb
 	@mkdir -p $(LOGS)
 	UCF_BUILD=$(BUILD) UCF_SPARES_LAST=$(SPARES_LAST) UCF_CHECK_CASE=tests/cases/spares_damage.tcl \
@@ -141,6 +142,7 @@ check-spares-case: $(BUILD)/$(SPARES_LAST).odb
 	grep -q 'spares of NOR2x2_ASAP7_75t_L, 0 at placement' $(LOGS)/check_spares_case.log
 	grep -q 'spare_c03_xor2x2_0 is removed' $(LOGS)/check_spares_case.log
 	grep -q 'spare_c04_sdfhx1_0/SI is on spare_damage_link' $(LOGS)/check_spares_case.log
+	grep -q 'spare_c05_sdfhx1_0/CLK is not on the tree of clk' $(LOGS)/check_spares_case.log
 	grep -qx 'SPARES FAIL' $(LOGS)/check_spares_case.log
 
 early: $(BUILD)/detail_place.odb

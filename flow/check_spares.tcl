@@ -14,7 +14,25 @@ if {$index < 0} { error "check spares: no stage $last" }
 set stages [lrange $stages 0 $index]
 
 set spare_reach 40.0
-set kinds {INVx BUFx NAND2x NOR2x AND2x OR2x AOI21x OAI21x AOI22x OAI22x XOR2x XNOR2x AO22x SDFHx TIELOx}
+# Cells of a complete cluster, as flow/spares.tcl places them
+set content {
+  INVx2_ASAP7_75t_L    2
+  BUFx2_ASAP7_75t_L    2
+  BUFx4f_ASAP7_75t_L   1
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
+  AND2x2_ASAP7_75t_L   3
+  OR2x2_ASAP7_75t_L    2
+  AOI21x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  AOI22x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  XOR2x2_ASAP7_75t_L   1
+  XNOR2x2_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   1
+  SDFHx1_ASAP7_75t_L   2
+  TIEHIx1_ASAP7_75t_L  1
+}
 
 set failures 0
 proc fail {message} {
@@ -32,8 +50,15 @@ proc read_spares {block} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      lappend pins $pin [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
     dict set spares $name [list [[$inst getMaster] getName] [$inst getLocation] \
-      [$inst getOrient] [$inst getPlacementStatus]]
+      [$inst getOrient] [$inst getPlacementStatus] $pins]
   }
   return $spares
 }
@@ -116,8 +141,11 @@ foreach inst [$block getInsts] {
         fail "$name/$pin drives [$net getName]"
       }
     } elseif {$pin eq "CLK"} {
-      if {[clock_port $iterm] ni {clk pclk}} {
-        fail "$name/CLK is not on the tree of clk or pclk"
+      # The first two flops of a cluster are on clk, the others on pclk
+      regexp {_(\d+)$} $name -> number
+      set domain [expr {$number < 2 ? "clk" : "pclk"}]
+      if {[clock_port $iterm] ne $domain} {
+        fail "$name/CLK is not on the tree of $domain"
       }
     } elseif {$net eq "NULL" || ![string match spare_${cluster}_tie_* [$net getName]]} {
       fail "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie net of $cluster"
@@ -137,10 +165,12 @@ foreach inst [$block getInsts] {
 # complete cluster
 set boxes {}
 dict for {cluster insts} $clusters {
-  set masters [lmap inst $insts {[$inst getMaster] getName}]
+  set counts {}
+  foreach inst $insts { dict incr counts [[$inst getMaster] getName] }
   set missing {}
-  foreach kind $kinds {
-    if {[lsearch -glob $masters ${kind}*] < 0} { lappend missing $kind }
+  foreach {master count} $content {
+    set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    if {$found < $count} { lappend missing "$master ($found of $count)" }
   }
   if {[llength $missing]} {
     fail "$cluster lacks [join $missing {, }]"

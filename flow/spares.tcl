@@ -33,6 +33,7 @@ set spare_content {
 }
 set spare_flop     SDFHx1_ASAP7_75t_L
 set spare_tie      TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
 set tie_fanout     24
 
 # A cluster that reaches a pclk register gets a pair of pclk flops as well,
@@ -134,7 +135,9 @@ proc place_cluster {index x y masters} {
   foreach row $::rows {
     lassign $row x0 x1 y0 y1
     if {$point_x < $x0 - 10 * $::dbu || $point_x > $x1 + 10 * $::dbu} continue
-    lappend near [list [expr {abs(($y0 + $y1) / 2 - $point_y)}] $row]
+    set distance [expr {abs(($y0 + $y1) / 2 - $point_y)}]
+    if {$distance > $::spare_pitch / 2 * $::dbu} continue
+    lappend near [list $distance $row]
   }
   set near [lrange [lsort -integer -index 0 $near] 0 [expr {$::spare_rows - 1}]]
   set pending $masters
@@ -183,6 +186,18 @@ proc cluster_masters {with_pclk} {
   if {$with_pclk} {
     for {set i 0} {$i < $::pclk_flops} {incr i} { lappend masters [$::db findMaster $::spare_flop] }
   }
+  set inputs 0
+  foreach master $masters {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ne "CLK"} {
+        incr inputs
+      }
+    }
+  }
+  for {set i 0} {$i < ($inputs + $::tie_fanout - 1) / $::tie_fanout} {incr i} {
+    lappend masters [$::db findMaster $::spare_tie]
+  }
+  lappend masters [$::db findMaster $::spare_tie_high]
   # Widest first, so that the flops sit nearest the point
   lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $masters
 }
@@ -276,12 +291,16 @@ proc out_of_reach {points clusters} {
 }
 
 set out [out_of_reach $logic $clusters]
+set tried {}
 while {[llength $out]} {
   puts "spares: [llength $clusters] clusters, [llength $out] logic cells out of reach"
-  # The point with the most others out of reach near it
-  set best 0
+
+  # The point with the most others out of reach near it, among those not
+  # yet tried
+  set best ""
   set best_count -1
   foreach point [lrange $out 0 399] {
+    if {[dict exists $tried $point]} continue
     lassign $point x y
     set n 0
     foreach other $out {
@@ -290,8 +309,10 @@ while {[llength $out]} {
     }
     if {$n > $best_count} { set best_count $n; set best $point }
   }
+  if {$best eq ""} { error "spares: [llength $out] logic cells out of reach, first at ([join [lindex $out 0] {, }])" }
+  dict set tried $best 1
   lassign $best x y
-  if {![add_cluster $x $y]} { error "spares: no free sites for a cluster near ($x, $y)" }
+  if {![add_cluster $x $y]} continue
   set out [out_of_reach $out [lrange $clusters end end]]
 }
 
@@ -299,16 +320,34 @@ while {[llength $out]} {
 # Instances
 # ----------------------------------------------------------------------------
 
-set clk_net  [[$block findBTerm clk] getNet]
-set pclk_net [[$block findBTerm pclk] getNet]
-set tie_master [$db findMaster $spare_tie]
+# A spare flop's clock pin joins the clock net of the nearest register of
+# its clock, so that the tree stage puts it in that register's leaf group
+set registers(clk)  {}
+set registers(pclk) {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set domain [clock_port $clock_pin]
+  if {$domain ni {clk pclk}} continue
+  lappend registers($domain) [list {*}[centre $inst] [$clock_pin getNet]]
+}
+
+proc nearest_clock_net {domain x y} {
+  set best ""
+  set best_distance 1e9
+  foreach register $::registers($domain) {
+    lassign $register rx ry net
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} { set best_distance $distance; set best $net }
+  }
+  return $best
+}
 
 proc short_name {master} {
   string tolower [regsub {_ASAP7_75t_L$} [$master getName] {}]
 }
 
-# Each tie cell takes the place of the first cell in its group, which the
-# group then gives up: the tie goes at the cluster's point, beside it
 set count 0
 set index 0
 set untouched {}
@@ -317,8 +356,8 @@ foreach cluster $clusters {
   set label [format c%02d $index]
   set used {}
   set inputs {}
+  set ties {}
   set flops 0
-  set gates {}
   foreach cell $cluster_cells($index) {
     lassign $cell master left bottom orient
     set kind [short_name $master]
@@ -329,42 +368,34 @@ foreach cluster $clusters {
     $inst setLocation $left $bottom
     $inst setPlacementStatus FIRM
     incr count
+    if {[$master getName] eq $spare_tie} { lappend ties $inst }
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
       if {[$mterm getName] eq "CLK"} {
         # The first pair of flops is on clk, any further pair on pclk
-        [$inst findITerm CLK] connect [expr {$flops < 2 ? $clk_net : $pclk_net}]
+        set domain [expr {$flops < 2 ? "clk" : "pclk"}]
+        lassign [centre $inst] fx fy
+        [$inst findITerm CLK] connect [nearest_clock_net $domain $fx $fy]
         incr flops
         continue
       }
       lappend inputs [$inst findITerm [$mterm getName]]
     }
-    if {![$master isSequential]} { lappend gates $inst }
+    if {![$master isSequential]} { lappend untouched $inst }
   }
 
-  # Tie cells in the free sites nearest the point
-  set ties [expr {int(ceil(double([llength $inputs]) / $tie_fanout))}]
-  set masters {}
-  for {set i 0} {$i < $ties} {incr i} { lappend masters $tie_master }
-  set saved $cluster_cells($index)
-  if {![place_cluster tie$index $x $y $masters]} { error "spares: no sites for the tie cells of $label" }
+  # Inputs shared out over the tie cells
   set i 0
-  foreach cell $cluster_cells(tie$index) {
-    lassign $cell master left bottom orient
-    set tie [odb::dbInst_create $block $master spare_${label}_tielox1_$i]
-    $tie setOrient $orient
-    $tie setLocation $left $bottom
-    $tie setPlacementStatus FIRM
+  foreach tie $ties {
     set net [odb::dbNet_create $block spare_${label}_tie_$i]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $inputs [expr {$i * $tie_fanout}] [expr {($i + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
     }
-    lappend untouched $net $tie
-    incr count
+    lappend untouched $net
     incr i
   }
-  lappend untouched {*}$gates
+  if {[llength $inputs] > [llength $ties] * $tie_fanout} { error "spares: $label has too few tie cells" }
   puts [format "spares: %s at (%.1f, %.1f), %d cells%s" $label $x $y \
     [llength $cluster_cells($index)] [expr {$with_pclk ? ", pclk flops" : ""}]]
   incr index

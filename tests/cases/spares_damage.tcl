@@ -33,3 +33,8 @@ set chained [$damage_block findInst spare_c04_sdfhx1_0]
 set link [odb::dbNet_create $damage_block spare_damage_link]
 [$chained findITerm SI] disconnect
 [$chained findITerm SI] connect $link
+
+# A clk spare flop on the pclk port
+set moved_clock [$damage_block findInst spare_c05_sdfhx1_0]
+[$moved_clock findITerm CLK] disconnect
+[$moved_clock findITerm CLK] connect [[$damage_block findBTerm pclk] getNet]

@@ -140,9 +140,12 @@ def main():
 
     text, instances, assigns = read_netlist(args.netlist)
     chains, problems = trace(instances, assigns)
-    # Spare flops stay off the chains
-    flops = sum(1 for name, (master, _) in instances.items()
-                if kind(master, SCAN_FLOPS) and not name.startswith("spare_"))
+    # A spare flop stays off the chains while its SI is on its cluster's
+    # tie net; one that a metal change has taken must be on a chain
+    def free_spare(name, connections):
+        return name.startswith("spare_") and re.fullmatch(r"spare_c\d+_tie_\d+", connections.get("SI", ""))
+    flops = sum(1 for name, (master, connections) in instances.items()
+                if kind(master, SCAN_FLOPS) and not free_spare(name, connections))
     stitched = sum(len(c[1]) for c in chains)
     print("chain  length  inverted  clock")
     for index, members, inverted, clocks in chains:
