@@ -721,9 +721,9 @@ Start utilization   51.9%
 
 The base layers hold clusters of spare cells, so that a change of a few tens
 of gates can be made in the metal layers alone, without a new placement. The
-spares are placed by ``flow/spares.tcl`` after global placement and the
-placement stitch, before the placement repair, and every stage after that
-keeps them as placed.
+spares are placed by ``flow/spares.tcl`` after global placement, the
+placement stitch and the placement repair (which adds the port buffers), and
+before detailed placement. Every stage after that keeps them as placed.
 
 16.1 Content
 ------------
@@ -750,11 +750,12 @@ Cell                   Count  Typical use
 ``AO22x1``             1      two-to-one select, with an ``INVx2``
 ``SDFHx1``             2      register bit on ``clk``
 ``TIELOx1``            3      input ties, at most 24 pins each
+``TIEHIx1``            1      a constant one for a change, output open
 =====================  =====  ================================================
 
-A cluster within 40 um of a ``pclk`` register holds two more ``SDFHx1`` on
+A cluster within 36 um of a ``pclk`` register holds two more ``SDFHx1`` on
 ``pclk``, for changes in the register block. A cluster is complete when it
-holds one cell of every kind in the table.
+holds every cell of the table in its count.
 
 16.2 Placement
 --------------
@@ -763,44 +764,64 @@ Cluster points lie on a lattice with a pitch of 30 um, on the points whose
 two indices have an even sum, so that every point of the core lies within
 30 um (Manhattan) of one. A lattice point whose diamond holds no logic cell
 is dropped. The cells of a cluster are placed in the free sites of the five
-rows nearest its point, within 4 um of it in x, widest first. Taps, macros,
-macro halos and spares already placed are kept clear; logic cells are not,
-since the legalizer that follows moves them aside. A point that finds no free
-sites moves a quarter or half pitch along x or y. After the lattice, any
-logic cell that is farther than 40 um from every cell of each complete
-cluster gets a cluster at the place that brings the most such cells within
-reach, until none is left.
+rows nearest its point, within 15 um of it in y and 4 um in x, widest first.
+Taps, macros, macro halos and spares already placed are kept clear. Logic
+cells are not, since the legalizer that follows moves them aside. A point
+that finds no free sites moves a quarter or half pitch along x or y, and is
+dropped if it still finds none. After the lattice, any logic cell that is
+farther than 36 um from every cell of each complete cluster gets a cluster
+at the place that brings the most such cells within reach, until none is
+left. The 4 um below the 40 um goal leave room for the legalization that
+follows and for the tree and hold buffers of later stages.
 
-On the placement of release 1.2's netlist, this gives 43 clusters, 36 from
-the lattice and 7 added, with 1,126 cells and 126.3 um2 (1.72% of the
-standard-cell area at that stage). Four of them carry the ``pclk`` flops.
-The farthest logic cell is 38.9 um from a complete cluster. The figures of
-the final layout are in the release record.
+On trial T5 (flow commit 4fb376b), this gives 50 clusters, 38 from the
+lattice and 12 added, with 1,360 cells and 147.3 um2, 1.98% of the
+standard-cell area at that stage. Five of them carry the ``pclk`` flops.
+After detailed placement, the farthest logic cell is 34.8 um from every
+cell of a complete cluster. The figures of the final layout are in the
+release record.
 
 16.3 Ties, outputs and clocks
 -----------------------------
 
-Every input of a spare but a flop's clock is on a tie cell of its own
+Every input of a spare but a flop's clock is on a ``TIELOx1`` of its own
 cluster, and every output is open. No spare drives a net, so none can change
-the function, and the tie cells keep the inputs at a known level for leakage
-and for the gate-level simulation. The flops' D, SE and SI inputs are tied
-low. A spare flop is therefore on no scan chain. The placement stitch runs
-before the spares exist, and the stitch on the built tree and the scan checks
-leave every ``spare_*`` flop out.
+the function, and the tie cells hold the inputs at a known level for
+leakage and for the gate-level simulation. A constant one for a change comes
+from the cluster's ``TIEHIx1``. The flops' D, SE and SI inputs are tied low,
+so a spare flop is on no scan chain. The placement stitch runs before the
+spares exist, and the stitch on the built tree and the scan checks leave out
+every spare flop whose SI is still on its tie.
 
-A spare flop's clock pin is on the free, ungated tree of its clock, where
-the port valid and ready flops and the synchronizers hang (section 7). Two
-other ways were rejected. A clock pin on a tie cell makes the flop an
-unclocked register to the sign-off timer's ``check_setup`` (seen on release
-1.2's layout with one such flop added), and no exception may hide it. A
-spare clock gate with its enable tied low would clock the flops without
-toggling them, but the tree stage clones, resizes and pads every clock gate
-(section 11), which no stage may do to a spare. On the free tree the flops
-are grouped with the free registers, at most 12 to a leaf buffer (section
-11), and their clock pins toggle in idle as at full load, so they count
-against the idle power limit of 15% of full load. Their D input is tied, so
-no data path ends at them and they need no hold repair until an ECO uses
-them.
+A spare flop's clock pin is put on the clock net of the nearest register of
+its clock, so that the tree stage takes it into that register's leaf group.
+Most spare flops thus stand behind a leaf clock gate and are clocked only
+while its enable is on. They cost nothing in idle, and at full load their
+clock pins toggle with their group's. A flop whose nearest register is on
+the free tree, such as a synchronizer or a port flop, joins the free tree.
+Three other ways were rejected:
+
+- A clock pin on a tie cell makes the flop an unclocked register to the
+  sign-off timer's ``check_setup`` (seen on release 1.2's layout with one
+  such flop added), and no exception may hide it.
+- A spare clock gate with its enable tied low would clock the flops without
+  toggling them, but the tree stage clones, resizes and pads every clock
+  gate (section 11), which no stage may do to a spare.
+- On the free tree, the flops of each cluster, about 60 um from the next,
+  would get a leaf buffer (BUFx6f) and pads of their own. On release 1.2's
+  activity this is estimated at 0.31 to 0.40 mW at idle and at full load,
+  against the 0.27 mW that release 1.2 left below release 1.0's full-load
+  power.
+
+A change that needs a spare flop clocked all the time, or on another
+branch, moves its clock pin to a leaf net of that branch in metal, as it
+moves any other pin. The spare table (``views/ucf_spares.csv``) gives the
+clock of each spare flop. The D input of an unused spare flop is tied, so no
+data path ends at it and it needs no hold repair until a change uses it.
+A change that takes a spare flop also connects its SE to ``scan_en`` and
+stitches it into a chain of its clock, from a later clock arrival to an
+earlier one (section 8), and ``make scan-shift`` then counts it as a scan
+flop.
 
 16.4 Protection
 ---------------
@@ -809,56 +830,69 @@ Spares are placed FIRM, so that no legalization moves them: the detailed
 placer leaves fixed cells alone, and the ECO locks only the PLACED cells
 around its legalization. The spare gates, the tie cells and the tie nets are
 ``dont_touch``, so that no repair resizes, buffers or removes them. The spare
-flops are not, because a ``dont_touch`` register stops the tree builder; they
+flops are not, because a ``dont_touch`` register stops the tree builder. They
 have no data path, so the resizer has nothing to repair at them, and the tree
 stage only regroups their clock pins.
 
 ``make check-spares`` reads every stage database from ``spares`` to
-``final`` and fails if a spare is removed, added, resized, moved or turned,
-by its count of each master and by each spare's master, place, orientation
-and status. On the last database it also checks the ties, the open outputs,
-the flops' clocks and the 40 um reach of every logic cell to a complete
-cluster. ``make check-spares-case`` moves, resizes, removes and chains one
-spare each (``tests/cases/spares_damage.tcl``), and the check must fail on
-all four. ``make cell_breakdown`` counts the spares in a row of their own.
+``final``. It fails if a spare is removed, added, resized, moved, turned or
+given another status, or if any pin but a flop's clock changes its net. It
+compares each spare's master, place, orientation, status and connections,
+and the count of each master. On the last database it also checks the ties,
+the open outputs, that each flop's clock traces back to its own clock port,
+each cluster's content and the 40 um reach of every logic cell to a
+complete cluster. ``make check-spares-case`` moves, resizes, removes,
+chains and reclocks one spare each (``tests/cases/spares_damage.tcl``), and
+the check must fail on all five. ``make cell_breakdown`` counts the spares
+in a row of their own.
 
 16.5 Cost
 ---------
 
-The spares take 1.7% of the standard-cell area at placement. Their leakage
-and the clock power of the spare flops and their leaf buffers are read from
-the release run's power report and given in the release record.
+The spares take 1.98% of the standard-cell area at placement. Their leakage
+and the clock power of the spare flops are read from the release run's power
+report and given in the release record.
 
 16.6 Planned change
 -------------------
 
 The next change is planned as one register bit that, when set, stops fusion
-of pairs and triples that straddle the two groups of the window. It needs
-the cells below. The straddling candidates are the four flags
-``straddle_pair``, ``straddle_compare``, ``straddle_triple_second`` and
-``straddle_triple_last`` of the matcher, which reach the window's match flag
-registers in F1.
+of pairs and triples that straddle the two groups of the window. In the RTL
+the straddling candidates are the four matcher flags ``straddle_pair``,
+``straddle_compare``, ``straddle_triple_second`` and
+``straddle_triple_last``. Synthesis merges them into the cones of the
+window's match flag registers, so the netlist has no such nets. The change
+is therefore made on the cones of ``pair[4]``, ``pair[5]``, ``triple[4]``,
+``triple[5]`` and ``branch[5]``, found by comparing the resynthesized
+netlist with the base. Gating the registers' inputs alone is not the same
+function: ``pair[4]`` is cleared by a straddling triple, and ``branch[5]``
+marks a compare that a straddling pair fuses.
 
-=======================  ===============================  ====================
-Part                     Cells                            Clusters near
-=======================  ===============================  ====================
-register bit             one ``pclk`` flop, a select      c34, 1.3 um from the
-                         (AO22 and INV) for the write,    mean of the
-                         an AND for the reset, an AND     ``pclk`` registers
-                         and an OR into the read data
-crossing into ``clk``    two ``clk`` flops                c34, 17 um from the
-                                                          ``FUSE_EN``
-                                                          synchronizer
-selector                 four AND2 and one INV on the     c21 and c25, 21 um
-                         straddle flags                   and 20 um from the
-                                                          match flag
-                                                          registers
-=======================  ===============================  ====================
+=======================  ================================  ====================
+Part                     Cells                             Clusters near
+=======================  ================================  ====================
+register bit             two ``pclk`` flops (write data    c36, 1.4 um from the
+                         and the bit), a select (AO22      mean of the APB
+                         and INV), an AND for the reset,   registers, with its
+                         an AND and an OR into the read    ``pclk`` flops
+                         data
+crossing into ``clk``    two ``clk`` flops                 c33, 22.8 um from
+                                                           the ``FUSE_EN``
+                                                           synchronizer
+selector                 the changed gates of the five     c27 and c23, 20.0
+                         flag cones, estimated at 10 to    and 21.1 um from
+                         20 two-input gates                the match flag
+                                                           registers, c26 at
+                                                           31.6 um
+=======================  ================================  ====================
 
 Distances are from a cluster's mean position to the mean of the registers
-named, on the placement of release 1.2's netlist. Cluster c34 holds the two
-``pclk`` and two ``clk`` flops and the gates of the register bit, and c21
-and c25 hold six AND2 and four INV between them. Typical fixes of a block
+named, on T5's detailed placement. The clusters named hold four ``pclk``
+flops in c33 and c36, four ``clk`` flops, and 9 AND2, 6 NAND2, 6 NOR2 and
+6 OR2 in c23, c26 and c27, which covers the estimate. The synchronizer's
+flops must be clocked all the time, so the change moves their clock pins to
+the leaf net of the ``FUSE_EN`` synchronizer. The new crossing needs an
+entry of its own in the sign-off configuration. Typical fixes of a block
 like this one (an inverted term, an added enable term, a select on a
 register input, a pipeline flop, a compare) need one to three gates of the
 kinds listed, and one cluster within 40 um serves each.
