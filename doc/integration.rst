@@ -444,6 +444,9 @@ SPEF                  ``ucf_ss.spef``,        one extraction of the final
                                               one set of extraction rules
 SDC                   ``ucf_func.sdc``,       constraints of each mode, with
                       ``ucf_shift.sdc``       the files that they source
+spare table           ``ucf_spares.csv``      every spare cell with its
+                                              master, cluster, place, clock
+                                              and state
 ====================  ======================  ================================
 
 The constraints take the mean clock arrival from the sign-off command's
@@ -462,6 +465,30 @@ release 1.1 (run R3, flow commit 877f2a7) at commit b30e1be.
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed
 with each run that is handed off.
+
+The spare table is written by ``flow/spare_table.tcl`` from the final
+database. It has one line for each spare cell, with the columns below, and
+opens with a comment that names its generator and the run. A metal-only
+change (Boerne-UCF design specification, section 16) takes its spares from
+it, and the table of the changed layout marks them taken.
+
+================  ============================================================
+Column            Content
+================  ============================================================
+``instance``      instance name, ``spare_CLUSTER_KIND_N``
+``master``        library cell
+``cluster``       cluster name, ``c00`` upward
+``x_um``          lower left corner, in um from the die origin
+``y_um``
+``orient``        orientation of the row
+``clock``         for a flop, the clock port that its clock pin traces back to
+``clock_driver``  for a flop, the cell that drives its clock pin: a leaf clock
+                  gate, whose enable then clocks it, or a leaf buffer of the
+                  free tree
+``state``         ``free`` while every input but the clock is on the
+                  cluster's tie net and no output drives a net, else
+                  ``taken``
+================  ============================================================
 
 ``make clock_report`` writes the clock report into ``build/ucf/reports``:
 the arrival and slew at every sink for each mode, corner and clock

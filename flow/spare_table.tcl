@@ -31,18 +31,24 @@ foreach inst [$block getInsts] {
   if {![regexp {^spare_(c\d+)_} $name -> cluster]} continue
   lassign [$inst getLocation] x y
   set clock ""
+  set driver ""
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL"} { set clock [clock_port $clock_pin] }
-  lappend lines [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s" $name \
+  if {$clock_pin ne "NULL"} {
+    set clock [clock_port $clock_pin]
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+  }
+  lappend lines [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name \
     [[$inst getMaster] getName] $cluster [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    [$inst getOrient] $clock [spare_state $inst $cluster]]
+    [$inst getOrient] $clock $driver [spare_state $inst $cluster]]
 }
 if {![llength $lines]} { error "spare table: final.odb holds no spare" }
 
 set table $::env(UCF_SPARE_TABLE)
 set handle [open $table.new w]
 puts $handle "# Spare cells of the ucf layout, written by flow/spare_table.tcl ($::env(UCF_RUN))"
-puts $handle "instance,master,cluster,x_um,y_um,orient,clock,state"
+puts $handle "instance,master,cluster,x_um,y_um,orient,clock,clock_driver,state"
 puts $handle [join [lsort $lines] \n]
 close $handle
 file rename -force $table.new $table
