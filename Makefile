@@ -152,6 +152,7 @@ rtl-checks:
 	$(SIGNOFF) run signoff/ucf.toml --only lock,design,bench,coverage,mutants
 
 include flow/back_end.mk
+include flow/eco_metal.mk
 
 # ----------------------------------------------------------------------------
 # Targets that the sign-off command does not measure
