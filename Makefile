@@ -290,7 +290,8 @@ cell_breakdown:
 OWN_CHECKS := check-floorplan check-spares check-spares-case four-state gate-idle gate-idle-case reset-random reset-random-case \
               clock_report clock_report_case \
               scan-shift check-targets check-targets-case check-power check-power-case \
-              port_budgets port_budgets_case cell_breakdown pins-r1 pins-r1-case scan_hold_report
+              port_budgets port_budgets_case cell_breakdown pins-r1 pins-r1-case scan_hold_report \
+              eco_metal_case
 
 signoff: $(BUILD)/final.gds views
 	@failed=""; \
