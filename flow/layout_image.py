@@ -30,9 +30,10 @@ units = {
     "hold buffers":       0x9467bd,
     "repair buffers":     0xbcbd22,
     "clock tree":         0x000000,
+    "spare cells":        0x00c000,
 }
 buffers = ("hold buffers", "repair buffers")
-logic = [unit for unit in units if unit not in buffers and unit != "clock tree"]
+logic = [unit for unit in units if unit not in buffers and unit not in ("clock tree", "spare cells")]
 macro_kinds = {
     "fakeram_256x128":   "data",
     "fakeram_256x64":    "tag",
@@ -42,6 +43,8 @@ macro_kinds = {
 # Class of a cell or net by its name
 def class_of(name):
     first = name.split(".")[0]
+    if name.startswith("spare_"):
+        return "spare cells"
     if re.match(r"u_\w+_gate($|_u_gate_clone)", first) or re.match(r"(clkbuf|clkload|clock_delay|clock_late|eco_clock_repeat|delaybuf)", name):
         return "clock tree"
     if re.match(r"hold\d", name):
@@ -119,9 +122,14 @@ styles += [("macro", 0xececec, 1), ("frame", 0x404040, 1), ("leaf routing", 0x30
 layer_of = {key: layout.layer(index + 1, 0) for index, (key, colour, width) in enumerate(styles)}
 
 # Standard cells
+# A spare cell is drawn 1.5 um larger on every side, or its cluster would
+# be a few pixels wide
+spare_margin = int(1.5 * micron)
 for cell, unit in classes.items():
     box = boxes[cell]
-    top.shapes(layer_of[unit]).insert(kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    margin = spare_margin if unit == "spare cells" else 0
+    top.shapes(layer_of[unit]).insert(kdb.Box(box.xMin() - margin, box.yMin() - margin,
+                                              box.xMax() + margin, box.yMax() + margin))
 
 # Macros
 for inst in macros:
