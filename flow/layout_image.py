@@ -29,8 +29,8 @@ units = {
     "top level":          0x8f8f8f,
     "hold buffers":       0x9467bd,
     "repair buffers":     0xbcbd22,
-    "clock tree":         0x000000,
     "spare cells":        0x00c000,
+    "clock tree":         0x000000,
 }
 buffers = ("hold buffers", "repair buffers")
 logic = [unit for unit in units if unit not in buffers and unit not in ("clock tree", "spare cells")]
