@@ -256,19 +256,41 @@ proc repair_clock_slew {} {
       $inst swapMaster [[ord::get_db] findMaster $larger]
       puts [format "eco clock: %-40s %5.1f ps, %s made %s" [$net getName] $worst [$inst getName] $larger]
       incr fixes
-    } elseif {[llength $loads] == 1} {
-      set load [lindex $loads 0]
+    } else {
+      # The loads over the limit, or the farther half of them when only the
+      # driver's own pin is, get a BUFx16f halfway between the driver and
+      # their middle
+      set slow {}
+      foreach iterm $loads {
+        if {[pin_slew $iterm] > $limit} { lappend slow $iterm }
+      }
+      if {![llength $slow]} {
+        lassign [$inst getLocation] x0 y0
+        set by_distance [lsort -integer -decreasing -index 0 [lmap iterm $loads {
+          lassign [[$iterm getInst] getLocation] x1 y1
+          list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $iterm
+        }]]
+        set half [expr {max(1, [llength $loads] / 2)}]
+        set slow [lmap item [lrange $by_distance 0 [expr {$half - 1}]] {lindex $item 1}]
+      }
       lassign [$inst getLocation] x0 y0
-      lassign [[$load getInst] getLocation] x1 y1
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $slow {
+        lassign [[$iterm getInst] getLocation] x1 y1
+        incr sum_x $x1
+        incr sum_y $y1
+      }
+      set x1 [expr {$sum_x / [llength $slow]}]
+      set y1 [expr {$sum_y / [llength $slow]}]
       set name eco_clock_repeat_[incr index]
       insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
-        -load_pins [get_pins [string map {\\ {}} [$load getName]]] \
+        -load_pins [lmap iterm $slow {get_pins [string map {\\ {}} [$iterm getName]]}] \
         -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
         -buffer_name $name -net_name ${name}_net
-      puts [format "eco clock: %-40s %5.1f ps, BUFx16f halfway to %s" [$net getName] $worst [$load getName]]
+      puts [format "eco clock: %-40s %5.1f ps, BUFx16f halfway to %d of its %d loads" \
+        [$net getName] $worst [llength $slow] [llength $loads]]
       incr fixes
-    } else {
-      puts [format "eco clock: %-40s %5.1f ps, left: %s drives %d loads" [$net getName] $worst $master [llength $loads]]
     }
   }
   return $fixes
