@@ -17,7 +17,9 @@ Boerne-UCF interface specification. Rows R1 to R4 are the findings of the
 review of the closing run P10, fixed in release 1.0 (``runs/release.rst``),
 rows R5 and R6 the hazards of the scan chain order of release 1.1
 (``runs/release_1_1.rst``), and rows R7 and R8 those found on trial T2
-and fixed in release 1.2 (``runs/release_1_2.rst``). A run named
+and fixed in release 1.2 (``runs/release_1_2.rst``). Rows S1 to S7 are
+the findings of the review of the spare cells (Boerne-UCF design
+specification, section 16), fixed before trial T5. A run named
 ``test=NAME`` is the testbench run selected by that plusarg.
 
 The table gives each case, its severity, its fix and the run that covers it.
@@ -145,6 +147,54 @@ The table gives each case, its severity, its fix and the run that covers it.
 |      | ps or more and the final extraction    |          |                                        |                          |
 |      | +0.6 ps at FF.                         |          |                                        |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| S1   | The spare flops hung on the free clk   | high     | A spare flop's clock pin joins the     | trial T5's tree stage:   |
+|      | tree, and the tree stage groups free   |          | clock net of the nearest register of   | 22 leaf gates and 2 free |
+|      | registers within 30 um, so each        |          | its clock, so that the tree stage puts | leaf buffers more than   |
+|      | cluster's pair, about 60 um from the   |          | it in that register's leaf group (flow | R4; power not yet        |
+|      | next, would get a BUFx6f leaf buffer   |          | commit 4fb376b; specification, section | measured                 |
+|      | and pads of its own: estimated at 0.31 |          | 16.3).                                 |                          |
+|      | to 0.40 mW on release 1.2's activity,  |          |                                        |                          |
+|      | against the 0.27 mW left below release |          |                                        |                          |
+|      | 1.0's full load of 24.0068 mW.         |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| S2   | The planned change as first written    | high     | Section 16.6 restates the change on    | specification, section   |
+|      | could not be made: the four straddle   |          | the cones of the five flag registers,  | 16.6, distances on T5's  |
+|      | flags are not nets of the netlist,     |          | with two pclk flops, and names the     | detailed placement; the  |
+|      | gating the window's flag inputs is not |          | clusters nearest each part on T5's     | change itself is not     |
+|      | the RTL's function (pair[4],           |          | placement (c36, c33, c27, c23, c26).   | made in this release     |
+|      | branch[5]), the register bit needs a   |          |                                        |                          |
+|      | second pclk flop for its write data,   |          |                                        |                          |
+|      | and the synchronizer was 64.9 um from  |          |                                        |                          |
+|      | the cluster named.                     |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| S3   | A spare flop that a change takes but   | medium   | The scan trace leaves out only spare   | not yet run: no layout   |
+|      | leaves with SE and SI on its tie drops |          | flops whose SI is still on its tie     | with spares has reached  |
+|      | out of full scan, and no check fails,  |          | net, and a change that takes a flop    | make scan-shift          |
+|      | because the scan checks left out every |          | stitches it into a chain of its clock  |                          |
+|      | spare flop by name.                    |          | (section 16.3).                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| S4   | Lattice points over the data macros    | medium   | A cluster takes only rows within half  | trial T5: 50 clusters,   |
+|      | took the five nearest rows with no     |          | a pitch (15 um) of its point; a point  | farthest logic cell 34.8 |
+|      | limit in y, and clusters landed up to  |          | that finds none is dropped and the     | um at detailed placement |
+|      | 87 um from their points, some 3.3 um   |          | coverage pass fills the gap.           | (make check-spares)      |
+|      | from another.                          |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| S5   | The check of the spare flops' clocks   | medium   | Each flop's clock must trace back to   | make check-spares and    |
+|      | traced through gates and buffers and   |          | its own clock port, every pin but a    | check-spares-case on     |
+|      | passed a flop moved to the other       |          | flop's clock must keep its net at      | T5's detailed placement, |
+|      | clock, the connections were compared   |          | every stage, and each cluster must     | and in CI at commit      |
+|      | on the last database only, and a       |          | hold its full content; the damage case | ff21161                  |
+|      | cluster counted as complete with one   |          | reclocks a spare flop.                 |                          |
+|      | cell of each kind.                     |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| S6   | Section 16 still placed the spares     | low      | The section is brought to the flow and | specification at commit  |
+|      | before the placement repair and gave   |          | to T5's figures.                       | becebb3                  |
+|      | the first figures.                     |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
+| S7   | Only low ties were placed, so a        | low      | Each cluster holds a TIEHIx1 with its  | make check-spares on T5  |
+|      | constant one for a change would cost   |          | output open.                           | (cluster content)        |
+|      | one of the cluster's two inverters.    |          |                                        |                          |
++------+----------------------------------------+----------+----------------------------------------+--------------------------+
 
 Findings 8 and 9 first rested on the estimates in the Boerne-UCF design
 specification, sections 11 and 13. Finding 8 is now covered by the full
@@ -166,3 +216,17 @@ cycles, the insertion delay at SS, which is tight against 350 ps, and the paths 
 ``dg_valid`` and ``lk_valid`` to the clock gates near the root. The read cycle
 came to 900 to 950 ps with the tags at the west end, which moved the tags
 above the middle data chunk.
+
+The review of the spare cells worked through these cases and found them
+sound: detailed placement and mirroring leave every spare in place (run on
+release 1.2's placement with the spares added); the placement, tree, route
+and ECO repairs pass the spare gates and ties by ``dont_touch`` and find no
+timed path at the spare flops, whose pins ``check_setup`` does not name; the
+tree stage only regroups the spare flops' clock pins; the ECO locks and
+frees only PLACED cells; the clusters add under 1% of row use in the data
+channels, and their tie nets take no tracks from the way-select bus or the
+packer crossbar; the window's match flags have about 290 ps of setup slack
+at SS, so the planned change does not touch the selection loop; an unused
+spare flop has no hold path, and a used one is checked by the ECO layout's
+sign-off at FF; ASAP7 has no antenna rules; and every ``pclk`` register
+lies within reach of the clusters that carry ``pclk`` flops.

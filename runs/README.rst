@@ -51,6 +51,9 @@ T3     e194b4d     GDS         +51.8     0.0         +5.0   0         0      29,
 R4     e194b4d     placement   +76.8     0.0         -      -         -      28,629      release_1_2.rst
 R4     e194b4d     gl. route   +20.4     0.0         +10.1  0         -      29,448      release_1_2.rst
 R4     e194b4d     GDS         +51.8     0.0         +5.0   0         0      29,450      release_1_2.rst
+T5     e194b4d     placement   +76.7     0.0         -      -         -      28,785      trial_t5.rst
+T5     e194b4d     gl. route   +39.1     0.0         +10.0  0         -      29,571      trial_t5.rst
+T5     e194b4d     det. route  +63.4     0.0         -3.8   0         0      -           trial_t5.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -101,5 +104,10 @@ signoff`` from a clean checkout of commit cbe34a9 with the flow of commit
 dd5d957; its databases are T3's byte for byte, its gl. route row gives the
 flow's figures with hold at FF, and its GDS row gives its sign-off step
 S17.
+T5 is the first layout with spare cells, flow commit 4fb376b, built in a
+clean checkout from a copy of R4's build folder, whose databases up to the
+placement repair it shares; its det. route row gives the ECO's first
+extraction of the routed database with hold at FF, and it was stopped in
+the ECO (``runs/trial_t5.rst``).
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.

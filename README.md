@@ -42,6 +42,22 @@ rest on abstract macro models and are estimates.
 | LEF PIN sections | equal to release 1.0's | equal, 1,159 pins | `make pins-r1` |
 | Port arcs | within budget at SS and FF | every arc fits | `make port_budgets` |
 
+## Next release: 1.3, spare cells
+
+Release 1.3 adds spare cells to the base layers and a metal-only ECO stage,
+so that a change of a few tens of gates can be made in the metal layers
+alone (Boerne-UCF design specification, section 16). The flow places 50
+clusters of 27 or 29 spare cells after the placement repair, 1.98% of the
+cell area, and every logic cell lies within 40 um of a complete cluster
+(34.8 um on trial T5's detailed placement). `make check-spares` counts them
+by master and place at every stage, and `make eco_metal` applies a patch of
+taken spares and changed connections to a released database, routes only
+the changed nets and fails if any cell differs from the base. Sign-off of
+such a layout adds the command's `[frozen]` check (`signoff/ucf_eco.toml`).
+Trial T5 built the first layout with spares, and trial T6 takes it through
+the ECO with two fixes that T5 showed were needed (`runs/trial_t5.rst`).
+Release 1.3 has not been built yet.
+
 ## Build, test and use
 
 The tools are the machine's: OpenROAD, Yosys, OpenROAD-flow-scripts (in
@@ -54,6 +70,7 @@ which is the project's sign-off and is needed by the tests.
     make clock_report  # clock arrival, skew and slew by interface and SRAM pin, tables in build/ucf/reports
     make port_budgets  # the timing models' worst port arcs against their budgets
     make signoff       # views, every own check on the final layout, then the whole sign-off run
+    make eco_metal BASE=build/ucf PATCH=FILE ECO_BUILD=build/eco   # metal-only change of a final layout
 
 `build/` may be a link to a cache folder. Each stage saves a database and
 reruns only when the content of its inputs changes. The views under
