@@ -399,16 +399,12 @@ proc route_eco {} {
 
 # The router leaves untouched wires in place, so a short against one of them
 # can stand through every iteration (P5: 107 markers). The nets named in the
-# markers lose their wires and are routed again, up to clear_rounds times,
-# together with every net whose pins span a box within marker_window of a
-# marker: on T5 the same five shorts between clock and signal nets came back
-# after each of three rounds that cleared only the nets named.
+# markers lose their wires and are routed again, up to clear_rounds times.
 proc route_changes {} {
   global build block step
   global_route -end_incremental
   global_connect
   set clear_rounds 3
-  set marker_window 2000
   set violations [route_eco]
   for {set round 1} {$violations > 0 && $round <= $clear_rounds} {incr round} {
     set handle [open $build/reports/eco_$step.drc.rpt]
@@ -417,22 +413,6 @@ proc route_changes {} {
     set cleared 0
     foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
       incr cleared [clear_net [$block findNet $name] "marker, round $round"]
-    }
-    set boxes {}
-    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
-      lappend boxes [list [expr {round($x0 * 1000) - $marker_window}] [expr {round($y0 * 1000) - $marker_window}] \
-                          [expr {round($x1 * 1000) + $marker_window}] [expr {round($y1 * 1000) + $marker_window}]]
-    }
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      set wire_box [$net getTermBBox]
-      foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {[$wire_box xMin] < $bx1 && [$wire_box xMax] > $bx0 && [$wire_box yMin] < $by1 && [$wire_box yMax] > $by0} {
-          incr cleared [clear_net $net "near a marker, round $round"]
-          break
-        }
-      }
     }
     puts "eco: round $round, $violations markers, $cleared nets cleared"
     if {!$cleared} break
