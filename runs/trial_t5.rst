@@ -13,10 +13,10 @@ Release 1.2 (``runs/release_1_2.rst``) holds no spare cells, so any late
 change to its function needs a new placement. The flow now places clusters
 of spare cells after the placement repair (Boerne-UCF design specification,
 section 16), and an own check counts them at every stage. Trial T5 is the
-first layout built with them. Trial T6 takes T5's routed database through
-the ECO sessions again, with two fixes that T5's ECO showed were needed.
-Neither is a release: release 1.3 needs the one-call run from an empty
-build folder.
+first layout built with them. Trial T6 took T5's routed database through
+the ECO sessions again, with two changes tried against a failure of T5's
+ECO. Neither is a release: release 1.3 needs a clean candidate and then the
+one-call run from an empty build folder.
 
 2. How they were made
 =====================
@@ -90,22 +90,55 @@ Three rounds that cleared the seven nets named and routed again (about
 routed database without its changes, and the slew misses stood. The
 sign-off command judges clock slew at TT, but the Boerne-UCF targets hold
 60 ps at SS and FF at every tree pin, so T5 cannot be released. Two changes
-follow:
+were tried:
 
 - flow commit 91b54b9: each marker round also clears every net whose pins
-  span a box within 2 um of a marker;
+  span a box within 2 um of a marker. It did not help (section 5) and was
+  taken back in commit d5951e9.
 - flow commit d4196bf: a BUFx24 net with several loads over the limit gives
   those loads to a BUFx16f halfway to their middle, as a lone load already
-  was.
+  was. It stays, but its result has not been routed.
 
-5. Open and not run
+Three of the markers lie at the two resized SRAM clock buffers of slots 3
+and 5 (at 259.7, 120.7 and 287.3, 120.7 um) and on the tree nets that feed
+them, and the other two lie over the slot 5 macro on the same tree net.
+In R4 the same six buffers were resized and routed clean.
+
+5. T6 and the metal-only stage
+==============================
+
+T6 reran the ECO from T5's routed database with both fixes. Its clock slew
+session resized the six SRAM clock buffers as before and gave five of the
+eight loads of ``clknet_3_5_0_clk`` a BUFx16f halfway to them. The first
+route of the changes again ended on the five shorts of section 4. Two
+marker rounds, each of which cleared the 812 nets whose pins span a box
+within 2 um of a marker and routed them again (about 10 minutes each), gave
+the same five markers at the same places. T6 was stopped in its third
+round at 10:00. The shorts therefore do not come from the routes of the
+nets near them. The next step is to read the pin access of the resized
+buffers at those places, and to let the resize move them or choose another
+size.
+
+The metal-only stage (``make eco_metal``) needs a final database with
+spares. T5 was stopped in the ECO's repair session, at 09:29, to give the
+machine to T6, so run E1 took T5's database after the clock slew session
+(the routed database itself, since that session kept it) through fill into
+a base of its own (``/var/cache/boerne-ucf/e1base``, not a release layout).
+Its patch, ``tests/cases/eco/trial_rebuffer.patch``, takes
+``spare_c05_bufx4f_0`` and moves the nine loads of net ``_03999_``
+(``u_fill_path.pack.line_tag[6]``) that lie 72 to 79 um from the flop
+behind it. STATUS_E1
+
+6. Open and not run
 ===================
 
-- T5's and T6's own checks and sign-off runs, and the metal-only ECO
-  trial on a layout with spares, had not finished when this record was
-  written; section 6 gives what had.
-- The release run of release 1.3 has not been made.
-
-6. Results at the time of writing
-=================================
-
+- T5 and T6 ran no own checks and no sign-off run. The power and idle
+  share of a layout with spares, the clock report, the scan shift and the
+  count of the spares at every stage to the final database have not been
+  run.
+- The release run of release 1.3 has not been made. It needs a candidate
+  whose ECO ends with no routing violation and every clock pin within
+  60 ps at SS and FF, and then views committed under the name of the
+  release run.
+- The metal-only stage has not run on release 1.3's layout, nor has a
+  sign-off run of a patched layout with spares been made in full.

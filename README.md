@@ -54,8 +54,8 @@ by master and place at every stage, and `make eco_metal` applies a patch of
 taken spares and changed connections to a released database, routes only
 the changed nets and fails if any cell differs from the base. Sign-off of
 such a layout adds the command's `[frozen]` check (`signoff/ucf_eco.toml`).
-Trial T5 built the first layout with spares, and trial T6 takes it through
-the ECO with two fixes that T5 showed were needed (`runs/trial_t5.rst`).
+Trial T5 built the first layout with spares, and its ECO left five shorts
+that the clock slew repair could not route round (`runs/trial_t5.rst`).
 Release 1.3 has not been built yet.
 
 ## Build, test and use
@@ -109,3 +109,12 @@ Nothing is open in `signoff/pending`.
   only), and pin sides are checked on the placed database only.
 - SRAM timing, power and IR drop (2.20%, R4, S17) rest on abstract macro
   models and are estimates.
+- Release 1.3 is not built: trial T5's ECO could not route its clock slew
+  repair and left six SRAM clock buffers at 64 to 65 ps and one tree net at
+  66.9 ps at SS. Trial T6 routed the same changes again after clearing 812
+  nets around the five shorts and got the same five shorts
+  (`runs/trial_t5.rst`). The power, the clock
+  report and the own checks of a layout with spares have not been run, nor
+  the metal-only stage on release 1.3's layout.
+- CI took 32.5 minutes on commit ff21161 beside two flow runs, against 20.7
+  minutes in an earlier session on an idle machine.
