@@ -147,11 +147,11 @@ The table gives each case, its severity, its fix and the run that covers it.
 |      | ps or more and the final extraction    |          |                                        |                          |
 |      | +0.6 ps at FF.                         |          |                                        |                          |
 +------+----------------------------------------+----------+----------------------------------------+--------------------------+
-| S1   | The spare flops hung on the free clk   | high     | A spare flop's clock pin joins the     | trial T5's tree stage:   |
-|      | tree, and the tree stage groups free   |          | clock net of the nearest register of   | 22 leaf gates and 2 free |
-|      | registers within 30 um, so each        |          | its clock, so that the tree stage puts | leaf buffers more than   |
-|      | cluster's pair, about 60 um from the   |          | it in that register's leaf group (flow | R4; power not yet        |
-|      | next, would get a BUFx6f leaf buffer   |          | commit 4fb376b; specification, section | measured                 |
+| S1   | The spare flops hung on the free clk   | high     | A spare flop's clock pin joins the     | make check-power on T5's |
+|      | tree, and the tree stage groups free   |          | clock net of the nearest register of   | routed layout with fill  |
+|      | registers within 30 um, so each        |          | its clock, so that the tree stage puts | (run E1's base): 23.1360 |
+|      | cluster's pair, about 60 um from the   |          | it in that register's leaf group (flow | mW, idle 12.79% (R4:     |
+|      | next, would get a BUFx6f leaf buffer   |          | commit 4fb376b; specification, section | 23.7351 mW, 13.14%)      |
 |      | and pads of its own: estimated at 0.31 |          | 16.3).                                 |                          |
 |      | to 0.40 mW on release 1.2's activity,  |          |                                        |                          |
 |      | against the 0.27 mW left below release |          |                                        |                          |

@@ -61,6 +61,13 @@ Farthest logic cell             34.8 um from a complete cluster, limit 40
 Setup at SS, placed             +76.7 ps (R4: +76.8 ps)
 ==============================  ==============================================
 
+``make check-spares`` up to the routed database (``SPARES_LAST=
+detail_route``) found every spare with its master, place, orientation,
+status and connections unchanged from the spares stage through the tree
+stages, global route and detailed route. On the routed database the spares
+are 1.79% of 8,241.9 um2 of cell area, and the farthest of its 55,386 logic
+cells, tree and hold buffers included, is 34.8 um from a complete cluster.
+
 Logic cells moved aside for the spares, and the placed setup is within
 0.1 ps of R4's. The tree stage took the spare flops into the leaf groups of
 their nearest registers (``cts.log``): 22 more leaf gates than R4 and 2
@@ -128,6 +135,15 @@ Its patch, ``tests/cases/eco/trial_rebuffer.patch``, takes
 ``spare_c05_bufx4f_0`` and moves the nine loads of net ``_03999_``
 (``u_fill_path.pack.line_tag[6]``) that lie 72 to 79 um from the flop
 behind it. STATUS_E1
+
+``make check-power`` on E1's base gave 23.1360 mW of standard-cell power
+at full load and 2.9602 mW idle, 12.79% of full load, against R4's
+23.7351 mW and 13.14%. The base lacks the repairs of the ECO's later
+sessions (a few tens of hold buffers in R4), and T5's tree has 342 pads
+below its leaf gates against R4's 582, so the figure bounds what the
+spares cost rather than measuring it: the spare flops, which stand behind
+leaf gates, and the 22 added leaf gates stay within the idle limit of 15%
+and below release 1.0's 24.0068 mW.
 
 6. Open and not run
 ===================
