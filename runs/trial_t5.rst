@@ -139,7 +139,7 @@ behind it. STATUS_E1
 ``make check-power`` on E1's base gave 23.1360 mW of standard-cell power
 at full load and 2.9602 mW idle, 12.79% of full load, against R4's
 23.7351 mW and 13.14%. The base lacks the repairs of the ECO's later
-sessions (a few tens of hold buffers in R4), and T5's tree has 342 pads
+sessions (ten cells in R4), and T5's tree has 342 pads
 below its leaf gates against R4's 582, so the figure bounds what the
 spares cost rather than measuring it: the spare flops, which stand behind
 leaf gates, and the 22 added leaf gates stay within the idle limit of 15%
