@@ -134,7 +134,13 @@ a base of its own (``/var/cache/boerne-ucf/e1base``, not a release layout).
 Its patch, ``tests/cases/eco/trial_rebuffer.patch``, takes
 ``spare_c05_bufx4f_0`` and moves the nine loads of net ``_03999_``
 (``u_fill_path.pack.line_tag[6]``) that lie 72 to 79 um from the flop
-behind it. STATUS_E1
+behind it. The patch session started at 09:35 at six threads, took the
+spare and moved the nine loads. After pin access and the first routing
+pass, one short stood on the patched net (M3, ``_03999_`` against
+``net9263``, at 95.9, 91.7 um), and the stage's first marker round, which
+clears those two nets and routes again, was still running at 10:35, when
+E1 was stopped. E1's extraction, timing, stream and its sign-off run with
+``[frozen]`` were not run.
 
 ``make check-power`` on E1's base gave 23.1360 mW of standard-cell power
 at full load and 2.9602 mW idle, 12.79% of full load, against R4's
