@@ -49,13 +49,14 @@ so that a change of a few tens of gates can be made in the metal layers
 alone (Boerne-UCF design specification, section 16). The flow places 50
 clusters of 27 or 29 spare cells after the placement repair, 1.98% of the
 cell area, and every logic cell lies within 40 um of a complete cluster
-(34.8 um on trial T5's detailed placement). `make check-spares` counts them
+(trial T5, flow commit 4fb376b: 50 clusters, farthest logic cell 34.8 um on
+its detailed placement and on its routed database). `make check-spares` counts them
 by master and place at every stage, and `make eco_metal` applies a patch of
 taken spares and changed connections to a released database, routes only
 the changed nets and fails if any cell differs from the base. Sign-off of
 such a layout adds the command's `[frozen]` check (`signoff/ucf_eco.toml`).
-Trial T5 built the first layout with spares, and its ECO left five shorts
-that the clock slew repair could not route round (`runs/trial_t5.rst`).
+Trial T5 (flow commit 4fb376b) built the first layout with spares, and its
+ECO left five shorts that the clock slew repair could not route round (`runs/trial_t5.rst`).
 Release 1.3 has not been built yet.
 
 ## Build, test and use
@@ -109,12 +110,17 @@ Nothing is open in `signoff/pending`.
   only), and pin sides are checked on the placed database only.
 - SRAM timing, power and IR drop (2.20%, R4, S17) rest on abstract macro
   models and are estimates.
-- Release 1.3 is not built: trial T5's ECO could not route its clock slew
-  repair and left six SRAM clock buffers at 64 to 65 ps and one tree net at
-  66.9 ps at SS. Trial T6 routed the same changes again after clearing 812
-  nets around the five shorts and got the same five shorts
-  (`runs/trial_t5.rst`). The power, the clock
-  report and the own checks of a layout with spares have not been run, nor
-  the metal-only stage on release 1.3's layout.
+- Release 1.3 is not built. Trial T5's ECO (flow commit 4fb376b) could not
+  route its clock slew repair and left six SRAM clock buffers at 64 to 65
+  ps and one tree net at 66.9 ps at SS. Trial T6 (flow commit d4196bf)
+  routed the same changes again after clearing 812 nets around the five
+  shorts and got the same five shorts (`runs/trial_t5.rst`).
+- Power of a layout with spares was measured only on T5's routed layout
+  with fill, before the ECO's later repairs: 23.1360 mW at full load, idle
+  12.79% (`make check-power` on run E1's base, against R4's 23.7351 mW and
+  13.14%). The clock report, the scan shift and a whole sign-off run of a
+  layout with spares were not run, and the metal-only stage (run E1) was
+  stopped in its routing before extraction, timing and its `[frozen]`
+  sign-off.
 - CI took 32.5 minutes on commit ff21161 beside two flow runs, against 20.7
   minutes in an earlier session on an idle machine.
