@@ -154,10 +154,12 @@ and below release 1.0's 24.0068 mW.
 6. Open and not run
 ===================
 
-- T5 and T6 ran no own checks and no sign-off run. The power and idle
-  share of a layout with spares, the clock report, the scan shift and the
-  count of the spares at every stage to the final database have not been
-  run.
+- T5 and T6 ran no own checks of ``make signoff`` and no sign-off run.
+  ``make check-spares`` ran by hand on T5 up to its routed database, and
+  ``make check-power`` on E1's base only (section 5), both with the
+  scripts of main at commit db7774c. The clock report, the scan shift, the
+  cell breakdown and the count of the spares on a final database after a
+  complete ECO have not been run.
 - The release run of release 1.3 has not been made. It needs a candidate
   whose ECO ends with no routing violation and every clock pin within
   60 ps at SS and FF, and then views committed under the name of the
