@@ -510,6 +510,13 @@ puts "free registers: [llength [free_registers $clock_net]] on [dict size $free_
 set sram_buffer BUFx12_ASAP7_75t_L
 set sram_lead   10.0
 
+# A register file has two clock pins (rclk and wclk, 25 fF each). Behind a
+# BUFx12 the six fill queue columns read 64 to 67 ps of slew at SS once
+# extracted (P9, R4 and T5), over the 60 ps limit, and the ECO's resize of
+# those buffers on the routed layout left five shorts in T5. A macro with
+# more than one clock pin gets a BUFx16f from the start.
+set sram_buffer_two_pins BUFx16f_ASAP7_75t_L
+
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
@@ -540,7 +547,8 @@ dict for {macro pins} $macros {
     }
   }
   set name   [string map {. _ \\ {} [ _ ] _} [$macro getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_$name]
+  set master [expr {[llength $pins] > 1 ? $sram_buffer_two_pins : $sram_buffer}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
   set output [odb::dbNet_create $block clkbuf_${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $nearest
@@ -626,7 +634,8 @@ proc tree_nets {} {
   return $nets
 }
 
-proc repeat_net {net slew} {
+proc repeat_net {net slew {hop 0}} {
+  if {$hop == 0} { set hop $::tree_hop }
   set driver ""
   set points {}
   foreach iterm [$net getITerms] {
@@ -644,7 +653,7 @@ proc repeat_net {net slew} {
     if {$reach <= $::tree_near} continue
 
     # Repeaters evenly spaced on the way to the group, the last one driving it
-    set count [expr {int(ceil(double($reach) / $::tree_hop)) - 1}]
+    set count [expr {int(ceil(double($reach) / $hop)) - 1}]
     if {[llength $group] > 1} { set count [expr {max($count, 1)}] }
     if {$count == 0} continue
     set loads [lmap point $group {lindex $point 2}]
@@ -696,6 +705,31 @@ foreach net [tree_nets] {
   }
 }
 detailed_placement
+
+# A net still over the goal whose driver is already a BUFx24 cannot be
+# mended by size. In T5, clknet_3_5_0_clk stood at 81.5 ps on placement
+# parasitics and 66.9 ps once extracted: its BUFx24 drove leaf buffers 55
+# and 63 um away on wires of their own, which tree_hop leaves alone, and
+# four repeaters 40 um off. Such a net is repeated once more with half the
+# hop, so that a lone load beyond tree_near gets a repeater too.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set second_repeated 0
+foreach net [tree_nets] {
+  set slew [load_slew $net]
+  if {$slew <= $tree_slew_goal} continue
+  set largest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $upsize end]} {
+      set largest 1
+    }
+  }
+  if {!$largest} continue
+  repeat_net $net $slew [expr {$tree_hop / 2}]
+  incr second_repeated
+}
+detailed_placement
+puts "tree repeaters, second pass: $second_repeated nets, $repeat_count repeaters in all"
 
 # Worst slew at SS over every input pin of the tree, on placement parasitics
 proc report_tree_slew {stage} {
