@@ -145,8 +145,9 @@ check-spares-case: $(BUILD)/$(SPARES_LAST).odb
 	grep -q 'spare_c05_sdfhx1_0/CLK is not on the tree of clk' $(LOGS)/check_spares_case.log
 	grep -qx 'SPARES FAIL' $(LOGS)/check_spares_case.log
 
+# Its own folder, so that it may run beside rtl-checks in make test
 early: $(BUILD)/detail_place.odb
-	$(SIGNOFF) run signoff/ucf.toml --early $(BUILD)/detail_place.odb
+	$(SIGNOFF) run signoff/ucf.toml --early $(BUILD)/detail_place.odb --out build/signoff/early
 
 rtl-checks:
 	$(SIGNOFF) run signoff/ucf.toml --only lock,design,bench,coverage,mutants
@@ -302,8 +303,14 @@ signoff: $(BUILD)/final.gds views
 	$(SIGNOFF) run signoff/ucf.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-test: rtl-checks four-state gate-idle gate-idle-case reset-random reset-random-case check-floorplan early
+# The flow to placement (eight threads) runs beside the RTL checks and the
+# simulations, two at a time; every part writes a folder of its own
+.PHONY: test test-parts
+test:
+	$(MAKE) --no-print-directory -j3 test-parts
 	$(MAKE) --no-print-directory check-spares check-spares-case SPARES_LAST=detail_place
+
+test-parts: early rtl-checks four-state gate-idle gate-idle-case reset-random reset-random-case check-floorplan
 
 clean:
 	rm -rf $(BUILD)

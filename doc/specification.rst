@@ -474,7 +474,13 @@ wire delay is largest. A tree net whose loads see more than about 52 ps on
 placement parasitics has its loads grouped by four within 40 um. Each group
 away from the driver gets BUFx16f repeaters evenly spaced on the way to it,
 at most 85 um apart, the last one driving the group, and a net whose loads
-all stand near its driver gets a larger driver. The ECO stage reads the
+all stand near its driver gets a larger driver. A net still over the goal
+behind a BUFx24 is repeated once more with repeaters at most 42.5 um apart,
+so that a lone load beyond 20 um gets one too: on trial T5 (flow 4fb376b)
+clknet_3_5_0_clk stood at 81.5 ps on placement parasitics and 66.9 ps
+extracted, with leaf buffers 55 and 63 um from its BUFx24 on wires of their
+own; from flow commit 449a144 on, the worst tree net on the same placement
+reads 51.9 ps (trial T7). The ECO stage reads the
 slew again on the extracted layout and gives a net with a pin within 4 ps of
 the limit at SS the next larger driver, or a repeater halfway to a lone load
 behind a BUFx24. It routes those nets and extracts the layout again before
@@ -498,8 +504,12 @@ With it, the final hold slack at FF is +5.0 ps (run R4, sign-off run
 S17).
 
 The SRAM clock pins are taken off the register tree and hung on it again
-after the tree is built, each macro through one buffer (BUFx12) at its
-clock pin fed from the nearest last-level net of the tree, balanced with the
+after the tree is built, each macro through one buffer at its clock pin fed
+from the nearest last-level net of the tree: a BUFx12 for an SRAM's one
+clock pin and, from flow commit 449a144 on, a BUFx16f for a register file's
+two (``rclk`` and ``wclk``, 25 fF each), which read 64 to 67 ps behind a
+BUFx12 once extracted (runs R4 and T5) and were resized only in the ECO
+until then. Each is balanced with the
 flops or up to about 40 ps early at SS. An early branch shrinks to about 22 ps at FF, where the macros' 50 ps
 hold, the 10 ps hold uncertainty and OCV need about 43 ps beyond the
 launching flop's clock-to-output. The rest of the hold is met by delay cells
