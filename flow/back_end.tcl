@@ -104,16 +104,6 @@ proc read_mode {mode} {
   }
 }
 
-# Constraints of one mode replace those of the other, so the clocks and
-# their propagation are cleared first
-proc switch_mode {mode} {
-  sta::remove_constraints
-  read_mode $mode
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
-}
-
 proc set_back_end_parasitics {} {
   set_parasitics
   set_wire_rc -clock -layer $::clock_wire_layer
