@@ -170,6 +170,7 @@ if {$step eq "shift"} {
       insert_buffer -buffer_cell $shift_cell -load_pins $pin \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name $name -net_name ${name}_net
+      lappend ::clock_fixes [list insert $name [$net getName]]
 
       # The command numbers the name it is given, so the cell is found
       # as the new driver of the SI pin
@@ -254,6 +255,7 @@ proc repair_clock_slew {} {
     if {$size >= 0 && $size < [llength $::clock_sizes] - 1} {
       set larger [lindex $::clock_sizes [expr {$size + 1}]]
       $inst swapMaster [[ord::get_db] findMaster $larger]
+      lappend ::clock_fixes [list resize [$inst getName] [$net getName]]
       puts [format "eco clock: %-40s %5.1f ps, %s made %s" [$net getName] $worst [$inst getName] $larger]
       incr fixes
     } else {
@@ -288,12 +290,84 @@ proc repair_clock_slew {} {
         -load_pins [lmap iterm $slow {get_pins [string map {\\ {}} [$iterm getName]]}] \
         -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
         -buffer_name $name -net_name ${name}_net
+      lappend ::clock_fixes [list insert $name [$net getName]]
       puts [format "eco clock: %-40s %5.1f ps, BUFx16f halfway to %d of its %d loads" \
         [$net getName] $worst [llength $slow] [llength $loads]]
       incr fixes
     }
   }
   return $fixes
+}
+
+# A fix near a short that the router leaves standing is undone, so that the
+# others can be kept. On T5 the six register file buffers made BUFx16f
+# left five shorts within 14 um of the buffers of slots 3 and 5, through
+# three marker rounds, and the session kept none of its fixes.
+set clock_fixes {}
+set clock_undo_radius 15000
+
+proc marker_points {} {
+  set handle [open $::build/reports/eco_$::step.drc.rpt]
+  set report [read $handle]
+  close $handle
+  set points {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    lappend points [list [expr {round(($x0 + $x1) * 500)}] [expr {round(($y0 + $y1) * 500)}]]
+  }
+  if {![llength $points]} { error "eco clock: no marker found in eco_$::step.drc.rpt" }
+  return $points
+}
+
+proc undo_clock_fixes {before} {
+  set block [ord::get_db_block]
+  set markers [marker_points]
+  set undone {}
+  foreach fix $::clock_fixes {
+    lassign $fix kind name net_name
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set near 0
+    foreach point $markers {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $::clock_undo_radius} { set near 1 }
+    }
+    if {!$near} continue
+    if {$kind eq "resize"} {
+      lassign [dict get $before $name] master location
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { clear_net $net "undone fix of $name" }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation {*}$location
+    } else {
+      set input  [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      clear_net $input "undone fix of $name"
+      clear_net $output "undone fix of $name"
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    puts "eco clock: $kind of $name for $net_name undone, within [expr {$::clock_undo_radius / 1000}] um of a short"
+    lappend undone $name
+  }
+  # The nets of the shorts lose their wires too, as in a marker round
+  if {[llength $undone]} {
+    set handle [open $::build/reports/eco_$::step.drc.rpt]
+    set report [read $handle]
+    close $handle
+    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+      clear_net [$block findNet $name] "short beside an undone fix"
+    }
+  }
+  return $undone
 }
 
 # ----------------------------------------------------------------------------
@@ -447,12 +521,21 @@ if {$step eq "clock"} {
   } else {
     legalize_changes $before {}
     set violations [route_changes]
+    set undone {}
+    if {$violations > 0} {
+      global_route -start_incremental
+      set undone [undo_clock_fixes $before]
+      if {[llength $undone]} { set violations [route_changes] }
+    }
     if {$violations > 0} {
       puts "eco clock: $violations routing violations remain, so the routed database is kept and the slew misses stand"
       keep_routed detail_route eco_clock
     } else {
       save_stage eco_clock
-      set kept_fixes $clock_fixes
+      set kept_fixes [expr {$clock_fixes - [llength $undone]}]
+      if {[llength $undone]} {
+        puts "eco clock: [llength $undone] fixes undone, their slew misses stand"
+      }
     }
   }
   set handle [open $build/eco_clock.fixes w]
