@@ -170,7 +170,6 @@ if {$step eq "shift"} {
       insert_buffer -buffer_cell $shift_cell -load_pins $pin \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name $name -net_name ${name}_net
-      lappend ::clock_fixes [list insert $name [$net getName]]
 
       # The command numbers the name it is given, so the cell is found
       # as the new driver of the SI pin
@@ -255,7 +254,7 @@ proc repair_clock_slew {} {
     if {$size >= 0 && $size < [llength $::clock_sizes] - 1} {
       set larger [lindex $::clock_sizes [expr {$size + 1}]]
       $inst swapMaster [[ord::get_db] findMaster $larger]
-      lappend ::clock_fixes [list resize [$inst getName] [$net getName]]
+      lappend ::clock_fix_list [list resize [$inst getName] [$net getName]]
       puts [format "eco clock: %-40s %5.1f ps, %s made %s" [$net getName] $worst [$inst getName] $larger]
       incr fixes
     } else {
@@ -290,7 +289,12 @@ proc repair_clock_slew {} {
         -load_pins [lmap iterm $slow {get_pins [string map {\\ {}} [$iterm getName]]}] \
         -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
         -buffer_name $name -net_name ${name}_net
-      lappend ::clock_fixes [list insert $name [$net getName]]
+      # The command may number the name it is given, so the new cell is
+      # found as the driver of its first load
+      foreach iterm [[[lindex $slow 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set name [[$iterm getInst] getName] }
+      }
+      lappend ::clock_fix_list [list insert $name [$net getName]]
       puts [format "eco clock: %-40s %5.1f ps, BUFx16f halfway to %d of its %d loads" \
         [$net getName] $worst [llength $slow] [llength $loads]]
       incr fixes
@@ -303,7 +307,7 @@ proc repair_clock_slew {} {
 # others can be kept. On T5 the six register file buffers made BUFx16f
 # left five shorts within 14 um of the buffers of slots 3 and 5, through
 # three marker rounds, and the session kept none of its fixes.
-set clock_fixes {}
+set clock_fix_list {}
 set clock_undo_radius 15000
 
 proc marker_points {} {
@@ -323,7 +327,7 @@ proc undo_clock_fixes {before} {
   set block [ord::get_db_block]
   set markers [marker_points]
   set undone {}
-  foreach fix $::clock_fixes {
+  foreach fix $::clock_fix_list {
     lassign $fix kind name net_name
     set inst [$block findInst $name]
     set box [$inst getBBox]
