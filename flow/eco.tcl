@@ -35,6 +35,15 @@
 
 source flow/back_end.tcl
 set ::clock_tree_built 1
+
+# Setup is repaired up to this margin at SS, not only where it misses: the
+# release goal is +50 ps, and on trial T7 the routed layout read +34.9 ps on
+# one reset path (u_clk_reset_sync.stage[2] to u_replace.tree_high[205],
+# through BUFx2 repeaters of 33 and 42 loads at 185 to 197 ps of slew) with
+# the next endpoint at +53.4 ps. The 5 ps over the goal are the hold
+# margin's, for the same reason: the repair reads its own changes without
+# parasitics.
+set eco_setup_margin 55
 set step $::env(UCF_ECO_STEP)
 switch -- $step {
   extract       { open_back_end detail_route }
@@ -555,7 +564,7 @@ proc repair_and_route {extra_cells} {
   global hold_cells eco_hold_margin
   set before [snapshot]
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_last_gasp
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
   set_dont_use $hold_cells
@@ -580,8 +589,8 @@ if {$step eq "repair"} {
   # have the same slack (P10, sign-off S7: the ten worst hold endpoints at FF
   # are equal in func and shift), so this func session covers them; the paths
   # only shift times, into scan inputs, are the shift session's.
-  if {$setup >= 0 && 1e12 * $hold >= $eco_hold_margin && ![llength $shift_cells]} {
-    puts "eco: setup met and hold at least $eco_hold_margin ps, the routed database is kept"
+  if {1e12 * $setup >= $eco_setup_margin && 1e12 * $hold >= $eco_hold_margin && ![llength $shift_cells]} {
+    puts "eco: setup at least $eco_setup_margin ps and hold at least $eco_hold_margin ps, the routed database is kept"
     keep_routed eco_shift eco_repair
     exit
   }
@@ -602,8 +611,8 @@ if {$step eq "repair"} {
 # One more round of the same repair on the extracted result of the last one;
 # what it cannot route clean leaves the repair session's database standing
 if {$step eq "settle"} {
-  if {$setup >= 0 && 1e12 * $hold >= $eco_hold_margin} {
-    puts "eco settle: setup met and hold at least $eco_hold_margin ps, the repaired database is kept"
+  if {1e12 * $setup >= $eco_setup_margin && 1e12 * $hold >= $eco_hold_margin} {
+    puts "eco settle: setup at least $eco_setup_margin ps and hold at least $eco_hold_margin ps, the repaired database is kept"
     keep_routed eco_repair eco
     exit
   }
