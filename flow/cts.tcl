@@ -706,18 +706,23 @@ foreach net [tree_nets] {
 }
 detailed_placement
 
-# A net still over the goal whose driver is already a BUFx24 cannot be
+# A net still over the limit whose driver is already a BUFx24 cannot be
 # mended by size. In T5, clknet_3_5_0_clk stood at 81.5 ps on placement
 # parasitics and 66.9 ps once extracted: its BUFx24 drove leaf buffers 55
 # and 63 um away on wires of their own, which tree_hop leaves alone, and
 # four repeaters 40 um off. Such a net is repeated once more with half the
-# hop, so that a lone load beyond tree_near gets a repeater too.
+# hop, so that a lone load beyond tree_near gets a repeater too. Only a net
+# over the limit itself is: on T7 this pass, taken from the 52 ps goal, also
+# put a repeater 14 um from the BUFx24 of clknet_3_6_0_clk (52.3 ps), on the
+# way to the latest branches, which rose from 320.3 to 336.0 ps; the padding
+# of the other branches towards them grew from 283 to 591 pads, and the
+# full-load power to 24.0471 mW.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set second_repeated 0
 foreach net [tree_nets] {
   set slew [load_slew $net]
-  if {$slew <= $tree_slew_goal} continue
+  if {$slew <= $clock_slew_limit} continue
   set largest 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $upsize end]} {

@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set si [$inst findITerm SI]
   set net [$si getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [$net isDoNotTouch]} continue
   set buffer [odb::dbInst_create $block $buffer_master hold_case_$added]
   set output [odb::dbNet_create $block hold_case_${added}_net]
   [$buffer findITerm A] connect $net
@@ -29,6 +29,8 @@ set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_L $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  # Spare cells are dont_touch, and odb refuses to change their master
+  if {[$inst isDoNotTouch]} continue
   if {[incr index] % 5 >= 2} continue
   set twin [$db findMaster [string range $name 0 end-1]SL]
   if {$twin ne "NULL"} { $inst swapMaster $twin }
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
 # One standard cell in four renamed as hold repair names its buffers
 set index 0
 foreach inst [$block getInsts] {
-  if {![is_standard_cell [$inst getMaster]]} continue
+  if {![is_standard_cell [$inst getMaster]] || [$inst isDoNotTouch]} continue
   if {[incr index] % 4 == 0} {
     $inst rename hold_[$inst getName]
   }
