@@ -92,7 +92,8 @@ source flow/hold_paths.tcl
 # pads above stand ahead of every kind of branch (leaf gates, free register
 # buffers, macro buffers) and shared on tree nets. The tree builder's own
 # repair of its nets uses the resizer's names, so a repair buffer that
-# drives a clock net counts with the tree.
+# drives a clock net counts with the tree. The ECO's setup repair may clone
+# a gate to split its loads (clone*, T7: one OA21x2 on a reset path).
 set added_names {
   {^spare_c\d+_}                                            spare
   {^.+_clone_\d+$}                                          leaf_gate
@@ -102,7 +103,8 @@ set added_names {
   {^scan_link_\d+$}                                         scan_link
   {^(clkbuf_|clkload\d+$|delaybuf_\d+_$|eco_clock_repeat_)} tree_buffer
   {^(hold\d+$|eco_scan_hold_)}                              hold
-  {^(place|wire|input|output|load_slew|max_length)\d+$}     repair
+  {^(place|wire|input|output|load_slew|max_length|rebuffer|split)\d+$} repair
+  {^clone\d+$}                                              clone
 }
 
 proc cell_kind {inst} {
@@ -168,6 +170,7 @@ if {[llength $unknown]} {
 set rows {
   logic          {Logic from synthesis}
   repair         {Repair buffers}
+  clone          {Repair clones of logic}
   leaf_gate      {Leaf clock gates}
   tree_buffer    {Clock tree buffers}
   pad_above      {Clock pads above branches}
