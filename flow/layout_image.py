@@ -179,7 +179,8 @@ for index, unit in enumerate(entries):
     x = die_box.left + (index % 3) * column_width
     y = legend_top - (index // 3 + 1) * row_pitch
     top.shapes(layer_of[unit]).insert(kdb.DBox(x, y, x + text_height * 1.6, y + text_height))
-    name = "clock tree and its routing" if unit == "clock tree" else unit
+    # Short enough for the last column: the longer name ran past the frame
+    name = "clock tree and wires" if unit == "clock tree" else unit
     top.shapes(layer_of["label"]).insert(kdb.DText(f"{name} ({counts[unit]:,})", kdb.DTrans(x + text_height * 2.2, y), text_height, 2))
 
 macro_counts = collections.Counter(macro_kinds[inst.getMaster().getName()] for inst in macros)
