@@ -44,6 +44,13 @@ set ::clock_tree_built 1
 # margin's, for the same reason: the repair reads its own changes without
 # parasitics.
 set eco_setup_margin 55
+
+# Slew and load on the data nets are repaired on the extracted layout too:
+# on T7 the sign-off command read 329.5 ps at SS against the 320 ps limit
+# on the far loads of net7841 (place7842, a BUFx5 with 31 loads, from the
+# placement repair), which the flow had repaired only on placement
+# parasitics, with a 10% margin. The margin here is 5%.
+set eco_slew_margin 5
 set step $::env(UCF_ECO_STEP)
 switch -- $step {
   extract       { open_back_end detail_route }
@@ -564,6 +571,7 @@ proc repair_and_route {extra_cells} {
   global hold_cells eco_hold_margin
   set before [snapshot]
   global_route -start_incremental
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_last_gasp
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
@@ -589,8 +597,13 @@ if {$step eq "repair"} {
   # have the same slack (P10, sign-off S7: the ten worst hold endpoints at FF
   # are equal in func and shift), so this func session covers them; the paths
   # only shift times, into scan inputs, are the shift session's.
-  if {1e12 * $setup >= $eco_setup_margin && 1e12 * $hold >= $eco_hold_margin && ![llength $shift_cells]} {
-    puts "eco: setup at least $eco_setup_margin ps and hold at least $eco_hold_margin ps, the routed database is kept"
+  # The worst pin's slew slack as a share of its limit, against the margin
+  set slew_misses [sta::max_slew_violation_count]
+  set slew_share [sta::max_slew_check_slack_limit]
+  puts [format "eco: %d pins over their slew limit, worst slack %.1f%% of its limit" $slew_misses [expr {100 * $slew_share}]]
+  if {1e12 * $setup >= $eco_setup_margin && 1e12 * $hold >= $eco_hold_margin
+      && 100 * $slew_share >= $eco_slew_margin && ![llength $shift_cells]} {
+    puts "eco: setup at least $eco_setup_margin ps, hold at least $eco_hold_margin ps and every slew at least $eco_slew_margin% under its limit, the routed database is kept"
     keep_routed eco_shift eco_repair
     exit
   }
@@ -611,8 +624,12 @@ if {$step eq "repair"} {
 # One more round of the same repair on the extracted result of the last one;
 # what it cannot route clean leaves the repair session's database standing
 if {$step eq "settle"} {
-  if {1e12 * $setup >= $eco_setup_margin && 1e12 * $hold >= $eco_hold_margin} {
-    puts "eco settle: setup at least $eco_setup_margin ps and hold at least $eco_hold_margin ps, the repaired database is kept"
+  # The worst pin's slew slack as a share of its limit, against the margin
+  set slew_misses [sta::max_slew_violation_count]
+  set slew_share [sta::max_slew_check_slack_limit]
+  puts [format "eco settle: %d pins over their slew limit, worst slack %.1f%% of its limit" $slew_misses [expr {100 * $slew_share}]]
+  if {1e12 * $setup >= $eco_setup_margin && 1e12 * $hold >= $eco_hold_margin && 100 * $slew_share >= $eco_slew_margin} {
+    puts "eco settle: setup at least $eco_setup_margin ps, hold at least $eco_hold_margin ps and every slew at least $eco_slew_margin% under its limit, the repaired database is kept"
     keep_routed eco_repair eco
     exit
   }
