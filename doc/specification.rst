@@ -474,13 +474,17 @@ wire delay is largest. A tree net whose loads see more than about 52 ps on
 placement parasitics has its loads grouped by four within 40 um. Each group
 away from the driver gets BUFx16f repeaters evenly spaced on the way to it,
 at most 85 um apart, the last one driving the group, and a net whose loads
-all stand near its driver gets a larger driver. A net still over the goal
-behind a BUFx24 is repeated once more with repeaters at most 42.5 um apart,
-so that a lone load beyond 20 um gets one too: on trial T5 (flow 4fb376b)
-clknet_3_5_0_clk stood at 81.5 ps on placement parasitics and 66.9 ps
-extracted, with leaf buffers 55 and 63 um from its BUFx24 on wires of their
-own; from flow commit 449a144 on, the worst tree net on the same placement
-reads 51.9 ps (trial T7). The ECO stage reads the
+all stand near its driver gets a larger driver. A net still over the
+60 ps limit behind a BUFx24 is repeated once more with repeaters at most
+42.5 um apart, so that a lone load beyond 20 um gets one too: on trial T5
+(flow 4fb376b) clknet_3_5_0_clk stood at 81.5 ps on placement parasitics
+and 66.9 ps extracted, with leaf buffers 55 and 63 um from its BUFx24 on
+wires of their own. Trial T7 took this pass for every net over the 52 ps
+goal, and a repeater on a net at 52.3 ps delayed the latest branches from
+320.3 to 336.0 ps, so that the other branches got 591 pads against 283 and
+the full-load power rose to 24.0471 mW; from flow commit 4b06d4f on, only
+nets over the limit take it (trial T8: two nets, latest branch 321.0 ps,
+267 pads, worst tree net 52.3 ps on the same placement). The ECO stage reads the
 slew again on the extracted layout and gives a net with a pin within 4 ps of
 the limit at SS the next larger driver, or a repeater halfway to a lone load
 behind a BUFx24. It routes those nets and extracts the layout again before
@@ -859,9 +863,13 @@ in a row of their own.
 16.5 Cost
 ---------
 
-The spares take 1.98% of the standard-cell area at placement. Their leakage
-and the clock power of the spare flops are read from the release run's power
-report and given in the release record.
+The spares take 147.3 um2, 1.98% of the standard-cell area at placement
+and 1.78% of the 8,279.8 um2 of trial T7's final layout (``make
+check-spares``). At full load on the power workload, T7's sequential cells
+drew 12.348 mW against release 1.2's 12.232 mW (run R4), with the 110 spare
+flops as the only added flops; their clock pins toggle with the leaf gate
+or tree net that they hang on. The leakage of the spares is not reported
+apart. The release run's power figures are given in its release record.
 
 16.6 Planned change
 -------------------
@@ -920,3 +928,11 @@ moves or resizes no cell. It routes the touched nets again, keeps the fill,
 extracts and writes the views. Sign-off of such a layout adds the
 ``[frozen]`` check of its base layers, pins and outline against the base's
 final database (``signoff/ucf_eco.toml``).
+
+Trial E2 took ``spare_c05_bufx4f_0`` for the nine far loads of one net of
+the packer on trial T7's final layout (``tests/cases/eco/trial_rebuffer.patch``).
+The patch session took 26.5 minutes at eight threads, most of it the
+detailed router's pin access over the whole die, and routed three nets
+again. Its sign-off run found base layers, pins and outline unchanged, with
+0 cells added, removed, resized or moved, and slack at SS and FF as before
+(``runs/trial_t7.rst``, section 7).
