@@ -54,6 +54,11 @@ R4     e194b4d     GDS         +51.8     0.0         +5.0   0         0      29,
 T5     e194b4d     placement   +76.7     0.0         -      -         -      28,785      trial_t5.rst
 T5     e194b4d     gl. route   +39.1     0.0         +10.0  0         -      29,571      trial_t5.rst
 T5     e194b4d     det. route  +63.4     0.0         -3.8   0         0      -           trial_t5.rst
+T7     e194b4d     gl. route   +32.9     0.0         +10.1  0         -      29,560      trial_t7.rst
+T7     e194b4d     det. route  +34.9     0.0         +3.3   0         0      -           trial_t7.rst
+T7     e194b4d     GDS         +60.1     0.0         +6.2   0         0      29,609      trial_t7.rst
+T8     e194b4d     gl. route   +46.5     0.0         +10.0  0         -      29,575      trial_t7.rst
+T8     e194b4d     det. route  +41.7     0.0         -7.7   0         0      -           trial_t7.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -109,5 +114,10 @@ clean checkout from a copy of R4's build folder, whose databases up to the
 placement repair it shares; its det. route row gives the ECO's first
 extraction of the routed database with hold at FF, and it was stopped in
 the ECO (``runs/trial_t5.rst``).
+T7 and T8 are candidates of release 1.3 with the tree changes of flow
+commits 449a144 and 4b06d4f, built from a copy of T5's build folder up to
+detailed placement; their det. route rows give the ECO's first extraction
+with hold at FF, and T7's GDS row its sign-off run S19. T8 was stopped in
+its ECO (``runs/trial_t7.rst``).
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.

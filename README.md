@@ -47,17 +47,27 @@ rest on abstract macro models and are estimates.
 Release 1.3 adds spare cells to the base layers and a metal-only ECO stage,
 so that a change of a few tens of gates can be made in the metal layers
 alone (Boerne-UCF design specification, section 16). The flow places 50
-clusters of 27 or 29 spare cells after the placement repair, 1.98% of the
-cell area, and every logic cell lies within 40 um of a complete cluster
-(trial T5, flow commit 4fb376b: 50 clusters, farthest logic cell 34.8 um on
-its detailed placement and on its routed database). `make check-spares` counts them
-by master and place at every stage, and `make eco_metal` applies a patch of
-taken spares and changed connections to a released database, routes only
-the changed nets and fails if any cell differs from the base. Sign-off of
-such a layout adds the command's `[frozen]` check (`signoff/ucf_eco.toml`).
-Trial T5 (flow commit 4fb376b) built the first layout with spares, and its
-ECO left five shorts that the clock slew repair could not route round (`runs/trial_t5.rst`).
-Release 1.3 has not been built yet.
+clusters of 27 or 29 spare cells after the placement repair, and every
+logic cell lies within 40 um of a complete cluster. On trial T7's final
+layout (`runs/trial_t7.rst`) the 1,360 spares are 1.78% of the cell area,
+unchanged from placement, and the farthest logic cell is 34.8 um from a
+complete cluster. `make check-spares` counts them by master and place at
+every stage, and `make eco_metal` applies a patch of taken spares and
+changed connections to a released database, routes only the changed nets
+and fails if any cell differs from the base. Sign-off of such a layout adds
+the command's `[frozen]` check (`signoff/ucf_eco.toml`): on T7's layout,
+runs E2 and E3 kept the base layers, pins and outline with 0 cells added,
+removed, resized or moved.
+
+Trial T5 (flow commit 4fb376b) could not route the ECO's resize of six
+register file clock buffers. From flow commit 449a144 on, the tree stage
+gives them a BUFx16f and repeats the one tree net that T5 left over the
+slew limit, and trial T7's ECO then had no clock net to mend. T7 missed the
+full-load power goal (24.0471 mW, the padding grown behind a needless
+repeater) and one slew limit (329.5 ps against 320 ps at SS, sign-off run
+S19); flow commits 4b06d4f and 91fde20 mend both, and trial T8, which runs
+them, was stopped in its ECO (`runs/trial_t7.rst`). Release
+1.3 has not been built.
 
 ## Build, test and use
 
@@ -110,17 +120,14 @@ Nothing is open in `signoff/pending`.
   only), and pin sides are checked on the placed database only.
 - SRAM timing, power and IR drop (2.20%, R4, S17) rest on abstract macro
   models and are estimates.
-- Release 1.3 is not built. Trial T5's ECO (flow commit 4fb376b) could not
-  route its clock slew repair and left six SRAM clock buffers at 64 to 65
-  ps and one tree net at 66.9 ps at SS. Trial T6 (flow commit d4196bf)
-  routed the same changes again after clearing 812 nets around the five
-  shorts and got the same five shorts (`runs/trial_t5.rst`).
-- Power of a layout with spares was measured only on T5's routed layout
-  with fill, before the ECO's later repairs: 23.1360 mW at full load, idle
-  12.79% (`make check-power` on run E1's base, against R4's 23.7351 mW and
-  13.14%). The clock report, the scan shift and a whole sign-off run of a
-  layout with spares were not run, and the metal-only stage (run E1) was
-  stopped in its routing before extraction, timing and its `[frozen]`
-  sign-off.
-- CI took 32.5 minutes on commit ff21161 beside two flow runs, against 20.7
-  minutes in an earlier session on an idle machine.
+- Release 1.3 is not built, and its candidate T8 has not reached a final
+  layout. On T7, the last candidate with one, the undo of an unroutable
+  clock fix (flow commit c4764a8) did not run, and on T5's routed layout
+  (run T5R) it was stopped in its route.
+- The metal-only stage ran only on T7's layout (runs E2 and E3), not on a
+  release layout: E3 signed off with `[frozen]` (`SIGNOFF PASS`, 30
+  passed), E2 failed `electrical` on T7's own slew miss.
+- CI took 32.5 minutes on commit ff21161 beside two flow runs. `make
+  test` now runs the flow beside the RTL checks (commit 33560af): a clean
+  clone passed in 24.4 minutes at four flow threads beside trial T7's
+  detailed route. Its time on an idle machine was not measured.
