@@ -935,4 +935,7 @@ The patch session took 26.5 minutes at eight threads, most of it the
 detailed router's pin access over the whole die, and routed three nets
 again. Its sign-off run found base layers, pins and outline unchanged, with
 0 cells added, removed, resized or moved, and slack at SS and FF as before
-(``runs/trial_t7.rst``, section 7).
+(``runs/trial_t7.rst``, section 7). Trial E3 also took
+``spare_c08_bufx4f_0`` for the eleven far loads of a net that T7's sign-off
+run had found over the slew limit (``tests/cases/eco/trial_slew.patch``),
+and its sign-off run with ``[frozen]`` passed in full.
