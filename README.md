@@ -127,7 +127,8 @@ Nothing is open in `signoff/pending`.
 - The metal-only stage ran only on T7's layout (runs E2 and E3), not on a
   release layout: E3 signed off with `[frozen]` (`SIGNOFF PASS`, 30
   passed), E2 failed `electrical` on T7's own slew miss.
-- CI took 32.5 minutes on commit ff21161 beside two flow runs. `make
-  test` now runs the flow beside the RTL checks (commit 33560af): a clean
-  clone passed in 24.4 minutes at four flow threads beside trial T7's
-  detailed route. Its time on an idle machine was not measured.
+- CI takes more than 20 minutes. `make test` runs the flow beside the RTL
+  checks since commit 33560af, and `.ci/run` on a clean clone of commit
+  85dabfc passed in 25.7 minutes, its first 12 beside trial T8's ECO (32.5
+  minutes on commit ff21161, serially, beside two flow runs). Its time on an
+  idle machine was not measured.
