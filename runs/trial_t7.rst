@@ -16,7 +16,8 @@ that its extraction read at 64 to 65 ps of slew at SS. T7 and T8 move
 that sizing, and a second repeater pass for the tree net that T5 left at
 66.9 ps, into the tree stage, so that the ECO's slew session finds nothing
 to do. T7 is the first candidate of release 1.3 that reached a final
-layout and a sign-off run; T8 mends T7's full-load power. Run T5R reran
+layout and a sign-off run; T8 takes the change meant to mend T7's
+full-load power, and was stopped before a final layout. Run T5R reran
 T5's ECO clock session with the undo of section 4. Runs E2 and E3 took
 spare buffers through the metal-only stage on T7's final layout and
 through sign-off runs with ``[frozen]``; E3's patch mends T7's one
@@ -155,8 +156,8 @@ LEF PIN sections                        equal to release 1.0's          equal
 Placed cells                            57,031                          55,743
 ======================================  ==============================  ============================
 
-Three own checks failed on T7 for reasons of the checks, each mended on
-main and run again by hand on T7's build:
+Two own checks and the layout picture failed on T7 for reasons of their
+own scripts, each mended on main and run again by hand on T7's build:
 
 - ``check-targets-case``: the damage case swapped the masters of the
   spares, which are dont_touch, and odb refused (ODB-0368), so the case

@@ -49,24 +49,27 @@ so that a change of a few tens of gates can be made in the metal layers
 alone (Boerne-UCF design specification, section 16). The flow places 50
 clusters of 27 or 29 spare cells after the placement repair, and every
 logic cell lies within 40 um of a complete cluster. On trial T7's final
-layout (`runs/trial_t7.rst`) the 1,360 spares are 1.78% of the cell area,
+layout (flow commit 449a144 with the ECO of 89b8613, `runs/trial_t7.rst`)
+the 1,360 spares are 1.78% of the cell area,
 unchanged from placement, and the farthest logic cell is 34.8 um from a
 complete cluster. `make check-spares` counts them by master and place at
 every stage, and `make eco_metal` applies a patch of taken spares and
 changed connections to a released database, routes only the changed nets
 and fails if any cell differs from the base. Sign-off of such a layout adds
 the command's `[frozen]` check (`signoff/ucf_eco.toml`): on T7's layout,
-runs E2 and E3 kept the base layers, pins and outline with 0 cells added,
+runs E2 (commit 89b8613, sign-off run S20) and E3 (commit 91fde20, sign-off
+run S21) kept the base layers, pins and outline with 0 cells added,
 removed, resized or moved.
 
 Trial T5 (flow commit 4fb376b) could not route the ECO's resize of six
 register file clock buffers. From flow commit 449a144 on, the tree stage
 gives them a BUFx16f and repeats the one tree net that T5 left over the
 slew limit, and trial T7's ECO then had no clock net to mend. T7 missed the
-full-load power goal (24.0471 mW, the padding grown behind a needless
-repeater) and one slew limit (329.5 ps against 320 ps at SS, sign-off run
-S19); flow commits 4b06d4f and 91fde20 mend both, and trial T8, which runs
-them, was stopped in its ECO (`runs/trial_t7.rst`). Release
+full-load power goal (24.0471 mW by `make check-power`, the padding grown
+behind a needless repeater) and one slew limit (329.5 ps against 320 ps at
+SS, sign-off run S19). Flow commits 4b06d4f and 91fde20 address both, but
+neither has run to a final layout: trial T8, which runs them, was stopped
+in its ECO (`runs/trial_t7.rst`). Release
 1.3 has not been built.
 
 ## Build, test and use
@@ -125,8 +128,12 @@ Nothing is open in `signoff/pending`.
   clock fix (flow commit c4764a8) did not run, and on T5's routed layout
   (run T5R) it was stopped in its route.
 - The metal-only stage ran only on T7's layout (runs E2 and E3), not on a
-  release layout: E3 signed off with `[frozen]` (`SIGNOFF PASS`, 30
-  passed), E2 failed `electrical` on T7's own slew miss.
+  release layout: E3 (commit 91fde20) signed off with `[frozen]` (S21,
+  `SIGNOFF PASS`, 30 passed), and E2 (commit 89b8613) failed `electrical`
+  on T7's own slew miss (S20).
+- T7 (flow commit 449a144, ECO of 89b8613) misses the full-load power goal,
+  24.0471 mW against below 24.0068 mW (`make check-power`), and failed
+  `electrical` at 329.5 ps against 320 ps (S19).
 - CI takes more than 20 minutes. `make test` runs the flow beside the RTL
   checks since commit 33560af, and `.ci/run` on a clean clone of commit
   85dabfc passed in 25.7 minutes, its first 12 beside trial T8's ECO (32.5
