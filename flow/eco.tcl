@@ -322,7 +322,10 @@ proc repair_clock_slew {} {
 # A fix near a short that the router leaves standing is undone, so that the
 # others can be kept. On T5 the six register file buffers made BUFx16f
 # left five shorts within 14 um of the buffers of slots 3 and 5, through
-# three marker rounds, and the session kept none of its fixes.
+# three marker rounds, and the session kept none of its fixes. A fix is
+# also undone when a short names one of its cell's nets, wherever the short
+# lies: on T8 the resize of clkbuf_leaf_26_clk left one short on its input
+# net, clkbuf_repeat_19_net, 27 um from the buffer.
 set clock_fix_list {}
 set clock_undo_radius 15000
 
@@ -342,6 +345,9 @@ proc marker_points {} {
 proc undo_clock_fixes {before} {
   set block [ord::get_db_block]
   set markers [marker_points]
+  set handle [open $::build/reports/eco_$::step.drc.rpt]
+  set marker_nets [lmap {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]
+  close $handle
   set undone {}
   foreach fix $::clock_fix_list {
     lassign $fix kind name net_name
@@ -352,6 +358,10 @@ proc undo_clock_fixes {before} {
     set near 0
     foreach point $markers {
       if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $::clock_undo_radius} { set near 1 }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] in $marker_nets} { set near 1 }
     }
     if {!$near} continue
     if {$kind eq "resize"} {
@@ -375,7 +385,7 @@ proc undo_clock_fixes {before} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
     }
-    puts "eco clock: $kind of $name for $net_name undone, within [expr {$::clock_undo_radius / 1000}] um of a short"
+    puts "eco clock: $kind of $name for $net_name undone, within [expr {$::clock_undo_radius / 1000}] um of a short or on one of its nets"
     lappend undone $name
   }
   # The nets of the shorts lose their wires too, as in a marker round
@@ -494,11 +504,10 @@ proc route_eco {} {
 # The router leaves untouched wires in place, so a short against one of them
 # can stand through every iteration (P5: 107 markers). The nets named in the
 # markers lose their wires and are routed again, up to clear_rounds times.
-proc route_changes {} {
+proc route_changes {{clear_rounds 3}} {
   global build block step
   global_route -end_incremental
   global_connect
-  set clear_rounds 3
   set violations [route_eco]
   for {set round 1} {$violations > 0 && $round <= $clear_rounds} {incr round} {
     set handle [open $build/reports/eco_$step.drc.rpt]
@@ -540,14 +549,26 @@ if {$step eq "clock"} {
     keep_routed detail_route eco_clock
   } else {
     legalize_changes $before {}
-    set violations [route_changes]
+    # One marker round only: the shorts beside clock fixes stood through
+    # every further round on T5 (three), T6 (two, with the nets near the
+    # markers cleared too) and T8, at 10 to 25 minutes a round
+    set violations [route_changes 1]
     set undone {}
     if {$violations > 0} {
       global_route -start_incremental
       set undone [undo_clock_fixes $before]
-      if {[llength $undone]} { set violations [route_changes] }
+      if {[llength $undone] == $clock_fixes} {
+        # With every fix undone, the routed database is the result, and
+        # routing the restored cells again would only approach it
+        puts "eco clock: every fix undone, so the routed database is kept and the slew misses stand"
+        set violations -1
+      } elseif {[llength $undone]} {
+        set violations [route_changes]
+      }
     }
-    if {$violations > 0} {
+    if {$violations < 0} {
+      keep_routed detail_route eco_clock
+    } elseif {$violations > 0} {
       puts "eco clock: $violations routing violations remain, so the routed database is kept and the slew misses stand"
       keep_routed detail_route eco_clock
     } else {
