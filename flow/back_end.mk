@@ -107,7 +107,8 @@ $(BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --reference-dir $(BUILD) --lef-files $(STREAM_LEFS)
 
-$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+# The stream's dates are zeroed, so that a rebuild gives the same bytes
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt flow/gds_dates.py
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz \
 	  -rd design_name=ucf \
 	  -rd in_def=$(BUILD)/final.def \
@@ -118,6 +119,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
 	  || (tail -30 $(LOGS)/gds.log; rm -f $@; exit 1)
+	python3 flow/gds_dates.py $@ >> $(LOGS)/gds.log 2>&1 \
+	  || (tail -5 $(LOGS)/gds.log; rm -f $@; exit 1)
 
 layout_image: $(BUILD)/layout.png
 
