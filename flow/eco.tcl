@@ -503,12 +503,12 @@ proc route_eco {} {
 
 # The router leaves untouched wires in place, so a short against one of them
 # can stand through every iteration (P5: 107 markers). The nets named in the
-# markers lose their wires and are routed again, up to clear_rounds times.
-proc route_changes {{clear_rounds 3}} {
+# markers lose their wires and are routed again, up to clear_rounds times,
+# and no further once a round leaves as many markers as it found: on T8 the
+# repair session's route left 101 markers, and two rounds that cleared
+# their 69 nets left the same 101.
+proc clear_markers {violations clear_rounds} {
   global build block step
-  global_route -end_incremental
-  global_connect
-  set violations [route_eco]
   for {set round 1} {$violations > 0 && $round <= $clear_rounds} {incr round} {
     set handle [open $build/reports/eco_$step.drc.rpt]
     set report [read $handle]
@@ -519,7 +519,35 @@ proc route_changes {{clear_rounds 3}} {
     }
     puts "eco: round $round, $violations markers, $cleared nets cleared"
     if {!$cleared} break
+    set found $violations
     set violations [route_eco]
+    if {$violations >= $found} {
+      puts "eco: round $round left $violations markers of $found, so no further round"
+      break
+    }
+  }
+  return $violations
+}
+
+# Markers that the rounds leave standing send every net back to the router:
+# each loses its wires and is routed again on its guides, which the
+# database keeps for every net and the incremental global route has made
+# for the touched ones, as the original detailed route was. The tie nets of
+# the spares are dont_touch and keep theirs.
+proc route_changes {{clear_rounds 3} {route_all 1}} {
+  global build block step
+  global_route -end_incremental
+  global_connect
+  set violations [clear_markers [route_eco] $clear_rounds]
+  if {$violations > 0 && $route_all} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    puts "eco: $violations markers stand, so all $cleared routed nets are routed again on their guides"
+    set violations [clear_markers [route_eco] $clear_rounds]
   }
   puts "eco $step violations: $violations"
   return $violations
@@ -552,7 +580,7 @@ if {$step eq "clock"} {
     # One marker round only: the shorts beside clock fixes stood through
     # every further round on T5 (three), T6 (two, with the nets near the
     # markers cleared too) and T8, at 10 to 25 minutes a round
-    set violations [route_changes 1]
+    set violations [route_changes 1 0]
     set undone {}
     if {$violations > 0} {
       global_route -start_incremental
@@ -563,7 +591,7 @@ if {$step eq "clock"} {
         puts "eco clock: every fix undone, so the routed database is kept and the slew misses stand"
         set violations -1
       } elseif {[llength $undone]} {
-        set violations [route_changes]
+        set violations [route_changes 3 0]
       }
     }
     if {$violations < 0} {
