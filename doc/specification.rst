@@ -507,6 +507,20 @@ trial T2, the repair read 5.0 ps and the final extraction +0.6 ps at FF.
 With it, the final hold slack at FF is +5.0 ps (run R4, sign-off run
 S17).
 
+The ECO routes only the nets of new, resized or moved cells. Where the
+detailed router leaves markers, the nets that they name lose their wires and
+are routed again, up to three rounds; a round that leaves as many markers
+as it found ends the rounds. A session whose markers stand keeps the
+database it read, and its repairs are dropped. On trial T8 the repair
+session's route left 101 markers, which stood through two rounds and
+through a route of every net again on its guides (flow commit d5625e4,
+taken out again since), so that its setup and hold repairs would have been
+dropped; the cause is open (``runs/trial_t8.rst``). In the clock session, a fix whose route leaves a short within
+15 um of it or on one of its nets is undone after one round, since such
+shorts stood through every round on trials T5, T6 and T8, and with every
+fix undone the routed database is kept (flow commit 1bed8a4). The slew that
+the fix was to mend then stands: on T8, 56.5 ps at SS, under the limit.
+
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer at its clock pin fed
 from the nearest last-level net of the tree: a BUFx12 for an SRAM's one

@@ -529,26 +529,14 @@ proc clear_markers {violations clear_rounds} {
   return $violations
 }
 
-# Markers that the rounds leave standing send every net back to the router:
-# each loses its wires and is routed again on its guides, which the
-# database keeps for every net and the incremental global route has made
-# for the touched ones, as the original detailed route was. The tie nets of
-# the spares are dont_touch and keep theirs.
-proc route_changes {{clear_rounds 3} {route_all 1}} {
+# Routing every net again on its guides did not mend such markers: on T8,
+# flow commit d5625e4 did so after the rounds, in 70 minutes, and the same
+# 101 markers stood. It is therefore not done.
+proc route_changes {{clear_rounds 3}} {
   global build block step
   global_route -end_incremental
   global_connect
   set violations [clear_markers [route_eco] $clear_rounds]
-  if {$violations > 0 && $route_all} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-    puts "eco: $violations markers stand, so all $cleared routed nets are routed again on their guides"
-    set violations [clear_markers [route_eco] $clear_rounds]
-  }
   puts "eco $step violations: $violations"
   return $violations
 }
@@ -580,7 +568,7 @@ if {$step eq "clock"} {
     # One marker round only: the shorts beside clock fixes stood through
     # every further round on T5 (three), T6 (two, with the nets near the
     # markers cleared too) and T8, at 10 to 25 minutes a round
-    set violations [route_changes 1 0]
+    set violations [route_changes 1]
     set undone {}
     if {$violations > 0} {
       global_route -start_incremental
@@ -591,7 +579,7 @@ if {$step eq "clock"} {
         puts "eco clock: every fix undone, so the routed database is kept and the slew misses stand"
         set violations -1
       } elseif {[llength $undone]} {
-        set violations [route_changes 3 0]
+        set violations [route_changes]
       }
     }
     if {$violations < 0} {
