@@ -229,6 +229,9 @@ machine to the CI run. Its databases up to detailed routing are kept. Its
 ECO, views, own checks and sign-off have not run, and its power, the
 figure that T7 missed, has not been measured.
 
+T8's ECO was run again later from its first session; ``runs/trial_t8.rst``
+records it.
+
 7. The metal-only trials E2 and E3 on T7's layout
 =================================================
 

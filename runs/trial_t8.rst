@@ -1,0 +1,160 @@
+.. ============================================================================
+.. trial_t8.rst    trial T8 to its final layout, and the rebuild check T9
+.. ============================================================================
+
+==========================================
+Trial T8 to its final layout, and run T9
+==========================================
+
+1. What they are
+================
+
+Trial T8 (``runs/trial_t7.rst``, section 6) is the candidate layout of
+release 1.3: T7's placement with spares, the tree stage of flow commit
+4b06d4f, and the ECO with the extracted slew repair of 91fde20. It was
+stopped on 2026-12-27 in its ECO clock session, and this record takes it
+from there to its final layout. On the way two faults of the ECO's
+routing showed, and the flow now handles both (section 3). Run T9 is a
+rebuild of the flow from a clean checkout with an empty build folder, run
+beside T8 to see whether ``make`` gives T8's databases byte for byte, as
+the release run must.
+
+None of them is a release. Release 1.3 is the one-call run from an empty
+build folder, ``make signoff RUN=R5 ...``, which has not been made.
+
+2. How they were made
+=====================
+
+======  ==================================================  ===============================
+Run     Checkout                                            Stages run here
+======  ==================================================  ===============================
+T8      worktree at 449a144 with newer files copied in      ECO (from its first session),
+        (``runs/trial_t7.rst``, section 2); from 16:54      fill, GDS, views, own checks,
+        ``flow/eco.tcl`` of 1bed8a4, from 19:18 that of     sign-off
+        d5625e4
+T9      clean clone of main at 6022491, empty build         floorplan to the ECO clock
+        folder, ``make signoff RUN=T9 FLOW_COMMIT=6022491   session (about 17:00 to 19:18),
+        SIGNOFF_ARGS=--record THREADS=8``                   then stopped by hand
+======  ==================================================  ===============================
+
+Both ran at eight threads, beside each other and, from 19:18 to 19:48, a
+CI run of d5625e4.
+
+T8's ECO was begun again at 16:54 with the clock session of 1bed8a4. When
+its repair session had shown the fault of section 3.2, it was stopped at
+19:17, the stamp of its ECO stage was written for the ``flow/eco.tcl`` of
+d5625e4, and the repair, extraction and settle sessions were run by hand
+with that file in the order that ``make`` runs them; ``make signoff
+RUN=T8 FLOW_COMMIT=d5625e4 SIGNOFF_ARGS=--record`` then went on from the
+fill. The extract, clock and shift sessions that came before are those of
+1bed8a4, whose code for them d5625e4 keeps, apart from the marker rounds
+that the clock session did not reach.
+
+3. Two faults of the ECO's routing
+==================================
+
+3.1 Clock session
+-----------------
+
+The clock session read ``clknet_leaf_26_clk`` at 56.5 ps at SS, within
+its 4 ps margin of the 60 ps limit, and made its driver a BUFx16f. The
+route of that change left one short on M4 at (135.64, 89.95) um between
+``clkbuf_repeat_19_net``, the tree net that feeds the resized buffer, and
+``net7351``, 27 um from the buffer, and the first marker round left it
+standing, as T5's five shorts had stood through three rounds. Commit
+1bed8a4 runs one marker round only in the clock session, and then undoes
+each fix that a short lies within 15 um of or names one of the nets of;
+with every fix undone, the routed database is kept without routing again.
+On T8 the session undid the resize and kept the routed database
+(16:58 to 17:59): the net stays at 56.5 ps, under the limit.
+
+3.2 Repair session
+------------------
+
+The repair session read +41.7 ps of setup at SS and -7.7 ps of hold at FF
+(``u_lookup.l1_addr[13]``). It resized two cells, cloned one and inserted
+six hold buffers, which with the legalisation moved 15 cells and sent
+31 nets back to the router. The route left 101 markers in four places:
+the 25 loads of ``net7608`` (``place7609``, a BUFx5 of the placement
+repair) and two more nets of the reset distribution around (138 to 171,
+138 to 164) um, the hold buffer's net on ``lk_addr[13]`` at the left edge,
+the packer's crossbar around (250 to 261, 127 to 139) um, and two new
+nets around (55 to 80, 116 to 124) um. Two marker rounds that cleared the
+69 nets named left the same 101, and with the 1bed8a4 code the session
+would have kept the clock session's database after a third, dropping the
+repair: setup at +41.7 ps, and hold at -7.7 ps into the settle session,
+which repeats the same repair.
+
+One guess was that the markers stood against the wires of untouched nets,
+which the router leaves in place. Commit d5625e4 therefore ended the
+marker rounds once a round left as many markers as it found, and then sent
+every routed net but the spares' dont_touch tie nets back to the detailed
+router on its guides, the step that the kit notes in ``signoff help
+closing`` give for an ECO route that stops. On T8 (repair session begun
+again at 19:18 with that file):
+
+================================  ============================================
+Step                              Result
+================================  ============================================
+Repair                            as before: 2 resized, 1 cloned, 6 hold
+                                  buffers; 15 cells new, resized or moved;
+                                  31 nets routed again
+First route                       101 markers (session begun at 19:18,
+                                  round 1 under way by 19:58), after one
+                                  DRT-1231 retry
+Marker round 1                    69 nets cleared, 101 markers; the rounds end
+Route of all 58,055 routed nets   23,197 markers after its first pass, 101 at
+on their guides                   its end (about 20:14 to 21:05)
+Marker round 1 after it           stopped by hand at 21:08, unfinished
+================================  ============================================
+
+The same 101 markers stood after every net had been routed again, so they
+do not come from the wires of untouched nets; the first detailed route had
+finished clean on the same guides of every untouched net. What remains is
+the guides of the touched nets, which the incremental global route made,
+or the pin access of the moved and resized cells. Commit 26a7491 takes the
+route of every net out again, and keeps the early end of the rounds.
+
+4. Run T9: the flow from an empty build folder
+==============================================
+
+T9 ran ``make signoff RUN=T9 FLOW_COMMIT=6022491 SIGNOFF_ARGS=--record
+THREADS=8`` in a clean clone of 6022491 with an empty build folder. The
+databases below have the same md5 sum as T8's, which came from T5's
+databases up to detailed placement (flow 4fb376b, release 1.2's run R4
+before that) and from T8's own tree, global and detailed route (flow
+449a144 with the tree stage of 4b06d4f):
+
+=======================================  =========================
+Databases                                T9 against T8
+=======================================  =========================
+floorplan, macro_place, pin_place,       same md5
+tapcell, power_grid, scan_insert,
+global_place, scan_stitch, repair,
+spares, detail_place
+cts_registers, cts_tree, cts             same md5
+global_route                             same md5
+detail_route                             same md5
+detail_route.spef                        differs (its date line)
+=======================================  =========================
+
+T9 ended its global route at 17:45 and its detailed route at 18:40, and
+was stopped by hand at 19:18 in its ECO clock session, whose code T8 had
+already run, to give its threads to T8. So ``make`` from committed files
+rebuilds the candidate's databases byte for byte up to detailed routing.
+
+5. Open and not run
+===================
+
+- T8 has no final layout. Its repair session cannot route its own
+  repairs (section 3.2), and without them its setup at SS is +41.7 ps and
+  its hold at FF -7.7 ps on the flow's extraction. Its fill, GDS, views,
+  own checks and sign-off have not run, and its power is not known.
+- The cause of the 101 markers is open. The next steps are to read the
+  guides and access points of the touched nets (``net7608``, ``net7698``,
+  ``net7696``, the new nets on the ``lk_`` inputs), and to try the route
+  after recomputing pin access or after a full global route.
+- Release 1.3 has not been built, and ``make signoff RUN=R5 ...`` would
+  meet the same miss in its ECO, since T9 shows that it rebuilds T8.
+- T9's ECO, GDS and sign-off were not run; that the GDS is rebuilt byte
+  for byte from flow 6022491 on is untested.

@@ -68,9 +68,12 @@ slew limit, and trial T7's ECO then had no clock net to mend. T7 missed the
 full-load power goal (24.0471 mW by `make check-power`, the padding grown
 behind a needless repeater) and one slew limit (329.5 ps against 320 ps at
 SS, sign-off run S19). Flow commits 4b06d4f and 91fde20 address both, but
-neither has run to a final layout: trial T8, which runs them, was stopped
-in its ECO (`runs/trial_t7.rst`). Release
-1.3 has not been built.
+neither has run to a final layout: the ECO of trial T8, which runs them,
+could not route its own setup and hold repairs (101 markers, which stood
+through marker rounds and a route of every net again), so T8 has no final
+layout (`runs/trial_t8.rst`). Run T9, the flow from an empty build folder
+(commit 6022491), gave T8's databases byte for byte up to detailed routing.
+Release 1.3 has not been built.
 
 ## Build, test and use
 
@@ -123,10 +126,14 @@ Nothing is open in `signoff/pending`.
   only), and pin sides are checked on the placed database only.
 - SRAM timing, power and IR drop (2.20%, R4, S17) rest on abstract macro
   models and are estimates.
-- Release 1.3 is not built, and its candidate T8 has not reached a final
-  layout. On T7, the last candidate with one, the undo of an unroutable
-  clock fix (flow commit c4764a8) did not run, and on T5's routed layout
-  (run T5R) it was stopped in its route.
+- Release 1.3 is not built. Its candidate T8 has no final layout: its
+  ECO repair session left 101 routing markers that stood through marker
+  rounds and through a route of every net again on its guides, so its
+  repairs (setup +41.7 ps at SS, hold -7.7 ps at FF before them, flow
+  extraction) would be dropped. The cause is open (`runs/trial_t8.rst`).
+- The ECO clock session's undo (flow commit 1bed8a4) ran on T8: it undid
+  the resize whose route left a short on the buffer's input net and kept
+  the routed database, with that net at 56.5 ps at SS.
 - The metal-only stage ran only on T7's layout (runs E2 and E3), not on a
   release layout: E3 (commit 91fde20) signed off with `[frozen]` (S21,
   `SIGNOFF PASS`, 30 passed), and E2 (commit 89b8613) failed `electrical`
