@@ -115,6 +115,27 @@ the guides of the touched nets, which the incremental global route made,
 or the pin access of the moved and resized cells. Commit 26a7491 takes the
 route of every net out again, and keeps the early end of the rounds.
 
+A probe session (a copy of ``flow/eco.tcl`` of 26a7491, not committed) ran
+the same repair on T8's database from 21:12, recomputed pin access with
+``pin_access`` before ending the incremental global route, and routed. The
+router then took every net again:
+
+=====================  ===============  ===================  ==============
+Markers after pass     First detailed   d5625e4, every net   Probe, fresh
+                       route            on its guides        pin access
+=====================  ===============  ===================  ==============
+0                      22,816           23,197               23,254
+1                      3,869            2,910                3,514
+2                      3,087            2,108                2,949
+3                      109              211                  115
+4                      1                102                  not reached
+end                    0                101                  not reached
+=====================  ===============  ===================  ==============
+
+The probe was ended by its own one-hour time limit at the start of its
+fourth pass, so whether fresh access points let the route finish clean is
+not known.
+
 4. Run T9: the flow from an empty build folder
 ==============================================
 
@@ -150,10 +171,10 @@ rebuilds the candidate's databases byte for byte up to detailed routing.
   repairs (section 3.2), and without them its setup at SS is +41.7 ps and
   its hold at FF -7.7 ps on the flow's extraction. Its fill, GDS, views,
   own checks and sign-off have not run, and its power is not known.
-- The cause of the 101 markers is open. The next steps are to read the
+- The cause of the 101 markers is open. The next steps are to run the
+  probe of section 3.2 to its end, without a time limit, and to read the
   guides and access points of the touched nets (``net7608``, ``net7698``,
-  ``net7696``, the new nets on the ``lk_`` inputs), and to try the route
-  after recomputing pin access or after a full global route.
+  ``net7696``, the new nets on the ``lk_`` inputs).
 - Release 1.3 has not been built, and ``make signoff RUN=R5 ...`` would
   meet the same miss in its ECO, since T9 shows that it rebuilds T8.
 - T9's ECO, GDS and sign-off were not run; that the GDS is rebuilt byte

@@ -142,7 +142,7 @@ Nothing is open in `signoff/pending`.
   24.0471 mW against below 24.0068 mW (`make check-power`), and failed
   `electrical` at 329.5 ps against 320 ps (S19).
 - CI takes more than 20 minutes. `make test` runs the flow beside the RTL
-  checks since commit 33560af, and `.ci/run` on a clean clone of commit
-  85dabfc passed in 25.7 minutes, its first 12 beside trial T8's ECO (32.5
-  minutes on commit ff21161, serially, beside two flow runs). Its time on an
-  idle machine was not measured.
+  checks since commit 33560af. `.ci/run` on a clean clone passed in 26.2
+  minutes on commit 26a7491 beside one eight-thread flow session, in 30.1
+  minutes on d5625e4 beside another, and in 25.7 minutes on 85dabfc. Its
+  time on an idle machine was not measured.
