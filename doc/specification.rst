@@ -934,10 +934,12 @@ kinds listed, and one cluster within 40 um serves each.
 
 A metal-only change starts from the final database of a release, rebuilt
 from that release's commit by ``make``, whose databases are the same byte
-for byte from one run to the next at the same thread count. So is the GDS
-from flow 6022491 on: ``flow/gds_dates.py`` sets the dates of its library
-and structure records to zero, which the stream writer had set to the time
-of the run (R4's GDS differed from trial T3's in those 588 bytes alone). A
+for byte from one run to the next at the same thread count. From flow
+6022491 on, ``flow/gds_dates.py`` sets the dates of the GDS's library and
+structure records to zero, which the stream writer had set to the time of
+the run (R4's GDS differed from trial T3's in those 588 bytes alone), so
+that the GDS too can be rebuilt byte for byte; no two GDS files of that
+flow have been compared yet. A
 later release
 whose RTL has changed rebuilds its base from the base release's commit in a
 checkout of its own. The stage ``flow/eco_metal.tcl`` applies a patch that
