@@ -64,14 +64,16 @@ removed, resized or moved.
 Trial T5 (flow commit 4fb376b) could not route the ECO's resize of six
 register file clock buffers. From flow commit 449a144 on, the tree stage
 gives them a BUFx16f and repeats the one tree net that T5 left over the
-slew limit, and trial T7's ECO then had no clock net to mend. T7 missed the
+slew limit, and trial T7's ECO then had no clock net to mend. T7 (flow
+449a144, ECO of 89b8613) missed the
 full-load power goal (24.0471 mW by `make check-power`, the padding grown
 behind a needless repeater) and one slew limit (329.5 ps against 320 ps at
 SS, sign-off run S19). Flow commits 4b06d4f and 91fde20 address both, but
-neither has run to a final layout: the ECO of trial T8, which runs them,
-could not route its own setup and hold repairs (101 markers, which stood
-through marker rounds and a route of every net again), so T8 has no final
-layout (`runs/trial_t8.rst`). Run T9, the flow from an empty build folder
+neither has run to a final layout: the ECO of trial T8 (flow 449a144 with
+the tree stage of 4b06d4f, ECO of 1bed8a4 and then d5625e4), which runs
+them, could not route its own setup and hold repairs (101 markers, which
+stood through marker rounds and a route of every net again), so T8 has no
+final layout (`runs/trial_t8.rst`). Run T9, the flow from an empty build folder
 (commit 6022491), gave T8's databases byte for byte up to detailed routing.
 Release 1.3 has not been built.
 
@@ -126,12 +128,14 @@ Nothing is open in `signoff/pending`.
   only), and pin sides are checked on the placed database only.
 - SRAM timing, power and IR drop (2.20%, R4, S17) rest on abstract macro
   models and are estimates.
-- Release 1.3 is not built. Its candidate T8 has no final layout: its
+- Release 1.3 is not built. Its candidate T8 (flow 449a144 with the tree
+  stage of 4b06d4f, ECO of d5625e4) has no final layout: its
   ECO repair session left 101 routing markers that stood through marker
   rounds and through a route of every net again on its guides, so its
-  repairs (setup +41.7 ps at SS, hold -7.7 ps at FF before them, flow
-  extraction) would be dropped. The cause is open (`runs/trial_t8.rst`).
-- The ECO clock session's undo (flow commit 1bed8a4) ran on T8: it undid
+  repairs (setup +41.7 ps at SS, hold -7.7 ps at FF before them, T8's
+  first ECO extraction) would be dropped. The cause is open (`runs/trial_t8.rst`).
+- The ECO clock session's undo (flow commit 1bed8a4) ran on T8 with that
+  commit's ECO: it undid
   the resize whose route left a short on the buffer's input net and kept
   the routed database, with that net at 56.5 ps at SS.
 - The metal-only stage ran only on T7's layout (runs E2 and E3), not on a
