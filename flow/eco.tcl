@@ -531,9 +531,23 @@ proc clear_markers {violations clear_rounds} {
 
 # Routing every net again on its guides did not mend such markers: on T8,
 # flow commit d5625e4 did so after the rounds, in 70 minutes, and the same
-# 101 markers stood. It is therefore not done.
-proc route_changes {{clear_rounds 3}} {
+# 101 markers stood.
+# With access set, pin access is computed again before the incremental
+# global route ends, as the global route stage computes it before its route
+# (route.tcl). On T8's repair session the incremental global route had given
+# the nets of the new and resized cells guides before pin access was
+# computed for those cells (net13742, the new hold buffer's output: an M4
+# guide along y = 116.3 um, where four routed nets lay; with access
+# computed, M3 and M2 along y = 123.7 um), and the route of the touched nets
+# left 101 markers.
+# With access computed, the detailed router routes every net again, as the
+# first detailed route did (pass 0: 23,254 markers; first route 22,816), and
+# on T8 it ended with none after eight passes: 66 minutes with the pin
+# access, at 8 threads. The repair and settle sessions route so; the clock
+# session keeps its route of the touched nets and undoes what stands.
+proc route_changes {{clear_rounds 3} {access 0}} {
   global build block step
+  if {$access} { pin_access }
   global_route -end_incremental
   global_connect
   set violations [clear_markers [route_eco] $clear_rounds]
@@ -614,7 +628,7 @@ proc repair_and_route {extra_cells} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
   set_dont_use $hold_cells
   legalize_changes $before $extra_cells
-  return [route_changes]
+  return [route_changes 3 1]
 }
 
 # ----------------------------------------------------------------------------
