@@ -507,19 +507,33 @@ trial T2, the repair read 5.0 ps and the final extraction +0.6 ps at FF.
 With it, the final hold slack at FF is +5.0 ps (run R4, sign-off run
 S17).
 
-The ECO routes only the nets of new, resized or moved cells. Where the
-detailed router leaves markers, the nets that they name lose their wires and
-are routed again, up to three rounds; a round that leaves as many markers
-as it found ends the rounds. A session whose markers stand keeps the
-database it read, and its repairs are dropped. On trial T8 the repair
-session's route left 101 markers, which stood through two rounds and
-through a route of every net again on its guides (flow commit d5625e4,
-taken out again since), so that its setup and hold repairs would have been
-dropped; the cause is open (``runs/trial_t8.rst``). In the clock session, a fix whose route leaves a short within
-15 um of it or on one of its nets is undone after one round, since such
-shorts stood through every round on trials T5, T6 and T8, and with every
-fix undone the routed database is kept (flow commit 1bed8a4). The slew that
-the fix was to mend then stands: on T8, 56.5 ps at SS, under the limit.
+The nets of new, resized or moved cells lose their wires and get guides
+from an incremental global route. Where the detailed router leaves markers,
+the nets that they name lose their wires and are routed again, up to three
+rounds; a round that leaves as many markers as it found ends the rounds. A
+session whose markers stand keeps the database it read, and its repairs
+are dropped. On trial T8 the repair session's route of its touched nets
+left 101 markers, which stood through two rounds and through a route of
+every net again on its guides (flow commit d5625e4, taken out again
+since). Its incremental global route had made the guides of those nets
+before pin access was computed for the new and resized cells. From flow
+commit 2d5c9ae on, the repair session computes pin access again before the
+incremental global route ends, as the global route stage does before its
+route, and the detailed router then routes every net again on its guides.
+On T8 that route ended with no marker after eight passes, in 66 minutes at
+8 threads, where a route of the touched nets alone took 20 to 40
+(``runs/trial_t8.rst``, section 4). It also moves paths that the repair did
+not touch: on T8 the extraction after it read +46.8 ps of setup at SS,
+against +58.6 ps that the repair had read before routing. The settle
+session, which repairs what that extraction reads short, routes its touched
+nets alone, so that the paths it did not touch keep the timing it read;
+what it cannot route clean is dropped, and the repair session's database
+stands. The clock session routes its touched nets alone too, and undoes
+after one round a fix whose route leaves a
+short within 15 um of it or on one of its nets, since such shorts stood
+through every round on trials T5, T6 and T8; with every fix undone the
+routed database is kept (flow commit 1bed8a4). The slew that the fix was
+to mend then stands: on T8, 56.5 ps at SS, under the limit.
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer at its clock pin fed

@@ -543,8 +543,10 @@ proc clear_markers {violations clear_rounds} {
 # With access computed, the detailed router routes every net again, as the
 # first detailed route did (pass 0: 23,254 markers; first route 22,816), and
 # on T8 it ended with none after eight passes: 66 minutes with the pin
-# access, at 8 threads. The repair and settle sessions route so; the clock
-# session keeps its route of the touched nets and undoes what stands.
+# access, at 8 threads. The repair session routes so. The settle session
+# and the clock session route their touched nets alone, so that the paths
+# they did not touch keep the timing they were repaired on, and what they
+# cannot route clean is dropped.
 proc route_changes {{clear_rounds 3} {access 0}} {
   global build block step
   if {$access} { pin_access }
@@ -617,8 +619,9 @@ if {$step eq "clock"} {
 
 # Setup repair, then hold repair up to the margin with the delay cells
 # freed; only new, resized or moved cells and the extra cells named lose
-# their wires, and those nets are routed again. Returns the violations left.
-proc repair_and_route {extra_cells} {
+# their wires, and those nets are routed again, with pin access computed
+# again when access is set. Returns the violations left.
+proc repair_and_route {extra_cells access} {
   global hold_cells eco_hold_margin
   set before [snapshot]
   global_route -start_incremental
@@ -628,7 +631,7 @@ proc repair_and_route {extra_cells} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
   set_dont_use $hold_cells
   legalize_changes $before $extra_cells
-  return [route_changes 3 1]
+  return [route_changes 3 $access]
 }
 
 # ----------------------------------------------------------------------------
@@ -658,7 +661,7 @@ if {$step eq "repair"} {
     keep_routed eco_shift eco_repair
     exit
   }
-  set violations [repair_and_route $shift_cells]
+  set violations [repair_and_route $shift_cells 1]
   if {$violations > 0} {
     puts "eco: $violations routing violations remain, so the clock session's database is kept and the misses stand"
     keep_routed eco_clock eco_repair
@@ -684,7 +687,7 @@ if {$step eq "settle"} {
     keep_routed eco_repair eco
     exit
   }
-  set violations [repair_and_route {}]
+  set violations [repair_and_route {} 0]
   if {$violations > 0} {
     puts "eco settle: $violations routing violations remain, so the repair session's database is kept"
     keep_routed eco_repair eco

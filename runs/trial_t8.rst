@@ -136,7 +136,65 @@ The probe was ended by its own one-hour time limit at the start of its
 fourth pass, so whether fresh access points let the route finish clean is
 not known.
 
-4. Run T9: the flow from an empty build folder
+4. The cause, and the fix of 2d5c9ae
+====================================
+
+On 2026-12-27 from 23:00, probe sessions (copies of ``flow/eco.tcl`` of
+26a7491, not committed) ran T8's repair session again from its database
+``eco_shift.odb``. Each made the same nine changes, and each session that
+routed routed the same 31 nets. What they changed and what they gave:
+
+=========================================  =====================================
+Probe                                      Result
+=========================================  =====================================
+Global routing layer adjustment 0.25       the incremental global route gives
+(as the global route stage) set before     the touched nets the same guides, box
+the incremental route                      for box, as without it
+A full ``global_route`` in the ECO         it routed 10 nets (the unrouted new
+session                                    ones) at 0.02% usage (880 of
+                                           4,953,978); nets with wires are left
+                                           out of the route and of its usage
+The database's guides written and read     the touched nets get the same guides
+back (``write_guides``, ``read_guides``)   as without it (``net7608``,
+before the incremental route               ``net13742``, ``lk_addr[13]``)
+Each touched net's guides widened to       311 markers after pass 3, and 311 at
+their box plus two gcells on M2 to M7      pass 60; stopped by hand
+Pin access computed (``pin_access``)       the router routes every net again;
+before the incremental route ends          markers after passes 0 to 7:
+                                           23,254, 3,514, 2,949, 115, 2, 1, 1,
+                                           0; route 23:16 to 00:16 (60 min),
+                                           with pin access 66 min, 8 threads
+=========================================  =====================================
+
+The markers of the route of the touched nets alone were not all at the
+changes: ``net13742`` (the new hold buffer's output, 40 um long) had an M4
+wire along y = 116.7 um that shorted four routed nets between x = 55 and
+80 um, on an M4 guide along y = 116.3 um. With pin access computed first,
+the same net's guides run on M3 and then M2 along y = 123.7 um, and
+``net7608`` keeps 54 of its 98 guide boxes. Why the router routes every
+net once ``pin_access`` has run in the session was not read in the router's
+code.
+
+Flow commit 2d5c9ae makes the repair and settle sessions compute pin
+access before their incremental global route ends. T8's repair database
+``eco_repair.odb`` is the probe's (its code is that of 2d5c9ae apart from
+log lines). Its extraction read:
+
+===============================  ===============  ==============================
+Figure                           Repair's own     Extraction after the route
+                                 estimate
+===============================  ===============  ==============================
+Setup at SS                      +58.6 ps         +46.8 ps (``u_lookup.l1_valid``
+                                                  to ``u_replace.tree_root[5]``)
+Hold at FF                       +5.2 ps          +4.8 ps (``u_fill_queue.b_data
+                                                  [250]``)
+===============================  ===============  ==============================
+
+Routing every net again moves paths that the repair did not touch: the
+new worst setup endpoint was not among the ten worst of the first
+extraction, which reached +56.6 ps.
+
+5. Run T9: the flow from an empty build folder
 ==============================================
 
 T9 ran ``make signoff RUN=T9 FLOW_COMMIT=6022491 SIGNOFF_ARGS=--record
@@ -164,7 +222,7 @@ was stopped by hand at 19:18 in its ECO clock session, whose code T8 had
 already run, to give its threads to T8. So ``make`` from committed files
 rebuilds the candidate's databases byte for byte up to detailed routing.
 
-5. Open and not run
+6. Open and not run
 ===================
 
 - T8 has no final layout. Its repair session cannot route its own
