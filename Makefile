@@ -294,13 +294,20 @@ OWN_CHECKS := check-floorplan check-spares check-spares-case four-state gate-idl
               port_budgets port_budgets_case cell_breakdown pins-r1 pins-r1-case scan_hold_report \
               eco_metal_case
 
+# The sign-off command runs beside the own checks, which read the same
+# final views and write only their own logs and reports; its output is
+# printed when both have ended
 signoff: $(BUILD)/final.gds views
-	@failed=""; \
+	@mkdir -p $(LOGS); \
+	$(SIGNOFF) run signoff/ucf.toml $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & \
+	signoff_pid=$$!; \
+	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final.odb TARGETS_DB=$(BUILD)/final.odb \
 	    || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run signoff/ucf.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # The flow to placement (eight threads) runs beside the RTL checks and the
