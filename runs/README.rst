@@ -59,6 +59,7 @@ T7     e194b4d     det. route  +34.9     0.0         +3.3   0         0      -  
 T7     e194b4d     GDS         +60.1     0.0         +6.2   0         0      29,609      trial_t7.rst
 T8     e194b4d     gl. route   +46.5     0.0         +10.0  0         -      29,575      trial_t7.rst
 T8     e194b4d     det. route  +41.7     0.0         -7.7   0         0      -           trial_t7.rst
+T8     e194b4d     GDS         +56.9     0.0         +5.4   0         0      29,577      trial_t8.rst
 T9     e194b4d     det. route  +41.7     0.0         -7.7   0         0      -           trial_t8.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
@@ -120,7 +121,9 @@ commits 449a144 and 4b06d4f, built from a copy of T5's build folder up to
 detailed placement; their det. route rows give the ECO's first extraction
 with hold at FF, and T7's GDS row its sign-off run S19. T8 was stopped in
 its ECO twice; the second time its repair session could not route its
-repairs (``runs/trial_t8.rst``). T9 is the flow of commit 6022491 from an
+repairs. With the repair session's route of flow commit 2d5c9ae it reached
+its final layout, and its GDS row gives its sign-off run S22
+(``runs/trial_t8.rst``). T9 is the flow of commit 6022491 from an
 empty build folder in a clean checkout; its databases up to detailed
 routing are T8's byte for byte, its det. route row is T8's, and it was
 stopped in its ECO.

@@ -14,7 +14,9 @@ release 1.3: T7's placement with spares, the tree stage of flow commit
 4b06d4f, and the ECO with the extracted slew repair of 91fde20. It was
 stopped on 2026-12-27 in its ECO clock session, and this record takes it
 from there to its final layout. On the way two faults of the ECO's
-routing showed, and the flow now handles both (section 3). Run T9 is a
+routing showed (section 3); the flow handles the first since commit
+1bed8a4 and the second since commits 2d5c9ae and ede3350 (section 4).
+T8 reached its final layout and sign-off on 2026-12-28 (section 5). Run T9 is a
 rebuild of the flow from a clean checkout with an empty build folder, run
 beside T8 to see whether ``make`` gives T8's databases byte for byte, as
 the release run must.
@@ -31,7 +33,8 @@ Run     Checkout                                            Stages run here
 T8      worktree at 449a144 with newer files copied in      ECO (from its first session),
         (``runs/trial_t7.rst``, section 2); from 16:54      fill, GDS, views, own checks,
         ``flow/eco.tcl`` of 1bed8a4, from 19:18 that of     sign-off
-        d5625e4
+        d5625e4, on 2026-12-28 that of ede3350 and the
+        Makefile of 8016cfb
 T9      clean clone of main at 6022491, empty build         floorplan to the ECO clock
         folder, ``make signoff RUN=T9 FLOW_COMMIT=6022491   session (about 17:00 to 19:18),
         SIGNOFF_ARGS=--record THREADS=8``                   then stopped by hand
@@ -48,7 +51,12 @@ with that file in the order that ``make`` runs them; ``make signoff
 RUN=T8 FLOW_COMMIT=d5625e4 SIGNOFF_ARGS=--record`` then went on from the
 fill. The extract, clock and shift sessions that came before are those of
 1bed8a4, whose code for them d5625e4 keeps, apart from the marker rounds
-that the clock session did not reach.
+that the clock session did not reach. That run was stopped in its repair
+session; on 2026-12-28 the repair session's database came from a probe
+(section 4), and the extraction, settle and the rest from ede3350
+(section 5). The clock session's code of ede3350 gives what 1bed8a4 gave
+on T8: its one marker round and the undo are unchanged, and the new pin
+access is not used there.
 
 3. Two faults of the ECO's routing
 ==================================
@@ -175,10 +183,16 @@ the same net's guides run on M3 and then M2 along y = 123.7 um, and
 net once ``pin_access`` has run in the session was not read in the router's
 code.
 
-Flow commit 2d5c9ae makes the repair and settle sessions compute pin
-access before their incremental global route ends. T8's repair database
-``eco_repair.odb`` is the probe's (its code is that of 2d5c9ae apart from
-log lines). Its extraction read:
+One more probe computed pin access and the incremental global route in one
+session, saved the database, and routed it in a new session: the router
+again routed every net (23,254 markers after pass 0), so the access points
+saved in the database, not the session, decide it. It was stopped in its
+second pass.
+
+Flow commit 2d5c9ae makes the repair session compute pin access before its
+incremental global route ends (its settle session too, until ede3350). T8's
+repair database ``eco_repair.odb`` is the probe's (its code is that of
+2d5c9ae apart from log lines). Its extraction read:
 
 ===============================  ===============  ==============================
 Figure                           Repair's own     Extraction after the route
@@ -192,9 +206,91 @@ Hold at FF                       +5.2 ps          +4.8 ps (``u_fill_queue.b_data
 
 Routing every net again moves paths that the repair did not touch: the
 new worst setup endpoint was not among the ten worst of the first
-extraction, which reached +56.6 ps.
+extraction, which reached +56.6 ps. Commit ede3350 therefore has the
+settle session route its touched nets alone, so that what it reads of the
+untouched paths stands.
 
-5. Run T9: the flow from an empty build folder
+5. T8 to its final layout
+=========================
+
+The settle session of ede3350 ran by hand from 00:31 to 01:00 on
+2026-12-28 (after one begun with 2d5c9ae's settle code was stopped at
+00:30), with the stamp of the ECO stage written for that file; ``make
+signoff RUN=T8 FLOW_COMMIT=ede3350 SIGNOFF_ARGS=--record THREADS=8`` then
+went on from the fill (01:07 to 01:45), with the sign-off command beside
+the own checks (Makefile of 8016cfb).
+
+=================================  ==========================================
+Session or step                    Result
+=================================  ==========================================
+Settle                             read +46.8 ps setup at SS, +4.8 ps hold at
+                                   FF; resized one cell (setup to +56.9 ps),
+                                   one hold buffer at
+                                   ``u_data_array.g_way[3].g_chunk[1]`` wd_in
+                                   (hold to +5.4 ps); 2 cells and 6 nets
+                                   routed again; markers 22 after pass 0,
+                                   none after pass 1
+Fill, GDS, views                   01:07 to 01:11
+Own checks                         every one passed (01:11 to 01:45)
+Sign-off run S22 (``--record``)    28 passed, FAIL on ``rebuilt`` alone:
+                                   the committed views were release 1.2's
+=================================  ==========================================
+
+Figures of T8's final layout, against release 1.2 (run R4):
+
+=========================================  =====================  =====================
+Figure                                     T8 (S22, own checks)   R4 (S17, own checks)
+=========================================  =====================  =====================
+Setup at SS, func                          +56.9 ps               +51.8 ps
+Hold at FF, func and shift                 +5.4 ps, +5.4 ps       +5.0 ps
+Hold at SS, func and shift                 +19.6 ps, +13.6 ps     +21.5 ps
+Clock latency, clk, SS                     255.8 to 316.2 ps      281.7 to 332.4 ps
+Clock latency, clk, FF                     163.2 to 202.0 ps      178.3 to 218.5 ps
+Clock skew, clk, SS and FF                 60.4 ps, 38.8 ps       50.7 ps, 40.2 ps
+Clock slew, tree pins, SS and FF           56.1 ps, 44.9 ps       54.1 ps, 47.0 ps
+Hold buffers, share of cell area           3.18% (2,574)          3.36% (2,676)
+Hold buffers serving scan inputs           104                    138
+Standard-cell power, TT, full load         23.3025 mW             23.7351 mW
+Idle power, share of full load             13.03%                 13.14%
+Spare cells                                1,360, 1.79% of        none
+                                           8,247.5 um2, every
+                                           stage; farthest logic
+                                           cell 34.8 um
+Placed cells, detailed placement / final   52,100 / 56,750        50,740 / 55,743
+LEF PIN sections against release 1.0       equal                  equal
+Port arcs against their budgets            every arc fits         every arc fits
+=========================================  =====================  =====================
+
+The clock figures are the same in func and shift. Worst paths of S22:
+
+=====================  ========  =============================================
+Mode, corner, check    Slack     Path
+=====================  ========  =============================================
+func, SS, setup        +56.9 ps  ``u_tag_array.g_way[3].u_tag.u_macro`` to
+                                 ``u_replace.tree_root[191]``
+func, FF, hold         +5.4 ps   ``u_fill_queue.b_data[168]`` to
+                                 ``u_data_array.g_way[3].g_chunk[1]`` macro
+func, SS, hold         +19.6 ps  ``lk_addr[24]`` to ``u_lookup.l1_addr[24]``
+shift, FF, hold        +5.4 ps   as func
+shift, SS, hold        +13.6 ps  ``scan_in[13]`` to ``u_counters.count[199]``
+=====================  ========  =============================================
+
+T8 meets every figure of the release goals that S22 and the own checks
+measure: setup at SS above +50 ps, hold at FF at the ECO's 5 ps in both
+modes, power below release 1.0's 24.0068 mW, and the slew of every data pin
+within its limit (``electrical`` 13 of 13). Its picture is
+``runs/images/layout_t8.png``, spares in green.
+
+The views of T8's final layout were written again with ``RUN=R5
+FLOW_COMMIT=ede3350`` on a copy of its final database (``make -o ...
+views``), and they differ from T8's own only in that label. T8's flow
+differs from that of main at ede3350 only in the dates of its GDS
+(``flow/gds_dates.py`` is not in its checkout), the layout picture's code
+and an unused procedure of ``flow/back_end.tcl``, so ``make signoff RUN=R5
+FLOW_COMMIT=ede3350`` from a clean checkout is expected to rebuild it; that
+is not yet shown past detailed routing (section 6).
+
+6. Run T9: the flow from an empty build folder
 ==============================================
 
 T9 ran ``make signoff RUN=T9 FLOW_COMMIT=6022491 SIGNOFF_ARGS=--record
@@ -222,18 +318,20 @@ was stopped by hand at 19:18 in its ECO clock session, whose code T8 had
 already run, to give its threads to T8. So ``make`` from committed files
 rebuilds the candidate's databases byte for byte up to detailed routing.
 
-6. Open and not run
+7. Open and not run
 ===================
 
-- T8 has no final layout. Its repair session cannot route its own
-  repairs (section 3.2), and without them its setup at SS is +41.7 ps and
-  its hold at FF -7.7 ps on the flow's extraction. Its fill, GDS, views,
-  own checks and sign-off have not run, and its power is not known.
-- The cause of the 101 markers is open. The next steps are to run the
-  probe of section 3.2 to its end, without a time limit, and to read the
-  guides and access points of the touched nets (``net7608``, ``net7698``,
-  ``net7696``, the new nets on the ``lk_`` inputs).
-- Release 1.3 has not been built, and ``make signoff RUN=R5 ...`` would
-  meet the same miss in its ECO, since T9 shows that it rebuilds T8.
-- T9's ECO, GDS and sign-off were not run; that the GDS is rebuilt byte
-  for byte from flow 6022491 on is untested.
+- Release 1.3 has not been built. ``make signoff RUN=R5
+  FLOW_COMMIT=ede3350 SIGNOFF_ARGS=--release`` from a clean checkout is
+  expected to rebuild T8 (run T9 gives its databases byte for byte up to
+  detailed routing); the ECO sessions, fill, GDS and views of such a
+  rebuild have not been run. Its time is estimated at about 5.3 hours at
+  eight threads: 100 minutes to detailed routing (T9), 170 for the ECO
+  (T8: clock session 61, repair 69, settle 29) and about 45 to the end of
+  sign-off.
+- The repair session routes every net again (66 minutes on T8, against 20
+  to 40 for its touched nets); why ``pin_access`` makes the router do so
+  was not read in its code.
+- T8's GDS keeps its stream dates; a GDS of the flow with zeroed dates has
+  not been made, so the byte-for-byte GDS rebuild is untested.
+- T9's ECO, GDS and sign-off were not run.

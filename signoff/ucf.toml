@@ -21,3 +21,7 @@ built     = "build/ucf/views/ucf.lef"
 [[rebuilt]]
 committed = "views/ucf_*.lib"
 built     = "build/ucf/views/ucf_*.lib"
+
+[[rebuilt]]
+committed = "views/ucf_spares.csv"
+built     = "build/ucf/views/ucf_spares.csv"
