@@ -48,34 +48,33 @@ Release 1.3 adds spare cells to the base layers and a metal-only ECO stage,
 so that a change of a few tens of gates can be made in the metal layers
 alone (Boerne-UCF design specification, section 16). The flow places 50
 clusters of 27 or 29 spare cells after the placement repair, and every
-logic cell lies within 40 um of a complete cluster. On trial T7's final
-layout (flow commit 449a144 with the ECO of 89b8613, `runs/trial_t7.rst`)
-the 1,360 spares are 1.78% of the cell area,
-unchanged from placement, and the farthest logic cell is 34.8 um from a
-complete cluster. `make check-spares` counts them by master and place at
-every stage, and `make eco_metal` applies a patch of taken spares and
-changed connections to a released database, routes only the changed nets
-and fails if any cell differs from the base. Sign-off of such a layout adds
-the command's `[frozen]` check (`signoff/ucf_eco.toml`): on T7's layout,
-runs E2 (commit 89b8613, sign-off run S20) and E3 (commit 91fde20, sign-off
-run S21) kept the base layers, pins and outline with 0 cells added,
-removed, resized or moved.
+logic cell lies within 40 um of a complete cluster. `make check-spares`
+counts them by master and place at every stage, and `make eco_metal`
+applies a patch of taken spares and changed connections to a released
+database, routes only the changed nets and fails if any cell differs from
+the base. Sign-off of such a layout adds the command's `[frozen]` check
+(`signoff/ucf_eco.toml`).
 
-Trial T5 (flow commit 4fb376b) could not route the ECO's resize of six
-register file clock buffers. From flow commit 449a144 on, the tree stage
-gives them a BUFx16f and repeats the one tree net that T5 left over the
-slew limit, and trial T7's ECO then had no clock net to mend. T7 (flow
-449a144, ECO of 89b8613) missed the
-full-load power goal (24.0471 mW by `make check-power`, the padding grown
-behind a needless repeater) and one slew limit (329.5 ps against 320 ps at
-SS, sign-off run S19). Flow commits 4b06d4f and 91fde20 address both, but
-neither has run to a final layout: the ECO of trial T8 (flow 449a144 with
-the tree stage of 4b06d4f, ECO of 1bed8a4 and then d5625e4), which runs
-them, could not route its own setup and hold repairs (101 markers, which
-stood through marker rounds and a route of every net again), so T8 has no
-final layout (`runs/trial_t8.rst`). Run T9, the flow from an empty build folder
-(commit 6022491), gave T8's databases byte for byte up to detailed routing.
-Release 1.3 has not been built.
+Release 1.3 has not been built. Its candidate is trial T8 (flow commit
+ede3350 on a checkout of 449a144, `runs/trial_t8.rst`), whose final layout
+passed every own check and every sign-off check but `rebuilt` (sign-off run
+S22, against release 1.2's views), beside R4:
+
+| Figure | Goal | T8 (S22, own checks) | R4 (S17) |
+|---|---|---|---|
+| Setup, func, SS | >= +50 ps | +56.9 ps | +51.8 ps |
+| Hold at FF, func and shift | >= 5 ps | +5.4 ps, +5.4 ps | +5.0 ps |
+| Standard-cell power, TT, full load | below 24.0068 mW | 23.3025 mW | 23.7351 mW |
+| Idle power | <= 15% of full load | 13.03% | 13.14% |
+| Clock latency, skew, slew at SS (func and shift) | <= 350, 80, 60 ps | 255.8 to 316.2, 60.4, 56.1 ps | 281.7 to 332.4, 50.7, 54.1 ps |
+| Clock latency, skew, slew at FF (func and shift) | <= 350, 80, 60 ps | 163.2 to 202.0, 38.8, 44.9 ps | 178.3 to 218.5, 40.2, 47.0 ps |
+| Hold buffers, of them on scan inputs | <= 5%, <= 1,000 | 3.18% (2,574), 104 | 3.36% (2,676), 138 |
+| Spare cells | 1% to 3% of cell area | 1,360, 1.79%, farthest logic cell 34.8 um | none |
+| Placed cells | about 50,000 | 56,750 (52,100 at detailed placement) | 55,743 (50,740) |
+| LEF PIN sections, port arcs | release 1.0's, within budget | equal, every arc fits | equal, every arc fits |
+
+The views under `views/` are T8's, written again as run R5 of flow
+ede3350, which the release run is to rebuild.
 
 ## Build, test and use
 
@@ -88,13 +87,13 @@ which is the project's sign-off and is needed by the tests.
     make views         # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/ucf/views
     make clock_report  # clock arrival, skew and slew by interface and SRAM pin, tables in build/ucf/reports
     make port_budgets  # the timing models' worst port arcs against their budgets
-    make signoff       # views, every own check on the final layout, then the whole sign-off run
+    make signoff       # views, then every own check on the final layout beside the whole sign-off run
     make eco_metal BASE=build/ucf PATCH=FILE ECO_BUILD=build/eco   # metal-only change of a final layout
 
 `build/` may be a link to a cache folder. Each stage saves a database and
 reruns only when the content of its inputs changes. The views under
-`views/` are those of the current release, and `doc/integration.rst`
-describes them with the pins, supply, clocks and port budgets.
+`views/` are release 1.3's candidate (above), and `doc/integration.rst`
+describes them with the pins, supply, clocks, spare table and port budgets.
 
 ## Releases
 
@@ -128,23 +127,18 @@ Nothing is open in `signoff/pending`.
   only), and pin sides are checked on the placed database only.
 - SRAM timing, power and IR drop (2.20%, R4, S17) rest on abstract macro
   models and are estimates.
-- Release 1.3 is not built. Its candidate T8 (flow 449a144 with the tree
-  stage of 4b06d4f, ECO of d5625e4) has no final layout: its
-  ECO repair session left 101 routing markers that stood through marker
-  rounds and through a route of every net again on its guides, so its
-  repairs (setup +41.7 ps at SS, hold -7.7 ps at FF before them, T8's
-  first ECO extraction) would be dropped. The cause is open (`runs/trial_t8.rst`).
-- The ECO clock session's undo (flow commit 1bed8a4) ran on T8 with that
-  commit's ECO: it undid
-  the resize whose route left a short on the buffer's input net and kept
-  the routed database, with that net at 56.5 ps at SS.
-- The metal-only stage ran only on T7's layout (runs E2 and E3), not on a
-  release layout: E3 (commit 91fde20) signed off with `[frozen]` (S21,
-  `SIGNOFF PASS`, 30 passed), and E2 (commit 89b8613) failed `electrical`
-  on T7's own slew miss (S20).
-- T7 (flow commit 449a144, ECO of 89b8613) misses the full-load power goal,
-  24.0471 mW against below 24.0068 mW (`make check-power`), and failed
-  `electrical` at 329.5 ps against 320 ps (S19).
+- Release 1.3 is not built. Its run is expected to take about 5.3 hours
+  at eight threads, 170 minutes of them in the ECO (T8), since from flow
+  commit 2d5c9ae the ECO's repair session routes every net again (66
+  minutes on T8): the route of its touched nets alone had left 101 markers
+  on T8 (`runs/trial_t8.rst`, section 4). Why the router routes every net
+  once pin access is computed again was not read in its code.
+- The ECO clock session on T8 undid its one resize, whose route left a
+  short, and kept the routed database, with that net at 56.5 ps at SS.
+- The byte-for-byte GDS rebuild with zeroed dates (flow commit 6022491) has
+  not been shown: T8's GDS was streamed without it.
+- The metal-only stage has signed off only on T7's layout (run E3, S21,
+  `SIGNOFF PASS` with `[frozen]`), not on a release layout.
 - CI takes more than 20 minutes. `make test` runs the flow beside the RTL
   checks since commit 33560af. `.ci/run` on a clean clone passed in 26.2
   minutes on commit 26a7491 beside one eight-thread flow session, in 30.1
