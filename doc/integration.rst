@@ -459,9 +459,13 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 (``flow/views.tcl``), the run, and the mean clock arrival at the registers
 from which section 8.2 counts. The abstract opens with the same comment.
 
-The LEF and the two Liberty files of release 1.2 (run R4, flow commit
-dd5d957) are committed under ``views/`` at commit cbe34a9, and those of
-release 1.1 (run R3, flow commit 877f2a7) at commit b30e1be.
+The LEF, the two Liberty files and the spare table now under ``views/``
+are those of release 1.3's candidate: trial T8's final layout, written
+again as run R5 of flow commit ede3350, which the release run is to
+rebuild; the figures of this document stay those of release 1.2 until that
+run has been made. The LEF and the two Liberty files of release 1.2 (run
+R4, flow commit dd5d957) are committed under ``views/`` at commit cbe34a9,
+and those of release 1.1 (run R3, flow commit 877f2a7) at commit b30e1be.
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed
 with each run that is handed off.

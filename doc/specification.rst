@@ -891,9 +891,11 @@ in a row of their own.
 16.5 Cost
 ---------
 
-The spares take 147.3 um2, 1.98% of the standard-cell area at placement
-and 1.78% of the 8,279.8 um2 of trial T7's final layout (``make
-check-spares``). At full load on the power workload, T7's sequential cells
+The spares take 147.3 um2, 1.98% of the standard-cell area at placement,
+1.78% of the 8,279.8 um2 of trial T7's final layout and 1.79% of the
+8,247.5 um2 of trial T8's (``make check-spares``). T8's full-load
+standard-cell power is 23.3025 mW, below release 1.0's 24.0068 mW, with
+idle at 13.03% of it (``make check-power``, flow commit ede3350). At full load on the power workload, T7's sequential cells
 drew 12.348 mW against release 1.2's 12.232 mW (run R4), with the 110 spare
 flops as the only added flops; their clock pins toggle with the leaf gate
 or tree net that they hang on. The leakage of the spares is not reported
