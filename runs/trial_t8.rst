@@ -290,7 +290,47 @@ and an unused procedure of ``flow/back_end.tcl``, so ``make signoff RUN=R5
 FLOW_COMMIT=ede3350`` from a clean checkout is expected to rebuild it; that
 is not yet shown past detailed routing (section 6).
 
-6. Run T9: the flow from an empty build folder
+6. Metal-only trial E4 on T8's layout
+=====================================
+
+E4 ran ``make eco_metal BASE=<T8's build> PATCH=tests/cases/eco/trial_rebuffer.patch
+ECO_BUILD=<its own folder> THREADS=4`` from main at commit 8016cfb
+(``flow/eco_metal.tcl`` as in E2 and E3), and then ``signoff run
+signoff/ucf_eco.toml -D base=<T8's build> -D eco=<E4's folder> --out <a
+folder of its own>`` (sign-off run S23), both beside T8's DRC draws, T9
+and a CI run. The patch changes no function: the spare buffer of cluster
+c05 takes the far loads of one net of the packer.
+
+==================================  ================================================
+Figure                              E4
+==================================  ================================================
+Spares taken                        ``spare_c05_bufx4f_0``
+Loads moved                         the nine loads of ``_03999_``
+                                    (``u_fill_path.pack.line_tag[6]``) 75 to 77 um
+                                    from its driver, onto the new net
+                                    ``eco_line_tag_6_far``
+Nets routed again                   3: ``_03999_``, ``eco_line_tag_6_far``,
+                                    ``spare_c05_tie_0``; markers 7 after pass 0,
+                                    none after pass 1; no marker round
+Patch session                       43.9 minutes (01:12:50 to 01:56:44) at four
+                                    threads
+Stage to GDS                        57 minutes
+Setup at SS, before / after, func   +56.9 / +56.9 ps
+Hold at FF, before / after, func    +5.4 / +5.4 ps
+Hold at FF, before / after, shift   +5.4 / +5.4 ps
+S23 ``[frozen]``                    PASS: base layers, pins and outline 0 changes;
+                                    0 cells added, removed, resized or moved; 3
+                                    nets routed again
+S23 ``record``                      PASS, 18 of 18 against T8's figures
+                                    (``runs/signoff.csv``)
+S23 verdict                         SIGNOFF PASS ucf: 30 passed; not applicable:
+                                    antenna, rebuilt, levels, faults
+==================================  ================================================
+
+E4 is the metal-only stage's trial on release 1.3's candidate layout; on
+the release layout it has not run, since that layout has not been built.
+
+7. Run T9: the flow from an empty build folder
 ==============================================
 
 T9 ran ``make signoff RUN=T9 FLOW_COMMIT=6022491 SIGNOFF_ARGS=--record
@@ -318,7 +358,7 @@ was stopped by hand at 19:18 in its ECO clock session, whose code T8 had
 already run, to give its threads to T8. So ``make`` from committed files
 rebuilds the candidate's databases byte for byte up to detailed routing.
 
-7. Open and not run
+8. Open and not run
 ===================
 
 - Release 1.3 has not been built. ``make signoff RUN=R5

@@ -53,7 +53,8 @@ counts them by master and place at every stage, and `make eco_metal`
 applies a patch of taken spares and changed connections to a released
 database, routes only the changed nets and fails if any cell differs from
 the base. Sign-off of such a layout adds the command's `[frozen]` check
-(`signoff/ucf_eco.toml`).
+(`signoff/ucf_eco.toml`); on T8's layout a trial patch that takes one
+spare buffer signed off so (run E4, sign-off run S23, `SIGNOFF PASS`).
 
 Release 1.3 has not been built. Its candidate is trial T8 (flow commit
 ede3350 on a checkout of 449a144, `runs/trial_t8.rst`), whose final layout
@@ -137,8 +138,9 @@ Nothing is open in `signoff/pending`.
   short, and kept the routed database, with that net at 56.5 ps at SS.
 - The byte-for-byte GDS rebuild with zeroed dates (flow commit 6022491) has
   not been shown: T8's GDS was streamed without it.
-- The metal-only stage has signed off only on T7's layout (run E3, S21,
-  `SIGNOFF PASS` with `[frozen]`), not on a release layout.
+- The metal-only stage has signed off on the candidate T8 (run E4, S23,
+  `SIGNOFF PASS` with `[frozen]`, 0 cells changed, 3 nets routed again)
+  and on T7 (E3, S21), not yet on a release layout.
 - CI takes more than 20 minutes. `make test` runs the flow beside the RTL
   checks since commit 33560af. `.ci/run` on a clean clone passed in 26.2
   minutes on commit 26a7491 beside one eight-thread flow session, in 30.1
