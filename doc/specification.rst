@@ -974,4 +974,8 @@ again. Its sign-off run found base layers, pins and outline unchanged, with
 (``runs/trial_t7.rst``, section 7). Trial E3 also took
 ``spare_c08_bufx4f_0`` for the eleven far loads of a net that T7's sign-off
 run had found over the slew limit (``tests/cases/eco/trial_slew.patch``),
-and its sign-off run with ``[frozen]`` passed in full.
+and its sign-off run with ``[frozen]`` passed in full. Trial E4 ran E2's
+patch on trial T8's final layout, release 1.3's candidate: three nets
+routed again in 43.9 minutes at four threads, slack unchanged, and its
+sign-off run S23 passed in full with ``[frozen]`` (``runs/trial_t8.rst``,
+section 6).
