@@ -288,7 +288,16 @@ differs from that of main at ede3350 only in the dates of its GDS
 (``flow/gds_dates.py`` is not in its checkout), the layout picture's code
 and an unused procedure of ``flow/back_end.tcl``, so ``make signoff RUN=R5
 FLOW_COMMIT=ede3350`` from a clean checkout is expected to rebuild it; that
-is not yet shown past detailed routing (section 6).
+is not yet shown past detailed routing (section 7). A copy of T8's GDS with
+its dates zeroed by ``flow/gds_dates.py`` (100 date records) has the md5 sum
+54395ab1d67710bc08ccd21c08af7d4e, which a GDS of that run should match.
+
+The DRC deck's draws of seeds 1 and 2 ran on T8's GDS, each with its own
+``--out`` (``signoff run signoff/ucf.toml --only drc --seed N -j 2``, 01:52
+to 03:01, beside E4 and T9): both PASS, 3 of 3 items, on 116 of the die's
+578 windows each, with 64,648 and 65,391 markers in the 17 rules that stock
+blocks break too, which the command does not judge. With S22's default
+draw, at most 348 windows were checked.
 
 6. Metal-only trial E4 on T8's layout
 =====================================
