@@ -142,7 +142,7 @@ Nothing is open in `signoff/pending`.
   `SIGNOFF PASS` with `[frozen]`, 0 cells changed, 3 nets routed again)
   and on T7 (E3, S21), not yet on a release layout.
 - CI takes more than 20 minutes. `make test` runs the flow beside the RTL
-  checks since commit 33560af. `.ci/run` on a clean clone passed in 26.2
-  minutes on commit 26a7491 beside one eight-thread flow session, in 30.1
-  minutes on d5625e4 beside another, and in 25.7 minutes on 85dabfc. Its
-  time on an idle machine was not measured.
+  checks since commit 33560af. `.ci/run` on a clean clone passed in 29
+  minutes on commit b58e607 beside trials T9 and E4 and two DRC draws, in
+  26.2 minutes on 26a7491 beside one eight-thread flow session, and in 25.7
+  minutes on 85dabfc. Its time on an idle machine was not measured.
