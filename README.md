@@ -75,7 +75,9 @@ S22, against release 1.2's views), beside R4:
 | LEF PIN sections, port arcs | release 1.0's, within budget | equal, every arc fits | equal, every arc fits |
 
 The views under `views/` are T8's, written again as run R5 of flow
-ede3350, which the release run is to rebuild.
+ede3350, which the release run is to rebuild with `make signoff RUN=R5
+FLOW_COMMIT=ede3350 SIGNOFF_ARGS=--release` from a clean checkout and an
+empty build folder (about 5.3 hours at eight threads, estimated from T8).
 
 ## Build, test and use
 
