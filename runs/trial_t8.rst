@@ -367,14 +367,26 @@ was stopped by hand at 19:18 in its ECO clock session, whose code T8 had
 already run, to give its threads to T8. So ``make`` from committed files
 rebuilds the candidate's databases byte for byte up to detailed routing.
 
+On 2026-12-28 its checkout was brought to main at d7f6998 and ``make
+signoff RUN=T9 FLOW_COMMIT=ede3350 SIGNOFF_ARGS=--record THREADS=8`` went
+on from its ECO (from 01:54, beside E4, T8's DRC draws and a CI run). Its
+clock session (01:57 to about 03:20) undid its resize and kept the routed
+database as T8's did, and its ``eco_clock.odb``, ``eco_shift.odb`` and
+``eco_shift.cells`` have the same md5 sums as T8's. Its repair
+session, with the committed code of ede3350, routed every net again with
+the same markers after passes 0 to 7 as T8's probe (23,254, 3,514, 2,949,
+115, 2, 1, 1, 0) and saved at 04:24 an ``eco_repair.odb`` with the same md5
+sum as T8's. T9 was still in its ECO when this record was written; its
+settle session, GDS and sign-off were not seen.
+
 8. Open and not run
 ===================
 
 - Release 1.3 has not been built. ``make signoff RUN=R5
   FLOW_COMMIT=ede3350 SIGNOFF_ARGS=--release`` from a clean checkout is
   expected to rebuild T8 (run T9 gives its databases byte for byte up to
-  detailed routing); the ECO sessions, fill, GDS and views of such a
-  rebuild have not been run. Its time is estimated at about 5.3 hours at
+  the ECO's repair session); the settle session, fill, GDS and views of
+  such a rebuild have not been seen. Its time is estimated at about 5.3 hours at
   eight threads: 100 minutes to detailed routing (T9), 170 for the ECO
   (T8: clock session 61, repair 69, settle 29) and about 45 to the end of
   sign-off.
@@ -383,4 +395,5 @@ rebuilds the candidate's databases byte for byte up to detailed routing.
   was not read in its code.
 - T8's GDS keeps its stream dates; a GDS of the flow with zeroed dates has
   not been made, so the byte-for-byte GDS rebuild is untested.
-- T9's ECO, GDS and sign-off were not run.
+- T9 gives T8's databases byte for byte up to the ECO's repair session
+  (section 7); its settle session, GDS and sign-off were not seen.

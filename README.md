@@ -78,6 +78,8 @@ The views under `views/` are T8's, written again as run R5 of flow
 ede3350, which the release run is to rebuild with `make signoff RUN=R5
 FLOW_COMMIT=ede3350 SIGNOFF_ARGS=--release` from a clean checkout and an
 empty build folder (about 5.3 hours at eight threads, estimated from T8).
+Run T9, the committed flow from an empty build folder, gave T8's databases
+byte for byte up to the ECO's repair session.
 
 ## Build, test and use
 
