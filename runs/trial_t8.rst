@@ -376,8 +376,9 @@ database as T8's did, and its ``eco_clock.odb``, ``eco_shift.odb`` and
 session, with the committed code of ede3350, routed every net again with
 the same markers after passes 0 to 7 as T8's probe (23,254, 3,514, 2,949,
 115, 2, 1, 1, 0) and saved at 04:24 an ``eco_repair.odb`` with the same md5
-sum as T8's. T9 was still in its ECO when this record was written; its
-settle session, GDS and sign-off were not seen.
+sum as T8's. T9 was then stopped by hand at 04:29 in its settle session,
+at the end of the working session; its settle, GDS and sign-off were not
+run to their end.
 
 8. Open and not run
 ===================
