@@ -45,6 +45,9 @@ module ucf_apb (
   logic         snapshot_seen;
   logic         clk_reset_seen;
   logic         sweep_busy_seen;
+  logic         sweep_write;
+  logic         sweep_held;
+  logic         sweep_pending;
   logic         answered;
   logic         start;
   logic         known;
@@ -97,6 +100,10 @@ module ucf_apb (
     end
   end
 
+  // STATUS bit 1 also covers a held command and an open request, so that it
+  // reads 1 from the first transfer after the command until its sweep ends
+  assign sweep_pending = sweep_busy_seen | sweep_held | sweep_request;
+
   // Decode
   assign known   = apb_word < 10'd12;
   assign counter = (apb_word[9:2] != 8'd0) & known;
@@ -107,7 +114,7 @@ module ucf_apb (
     case (apb_word[1:0])
       2'd0:    register_data = ID_VALUE;
       2'd1:    register_data = {27'd0, fuse_en};
-      2'd3:    register_data = {30'd0, sweep_busy_seen, clk_reset_seen};
+      2'd3:    register_data = {30'd0, sweep_pending, clk_reset_seen};
       default: register_data = 32'd0;
     endcase
   end
@@ -208,14 +215,24 @@ module ucf_apb (
     end
   end
 
-  // Sweep request, held until acknowledged
+  // Sweep request, held until acknowledged. A command written while the
+  // previous request or its acknowledge is still high is held, and raises
+  // the request once the acknowledge is seen low.
+  assign sweep_write = start & apb_write & (apb_word == 10'd2) & apb_write_data[0];
+
   always_ff @(posedge pclk) begin
     if (reset_late) begin
       sweep_request <= 1'b0;
-    end else if (sweep_seen) begin
-      sweep_request <= 1'b0;
-    end else if (start && apb_write && apb_word == 10'd2 && apb_write_data[0]) begin
-      sweep_request <= 1'b1;
+      sweep_held    <= 1'b0;
+    end else begin
+      if (sweep_request) begin
+        if (sweep_seen) begin
+          sweep_request <= 1'b0;
+        end
+      end else if (!sweep_seen && (sweep_write || sweep_held)) begin
+        sweep_request <= 1'b1;
+      end
+      sweep_held <= (sweep_held | sweep_write) & (sweep_request | sweep_seen);
     end
   end
 

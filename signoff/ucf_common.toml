@@ -60,7 +60,7 @@ reason = "address bits 1:0 are ignored, and FUSE_EN bits 4:0 and CTRL bit 0 are 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.fuse_en", "u_apb.sweep_request", "u_apb.snapshot_request"]
-reason = "pattern enables (quasi-static), sweep command toggle and snapshot request, pclk to clk"
+reason = "pattern enables (quasi-static), sweep command request and snapshot request, pclk to clk"
 
 [[crossing]]
 scheme = "synchroniser"
