@@ -305,7 +305,7 @@ Offset   Name          Type  Reset       Function
 0x000    ``ID``        RO    0x55434601  block identifier
 0x004    ``FUSE_EN``   RW    0x0000001F  bit k enables fusion kind k, bits 31:5 read 0
 0x008    ``CTRL``      WO    0           writing 1 to bit 0 starts an invalidation sweep, reads 0
-0x00C    ``STATUS``    RO    -           bit 0 ``clk`` domain in reset, bit 1 sweep running
+0x00C    ``STATUS``    RO    -           bit 0 ``clk`` domain in reset, bit 1 sweep running, bits 31:2 read 0
 0x010    ``GROUPS``    RO    0           decode groups accepted
 0x014    ``LINES``     RO    0           lines cut
 0x018    ``DROPS``     RO    0           lines dropped at a full queue
@@ -324,7 +324,13 @@ accepting edge. ``LINES``, ``FUSED`` and ``OPS`` count a line at the edge at
 which it leaves F4, whether it enters the queue or is dropped, and ``DROPS``
 counts at that edge too. ``HITS`` counts at edge n+2 of a lookup, and
 ``FILLS`` at the write edge. ``STATUS`` bit 1 is 1 while a sweep is armed or
-running, including the sweep after reset. The ``clk`` reset state behind
+running, including the sweep after reset. Bit 1 is also 1 while the ``clk``
+domain is in reset. Bit 1 reads 1 from the first
+transfer that starts after a ``CTRL`` write of 1 completes until that sweep
+has ended. A ``CTRL`` command written while the previous sweep request's
+handshake is open is held, and its request rises when that handshake has
+ended, 6 ``pclk`` edges after the previous request rose, so that no command
+is lost. The ``clk`` reset state behind
 ``STATUS`` bit 0 changes at the edge at which the ``clk`` registers take
 their reset values, and again at the edge that ends the last reset cycle.
 ``prdata`` is 0 when a write completes.
@@ -334,8 +340,8 @@ their reset values, and again at the edge that ends the last reset cycle.
 
 Inputs are registered, so the block sees a setup phase one ``pclk`` cycle
 late. Every transfer has one wait state at least: ``pready`` is 0 in the
-first access cycle. For all registers but the counters, ``pready`` is 1 in
-the second access cycle, and a write takes effect at the edge that ends the
+first access cycle. For every transfer but a counter read, ``pready`` is 1
+in the second access cycle, and a write takes effect at the edge that ends the
 first access cycle. ``pready``, ``pslverr`` and ``prdata`` are 0 in every
 cycle in which ``pready`` is 0.
 
@@ -347,6 +353,13 @@ counters at the edge after it sees the request and raises the acknowledge at
 that edge. ``pready`` rises at the ``pclk`` edge after the acknowledge is seen,
 and the request falls at that edge. The counters copied are their values
 before that edge's increments.
+
+A ``CTRL`` write of 1 raises the sweep request over the same handshake, at
+the edge that ends the first access cycle. The ``clk`` side raises the sweep
+acknowledge at the edge after it sees the request, and lowers it at the edge
+after it sees the request low. The acknowledge is 0 while the ``clk`` domain
+is in reset. The request falls at the ``pclk`` edge after the acknowledge is
+seen.
 
 8.2 Synchronizers
 -----------------
@@ -371,7 +384,9 @@ After reset, let R be the first cycle out of reset. The sweep writes set k at
 edge R+k, and ``dg_ready`` and ``lk_ready`` are 1 from cycle R+256.
 
 For a command, let S be the cycle in which the synchronized request is first
-seen high. ``dg_ready`` and ``lk_ready`` are 0 from cycle S+1. At edge S+1 the fill
+seen high, for a held command (section 8) after its request has risen.
+``dg_ready`` and ``lk_ready`` are 0 from cycle S+1. The sweep is armed from
+cycle S+1, so a fill can still be written at edge S. At edge S+1 the fill
 path is emptied: F1, both window groups, t, the hint collection, F3, F4, the
 fill queue, A and B. Lines in F3 or F4 at that edge are discarded and not
 counted. The sweep writes set k at edge S+2+k, and both ready
@@ -384,7 +399,9 @@ the counters are kept.
 ==========
 
 Both resets are asynchronous at the pins, synchronized inside and applied
-synchronously.
+synchronously. The cycle counts and minimum reset lengths of sections 8 to 10
+hold for ``clk`` from 770 to 900 MHz and ``pclk`` from 96 to 100 MHz. Other
+frequencies are outside this specification.
 
 10.1 ``rst_n``
 --------------
@@ -402,7 +419,10 @@ The ``pclk`` domain keeps working. ``STATUS`` bit 0 shows the ``clk`` reset.
 A counter read that starts while that bit is seen as 1 ends with ``pslverr``
 = 1. A counter read that is waiting when the reset is seen ends with
 ``pslverr`` = 1, unless the acknowledge was seen first or in the same
-``pclk`` cycle, when it returns the snapshot taken before the reset.
+``pclk`` cycle, when it returns the snapshot taken before the reset. A
+counter read that ends with ``pslverr`` = 1 completes in its second access
+cycle, or for a waiting read in the cycle after the reset is seen, with
+``prdata`` = 0.
 
 ``rst_n`` must be low for at least 32 ``clk`` cycles (35.6 ns). That covers
 the three synchronizer flops, the one-cycle reset of the pipeline, and more
@@ -417,10 +437,12 @@ block is ready 256 cycles after the reset ends (section 9).
 registers are reset one cycle before the register logic, so a transfer never
 completes into logic that is in reset. ``FUSE_EN`` returns to 0x1F, a
 waiting counter read is abandoned with no response, and ``presetn`` never
-starts a sweep. The master must end a transfer that was open when
-``presetn`` fell before ``presetn`` rises, because the block answers a
-transfer that is still held after the release, with extra wait states. The ``clk`` domain keeps
-working, and sees the new ``FUSE_EN`` through its synchronizers. ``presetn``
+starts a sweep. A transfer that the master ends while ``presetn`` is low may
+still complete, and a write take effect, until the reset reaches the register
+logic. The master must end a transfer that was open when ``presetn`` fell
+before ``presetn`` rises, because the block answers a transfer that is still
+held after the release, with up to two extra wait states. The ``clk`` domain
+keeps working, and sees the new ``FUSE_EN`` through its synchronizers. ``presetn``
 must be low for at least 4 ``pclk`` cycles (40 ns), which covers the
 synchronizer, the one-cycle reset and the fall of the snapshot request.
 

@@ -242,7 +242,7 @@ acknowledge. The crossings are listed below.
 Signal                 Direction     Form
 =====================  ============  =========================================
 ``FUSE_EN``            pclk to clk   quasi-static, 5 bits
-sweep command          pclk to clk   toggle
+sweep command          pclk to clk   four-phase request and acknowledge
 snapshot request       pclk to clk   four-phase handshake
 snapshot acknowledge   clk to pclk   four-phase handshake
 ``clk`` in reset       clk to pclk   level
@@ -269,15 +269,18 @@ the flush clears their registers. A running sweep turns no gate on.
 =================  ===========================  ==============================
 Gate               Registers                    Enabled while
 =================  ===========================  ==============================
-fill pipeline      F1, window, F3, F4, hints    ``dg_valid`` at the pin, or a
-                                                stage holds a group, a line
-                                                or a hint
-lookup             L1, line register            ``lk_valid`` at the pin, or a
-                                                lookup or result is in flight
+F1                 F1                           a group is accepted, the fill
+                                                path is busy, or a flush
+fill pipeline      window, F3, F4, hints        the fill path is busy or
+                                                flushed
+lookup             L2, line register            a lookup or result is in L1,
+                                                L2 or the line register, or
+                                                in reset
 fill queue         queue metadata, A, B         F4, the queue, A or B holds a
                                                 line
-replacement        pseudo-LRU state             a fill or a hit is in flight,
-                                                or the queue holds lines
+replacement        pseudo-LRU state             a lookup is in L2, B is
+                                                written or loaded, or in
+                                                reset
 counters           counters, snapshot           a counted event or a snapshot
                                                 request
 =================  ===========================  ==============================
@@ -573,9 +576,10 @@ line register to ``ln_*``   1.111 - 0.500 - 0.035      576 ps
 APB in and out              10.0 - 4.0 - 0.035         5,965 ps
 ==========================  =========================  ========
 
-The paths from ``dg_valid`` and ``lk_valid`` to the clock gates near the root
-lose from these budgets the amount by which the gates' clock arrives ahead of
-the registers' mean arrival.
+Only ``dg_valid`` reaches a clock gate enable, that of the F1 gate, and that
+path loses from its budget the amount by which the gate's clock arrives
+ahead of the registers' mean arrival. ``lk_valid`` reaches no gate enable, so
+the ``lk_*`` budget loses nothing to a gate.
 
 12.2 Read cycle
 ---------------
