@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ucf_model import (  # noqa: E402
     f_len, f_off, ALU, ADDI, SHIFT, CMP, TST, BCC, B, ADRP, MOVZ, MOVK, BR, CMPBR, TSTBR,
-    MASK48, COUNTER_NAMES, ClkInputs, PclkInputs, Group, Ucf, make_op, plru_touch, plru_victim)
+    MASK48, COUNTER_NAMES, HITS, SETS, SWEEP_IDLE, SWEEP_RUNNING, ClkInputs, PclkInputs, Group, Ucf,
+    make_op, plru_touch, plru_victim)
 
 # ============================================================================
 # Clocks as the testbench generates them (ps)
@@ -80,6 +81,14 @@ class Runner:
         self.pclk_done = False
         self.reset_edges = []
 
+        # Sweep handshake events. A command seen is kept with whether it
+        # started a sweep, and each pclk edge with the STATUS bit 1 terms
+        # (sweep running seen, command held, request) that it reads.
+        self.sweep_commands = []
+        self.sweep_ends = []
+        self.sweep_rises = []
+        self.sweep_terms = []
+
     def pclk_edge_time(self, j):
         return self.pclk_first + j * PCLK_PERIOD
 
@@ -124,7 +133,13 @@ class Runner:
         self.group_accepted = bool(self.cin.dg_valid and out["ready"])
         self.lookup_accepted = bool(self.cin.lk_valid and out["ready"])
         in_reset = not m.rs[2]
+        command = m.rs[2] and m.sweep_sync[1] and not m.sweep_ack
+        mode = m.sweep_mode
         m.clk_edge(self.cin, m.pclk_state())
+        if command:
+            self.sweep_commands.append((self.k, mode == SWEEP_IDLE))
+        if mode == SWEEP_RUNNING and m.sweep_mode == SWEEP_IDLE:
+            self.sweep_ends.append(self.k)
         if in_reset:
             self.clk_checking = True
             self.reset_edges.append(self.k)
@@ -142,7 +157,11 @@ class Runner:
         self.pclk_rows.append((self.copy_pclk_inputs(), out, self.pclk_checking))
         self.last_pclk_out = out
         output_reset = not m.ps[1]
+        request = m.sweep_request
+        self.sweep_terms.append((m.busy_sync[1], m.sweep_held, m.sweep_request))
         m.pclk_edge(self.pin, m.clk_state())
+        if m.sweep_request and not request:
+            self.sweep_rises.append(self.j)
         if output_reset:
             self.pclk_checking = True
         self.j += 1
@@ -1013,8 +1032,60 @@ def run_reset_min(r):
     return clk, pclk
 
 
+# Commands held behind ones that the running sweep ignores. Each round writes
+# a command, then one more after each gap of idle pclk cycles, and X, the clk
+# edge that ends the running sweep, lies about lead ps after the pclk edge at
+# which the first of them raises its request. Only the last command starts a
+# sweep. In the last round the third command is written while the second
+# one's request is still unacknowledged. alone names the STATUS bit 1 term
+# that some read must see without the others.
+HELD_ROUNDS = (
+    # gaps    lead   alone
+    ((2,),    20000, "request"),
+    ((1,),    20000, "request"),
+    ((0,),    20000, "held"),
+    ((1, 0),  90000, "request"),
+)
+HELD_TERMS = {"held": (0, 1, 0), "request": (0, 0, 1)}
+
+
+def check_held(r, round_index, commands, rises, first, writes, samples):
+    """Timing of one held command round, from the model's handshake events."""
+    gaps, _, alone = HELD_ROUNDS[round_index]
+    count = len(gaps) + 2
+    assert len(r.sweep_commands) == commands + count, "a held command round saw another command"
+    seen = r.sweep_commands[commands:]
+    end = seen[0][0] + 1 + SETS
+    assert [started for _, started in seen] == [True] + [False] * len(gaps) + [True]
+    assert end in r.sweep_ends
+    if len(gaps) == 1:
+        ignored = seen[1][0]
+        assert 10 <= end - ignored <= 25, "the ignored command is seen %d cycles before X" % (
+            end - ignored)
+        assert r.pclk_edge_time(first + 2) < clk_edge_time(end) < r.pclk_edge_time(first + 4), \
+            "X lies outside the two pclk cycles after the ignored command's transfer"
+    for k, gap in enumerate(gaps):
+        assert writes[k] == (writes[k - 1] if k else first) + 3 + gap
+
+    # each held request rises 6 pclk edges after the one before it
+    assert len(r.sweep_rises) == rises + count
+    command_rises = r.sweep_rises[rises + 1:]
+    assert command_rises[0] == first + 1
+    for before, after in zip(command_rises, command_rises[1:]):
+        assert after == before + 6, "a held request rises %d edges after the one before it" % (
+            after - before)
+
+    # STATUS bit 1 from the hold alone, or from the raised request alone
+    assert samples[0] == writes[-1] + 4
+    terms = [r.sweep_terms[j] for j in samples]
+    assert HELD_TERMS[alone] in terms, "no STATUS read sees the %s term alone" % alone
+    r.held_rounds[round_index].update(first=first, writes=writes, end=end,
+                                      seen=[k for k, _ in seen], rises=command_rises, terms=terms)
+
+
 def run_sweep(r):
     rng = r.rng
+    r.held_rounds = [{} for _ in HELD_ROUNDS]
 
     def clk(r):
         yield from clk_start(r)
@@ -1045,6 +1116,35 @@ def run_sweep(r):
             yield from drain(r)
             yield from lookup_built(r, r.m.fill_log[mark:][:80])
             yield from drain(r)
+
+        # held command: groups and lookups in every cycle up to X
+        for round_index in range(len(HELD_ROUNDS)):
+            ends = len(r.sweep_ends)
+            r.flags["held%d" % round_index] = 1
+            while len(r.sweep_ends) == ends:
+                yield from traffic(r, 1, groups=prog.group, lookups=LookupSource(r, hit=0.9),
+                                   lk_rate=1.0)
+
+            # Lookups are kept sparse between X and the held command's sweep,
+            # because they would take the arrays' port from the fills.
+            mark = len(r.m.fill_log)
+            while r.m.sweep_mode == SWEEP_IDLE:
+                yield from traffic(r, 1, groups=prog.group, lookups=LookupSource(r, hit=0.9),
+                                   lk_rate=0.25)
+            window = r.m.fill_log[mark:]
+            while r.m.sweep_mode != SWEEP_IDLE:
+                yield from traffic(r, 1, groups=prog.group, lookups=LookupSource(r, hit=0.9),
+                                   lk_rate=1.0)
+
+            # every line filled between the two sweeps misses
+            assert len(window) >= 4, "only %d lines filled between the sweeps" % len(window)
+            assert not any(way for ways in r.m.tags for way in ways)
+            swept = r.k
+            hits = r.m.counters[HITS]
+            yield from lookup_list(r, [line.lookup_addr() for line in window], gap=0.2)
+            yield from drain(r)
+            assert r.m.counters[HITS] == hits, "a line filled before the held command's sweep hits"
+            r.held_rounds[round_index].update(filled=len(window), swept=swept, looked_up=r.k)
         r.flags["clk_end"] = 1
         yield from idle(r, 40)
 
@@ -1062,6 +1162,35 @@ def run_sweep(r):
                 yield from apb_write(r, REG_CTRL, 1)
             for _ in range(14):
                 yield from apb_read(r, REG_STATUS)
+
+        # held command: an earlier command starts the sweep that ends at X
+        for round_index, (gaps, lead, _) in enumerate(HELD_ROUNDS):
+            yield from pwait_flag(r, "held%d" % round_index)
+            commands, rises = len(r.sweep_commands), len(r.sweep_rises)
+            yield from apb_write(r, REG_CTRL, 1)
+            while len(r.sweep_commands) == commands:
+                yield from apb_read(r, REG_STATUS)
+            end = r.sweep_commands[commands][0] + 1 + SETS
+            first = round((clk_edge_time(end) - lead - r.pclk_first) / PCLK_PERIOD) - 1
+            while r.j + 3 <= first:
+                yield from apb_read(r, REG_STATUS)
+            yield from pidle(r, first - r.j)
+
+            # commands that the running sweep ignores, then the held one
+            yield from apb_write(r, REG_CTRL, 1)
+            writes = []
+            for gap in gaps:
+                yield from pidle(r, gap)
+                writes.append(r.j)
+                yield from apb_write(r, REG_CTRL, 1)
+
+            # STATUS back to back until the held command's sweep has ended
+            samples = []
+            while r.m.busy or r.m.busy_sync[1] or r.m.sweep_held or r.m.sweep_request:
+                samples.append(r.j + 1)
+                yield from apb_read(r, REG_STATUS)
+            yield from apb_read(r, REG_STATUS)
+            check_held(r, round_index, commands, rises, first, writes, samples)
         yield from pwait_flag(r, "clk_end")
         yield from read_all_counters(r)
 
@@ -1474,6 +1603,9 @@ def main():
         if args.stats:
             for key in sorted(r.m.stats):
                 print("    %-34s %6d" % (key, r.m.stats[key]))
+            for round_index, held in enumerate(getattr(r, "held_rounds", [])):
+                print("    held command round %d: %s" % (
+                    round_index, " ".join("%s=%s" % item for item in sorted(held.items()))))
 
 
 if __name__ == "__main__":

@@ -304,8 +304,8 @@ class Ucf:
         self.rs = [1, 1, 1]
         self.reset_flag = 0
         self.fuse_sync = [0x1F, 0x1F]
-        self.toggle_sync = [0, 0]
-        self.toggle_seen = 0
+        self.sweep_sync = [0, 0]
+        self.sweep_ack = 0
         self.request_sync = [0, 0]
         self.ack = 0
         self.snapshot = [0] * 8
@@ -318,7 +318,7 @@ class Ucf:
 
         # pclk domain
         self.ps = [1, 1, 1]
-        self.toggle = 0
+        self.sweep_ack_sync = [0, 0]
         self.ack_sync = [0, 0]
         self.reset_sync = [0, 0]
         self.busy_sync = [0, 0]
@@ -351,6 +351,7 @@ class Ucf:
         self.plru = [0] * SETS
         self.counters = [0] * 8
         self.ack = 0
+        self.sweep_ack = 0
 
     @property
     def busy(self):
@@ -362,8 +363,9 @@ class Ucf:
 
     def clk_edge(self, inputs, pclk_state):
         """One rising clk edge. inputs hold the port values in the ending cycle,
-        pclk_state the pclk register values (fuse_en, toggle, request)."""
-        fuse_en, toggle, request = pclk_state
+        pclk_state the pclk register values (fuse_en, sweep request, snapshot
+        request)."""
+        fuse_en, sweep_request, request = pclk_state
         rs_before = list(self.rs)
         self.rs = [inputs.rst_n, rs_before[0], rs_before[1]]
 
@@ -373,17 +375,20 @@ class Ucf:
 
         # synchronizers keep sampling in reset
         request_seen = self.request_sync[1]
-        toggle_now = self.toggle_sync[1]
+        sweep_seen = self.sweep_sync[1]
         fuse_seen = self.fuse_sync[1]
         self.fuse_sync = [fuse_en, self.fuse_sync[0]]
-        self.toggle_sync = [toggle, self.toggle_sync[0]]
+        self.sweep_sync = [sweep_request, self.sweep_sync[0]]
         self.request_sync = [request, self.request_sync[0]]
-        toggle_prev = self.toggle_seen
-        self.toggle_seen = toggle_now
 
         if not rs_before[2]:
             self.clk_reset_state()
             return
+
+        # A command is seen in the first cycle of a high request, while the
+        # acknowledge that rises at this edge is still low.
+        command = sweep_seen and not self.sweep_ack
+        self.sweep_ack = sweep_seen
 
         counters_before = list(self.counters)
         counters = self.counters
@@ -392,8 +397,10 @@ class Ucf:
         mode, index = self.sweep_mode, self.sweep_index
         flush = False
         sweep_write = None
+        if command and mode != SWEEP_IDLE:
+            self.stats["sweep commands ignored"] += 1
         if mode == SWEEP_IDLE:
-            if toggle_now != toggle_prev:
+            if command:
                 self.sweep_mode = SWEEP_ARMED
         elif mode == SWEEP_ARMED:
             flush = True
@@ -566,6 +573,8 @@ class Ucf:
     # ------------------------------------------------------------------
     def pclk_reset_state(self):
         self.fuse_en = 0x1F
+        self.sweep_request = 0
+        self.sweep_held = 0
         self.request = 0
         self.apb_state = "idle"
         self.apb_counter = 0
@@ -581,13 +590,15 @@ class Ucf:
         self.pslverr = 0
 
     def pclk_edge(self, inputs, clk_state):
-        ack, clk_reset, busy = clk_state
+        ack, sweep_ack, clk_reset, busy = clk_state
         ps_before = list(self.ps)
         self.ps = [inputs.presetn, ps_before[0], ps_before[1]]
 
+        sweep_ack_seen = self.sweep_ack_sync[1]
         ack_seen = self.ack_sync[1]
         reset_seen = self.reset_sync[1]
         busy_seen = self.busy_sync[1]
+        self.sweep_ack_sync = [sweep_ack, self.sweep_ack_sync[0]]
         self.ack_sync = [ack, self.ack_sync[0]]
         self.reset_sync = [clk_reset, self.reset_sync[0]]
         self.busy_sync = [busy, self.busy_sync[0]]
@@ -597,6 +608,11 @@ class Ucf:
             self.pclk_output_reset()
             return
 
+        # STATUS bit 1 also covers a held command and an open request, so that
+        # it is 1 from the transfer after the command until its sweep ends
+        sweep_pending = busy_seen | self.sweep_held | self.sweep_request
+        sweep_write = False
+
         prdata, pready, pslverr = 0, 0, 0
         start = self.in_psel and not self.in_penable
         index = self.in_paddr >> 2 & 0x3FF
@@ -605,7 +621,7 @@ class Ucf:
                 if index == 1:
                     self.fuse_en = self.in_pwdata & 0x1F
                 elif index == 2 and self.in_pwdata & 1:
-                    self.toggle ^= 1
+                    sweep_write = True
                 pready = 1
                 pslverr = 1 if index > 11 else 0
             elif 4 <= index <= 11:
@@ -624,7 +640,7 @@ class Ucf:
                 elif index == 1:
                     prdata = self.fuse_en
                 elif index == 3:
-                    prdata = reset_seen | busy_seen << 1
+                    prdata = reset_seen | sweep_pending << 1
                 elif index > 11:
                     pslverr = 1
         elif self.apb_state == "wait_low":
@@ -645,6 +661,20 @@ class Ucf:
                 self.request = 0
                 self.apb_state = "idle"
 
+        # Sweep request handshake
+        # A command written while the request or the acknowledge seen is still
+        # high is held, and raises the request once both are low.
+        handshake_open = self.sweep_request or sweep_ack_seen
+        if self.sweep_request and sweep_ack_seen:
+            self.sweep_request = 0
+        if not handshake_open and (sweep_write or self.sweep_held):
+            self.sweep_request = 1
+            self.sweep_held = 0
+        elif sweep_write:
+            if not self.sweep_held:
+                self.stats["sweep commands held"] += 1
+            self.sweep_held = 1
+
         self.in_psel = inputs.psel
         self.in_penable = inputs.penable
         self.in_pwrite = inputs.pwrite
@@ -662,7 +692,7 @@ class Ucf:
     # views for the case generator
     # ------------------------------------------------------------------
     def pclk_state(self):
-        return (self.fuse_en, self.toggle, self.request)
+        return (self.fuse_en, self.sweep_request, self.request)
 
     def clk_state(self):
-        return (self.ack, self.reset_flag, self.busy)
+        return (self.ack, self.sweep_ack, self.reset_flag, self.busy)
