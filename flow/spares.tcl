@@ -66,15 +66,69 @@ proc centre {inst} {
        [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+# Repair buffers on wires across the macro block can lie over a macro until
+# legalization moves them out, so such a cell is counted at the nearest
+# point outside the macros and their halos, along one axis
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box xMax]) / $dbu + $macro_halo}] \
+                            [expr {double([$box yMin]) / $dbu - $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}]]
+}
+
+proc macro_at {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 x1 y0 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $box }
+  }
+  return ""
+}
+
+proc outside_macros {point} {
+  lassign $point x y
+  if {[macro_at $x $y] eq ""} { return $point }
+  set best $point
+  set best_distance 1e9
+  foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+    set px $x
+    set py $y
+    while {[set box [macro_at $px $py]] ne ""} {
+      lassign $box x0 x1 y0 y1
+      if {$dx > 0} { set px [expr {$x1 + 0.01}] }
+      if {$dx < 0} { set px [expr {$x0 - 0.01}] }
+      if {$dy > 0} { set py [expr {$y1 + 0.01}] }
+      if {$dy < 0} { set py [expr {$y0 - 0.01}] }
+    }
+    if {$px < $::core_x0 || $px > $::core_x1 || $py < $::core_y0 || $py > $::core_y1} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $px $py]
+    }
+  }
+  return $best
+}
+
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
 set logic {}
 set pclk_points {}
+set moved 0
 foreach inst [$block getInsts] {
   if {![is_logic_cell $inst]} continue
-  lappend logic [centre $inst]
+  set point [outside_macros [centre $inst]]
+  if {$point ne [centre $inst]} { incr moved }
+  lappend logic $point
   if {[[$inst getMaster] isSequential] && [clock_port [$inst findITerm CLK]] eq "pclk"} {
-    lappend pclk_points [centre $inst]
+    lappend pclk_points $point
   }
 }
+puts "logic cells over a macro, counted at its edge: $moved"
 puts "logic cells: [llength $logic], pclk registers: [llength $pclk_points]"
 
 # ----------------------------------------------------------------------------
@@ -224,12 +278,6 @@ proc near_any {points x y limit} {
 # around them tile the plane. A point whose diamond holds no logic cell is
 # dropped, and one that finds no free sites moves along the lattice's
 # half steps until it does.
-set core [$block getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_x1 [expr {double([$core xMax]) / $dbu}]
-set core_y1 [expr {double([$core yMax]) / $dbu}]
-
 set points {}
 for {set i 0} {$core_x0 + $i * $spare_pitch <= $core_x1 + $spare_pitch} {incr i} {
   for {set j 0} {$core_y0 + $j * $spare_pitch <= $core_y1 + $spare_pitch} {incr j} {
