@@ -45,7 +45,30 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 read_sdc constraints/ucf_func.sdc
 set supply_volts 0.70
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# A routed database is read with the extraction that the finish stage
+# writes beside it, and a placed one with estimates from placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef [file rootname $::env(UCF_CHECK_DB)].spef
+  if {[info exists ::env(UCF_POWER_SPEF)]} { set spef $::env(UCF_POWER_SPEF) }
+  if {![file exists $spef]} {
+    error "power check: the database is routed and its extraction $spef is missing"
+  }
+  read_spef $spef
+  set parasitics "extracted ($spef)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "parasitics: $parasitics"
+report_parasitic_annotation
 
 # ----------------------------------------------------------------------------
 # Power of each window
@@ -148,6 +171,7 @@ if {!($full_mw < $full_limit_mw)} {
 }
 set ratio_pct [expr {100.0 * $idle_mw / $full_mw}]
 puts [format "idle / full load            %9.2f %%  (limit at most %s %%)" $ratio_pct $idle_limit_pct]
+puts "parasitics of both windows: $parasitics"
 if {$ratio_pct > $idle_limit_pct} {
   fail [format "idle standard-cell power is %.2f %% of full load, more than %s %%" \
     $ratio_pct $idle_limit_pct]
