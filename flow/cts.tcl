@@ -419,6 +419,40 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Last-level buffers at their gates
+# ----------------------------------------------------------------------------
+
+# The builder can leave a last-level buffer far from the gates it drives:
+# in R5 one at x = 47 um drove gates up to x = 89 um, so the repeaters
+# below took that branch west and back east, and it arrived at 365.9 ps at
+# SS. Each last-level buffer of the gate tree is moved to the middle of its
+# gates; the levels above keep the builder's places, which balance them.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set points {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} { lappend points [iterm_point $iterm] }
+  }
+  if {![llength $points]} continue
+  set x0 [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]
+  set y1 [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+  set master [$inst getMaster]
+  set x [expr {($x0 + $x1) / 2 - [$master getWidth] / 2}]
+  set y [expr {($y0 + $y1) / 2 - [$master getHeight] / 2}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > 10000} { incr moved }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+puts "last-level buffers: $moved moved more than 10 um to the middle of their gates"
+
+# ----------------------------------------------------------------------------
 # Last-level buffers
 # ----------------------------------------------------------------------------
 
@@ -446,8 +480,43 @@ puts "last-level buffers made $leaf_buffer: $resized"
 # on u_lookup.l1_addr[39], behind 65 ps of wire (sign-off S3). They are
 # grouped by bisection as the gated registers are, at most free_group to a
 # leaf buffer at the group's middle.
+#
+# Each leaf buffer is fed from the nearest last-level buffer of the gate
+# tree, as the macros are below, and the builder's own tree of the free
+# registers is removed. That tree spans the die once the L1 flops sit at
+# their west pins and the synchronizers at the east edge, and the builder
+# put both its level-1 buffers at x = 87 um: the east branches arrived at
+# 410 ps at SS and every other branch was padded up to them (1,319 pads
+# below the gates against 367, 26.0 mW of full-load power against 23.3 mW
+# on placement parasitics, run R5 of flow 2515932).
 set free_group  12
 set free_buffer BUFx6f_ASAP7_75t_L
+
+proc gate_tree_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $net]
+  }
+  if {![llength $leaves]} { error "cts: no last-level buffer of the gate tree" }
+  return $leaves
+}
+
+proc nearest_leaf {leaves x y} {
+  set nearest ""
+  set distance 0
+  foreach leaf $leaves {
+    set d [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest [lindex $leaf 2]
+      set distance $d
+    }
+  }
+  return $nearest
+}
 
 # Free registers: those reached from the clk port through buffers only
 proc free_registers {net} {
@@ -470,10 +539,10 @@ set free_nets {}
 foreach iterm [free_registers $clock_net] {
   dict lappend free_nets [[$iterm getNet] getName] $iterm
 }
+set gate_leaves_nets [gate_tree_leaves]
 set free_leaves {}
 set free_count 0
 dict for {net_name iterms} $free_nets {
-  set net [$block findNet $net_name]
   set points [lmap iterm $iterms {iterm_point $iterm}]
   foreach group [split_points $points $free_group $gate_span] {
     set index [incr free_count]
@@ -485,15 +554,66 @@ dict for {net_name iterms} $free_nets {
       $iterm disconnect
       $iterm connect $output
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
     lassign [centre_of $group] x y
+    [$buffer findITerm A] connect [nearest_leaf $gate_leaves_nets $x $y]
+    [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend free_leaves $buffer
   }
 }
 puts "free registers: [llength [free_registers $clock_net]] on [dict size $free_nets] tree nets, [llength $free_leaves] leaf buffers"
+
+# Builder's free register tree
+# What hangs below its root is now only its own buffers and dummy loads.
+# They go, with the delay buffers between the clk port and that root.
+set register_root [$block findInst clkbuf_regs_0_]
+if {$register_root ne "NULL"} {
+  set doomed [list $register_root]
+  set net [[$register_root findITerm A] getNet]
+  while {$net ne $clock_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "cts: the register tree root is fed by [$net getName], not a buffer chain from clk"
+    }
+    lappend doomed $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set frontier [list [[$register_root findITerm Y] getNet]]
+  set nets {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match clkload* [$inst getName]]} {
+          error "cts: [$inst getName] still hangs on the register tree net [$net getName]"
+        }
+        lappend doomed $inst
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+    set frontier $next
+  }
+  foreach inst $doomed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne $clock_net && [lsearch -exact $nets $net] < 0} { lappend nets $net }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    if {$net ne $clock_net} { odb::dbNet_destroy $net }
+  }
+  puts "free register tree removed: [llength $doomed] buffers and dummy loads, [llength $nets] nets"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the tree
