@@ -145,16 +145,20 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        23.7 mW at TT, estimate (run R4, flow
-                                 commit dd5d957)
-standard cells, idle             3.1 mW at TT, estimate (run R4, flow
-                                 commit dd5d957)
+standard cells, full load        23.7 mW at TT, estimate on placement
+                                 parasitics (run R4, flow commit dd5d957)
+standard cells, idle             3.1 mW at TT, estimate on placement
+                                 parasitics (run R4, flow commit dd5d957)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
 core runs from its loop buffer or waits on memory. In run R4 (flow commit
 dd5d957) the idle power of the standard cells is 13.14% of their full-load
-power, within the specification's limit of 15%.
+power on placement parasitics, within the specification's limit of 15%.
+The power check reads the extraction of a routed layout from flow commit
+3ed2e5c, and no final layout has been measured with it. On the detailed
+route of run R5 (flow commit 2515932), whose clock tree is padded to
+late branches, it reads 15.51%, over the limit.
 
 4. Keep-outs
 ============
@@ -460,10 +464,10 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 from which section 8.2 counts. The abstract opens with the same comment.
 
 The LEF, the two Liberty files and the spare table now under ``views/``
-are those of release 1.3's candidate: trial T8's final layout, written
-again as run R5 of flow commit ede3350, which the release run is to
-rebuild; the figures of this document stay those of release 1.2 until that
-run has been made. The LEF and the two Liberty files of release 1.2 (run
+are trial T8's, written again under the name R5 of flow commit ede3350.
+T8's RTL predates the held sweep command (commit 69fc47e), and no layout of
+the current RTL has been finished, so the figures of this document stay
+those of release 1.2. The LEF and the two Liberty files of release 1.2 (run
 R4, flow commit dd5d957) are committed under ``views/`` at commit cbe34a9,
 and those of release 1.1 (run R3, flow commit 877f2a7) at commit b30e1be.
 Every whole sign-off run requires them to equal the ones that ``make views``

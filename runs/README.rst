@@ -61,6 +61,9 @@ T8     e194b4d     gl. route   +46.5     0.0         +10.0  0         -      29,
 T8     e194b4d     det. route  +41.7     0.0         -7.7   0         0      -           trial_t7.rst
 T8     e194b4d     GDS         +56.9     0.0         +5.4   0         0      29,577      trial_t8.rst
 T9     e194b4d     det. route  +41.7     0.0         -7.7   0         0      -           trial_t8.rst
+R5     69fc47e     placement   +58.8     0.0         -      -         -      28,751      run_r5.rst
+R5     69fc47e     gl. route   +9.9      0.0         +10.1  0         -      29,738      run_r5.rst
+R5     69fc47e     det. route  -18.2     -0.076      +2.6   0         0      -           run_r5.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -127,5 +130,10 @@ its final layout, and its GDS row gives its sign-off run S22
 empty build folder in a clean checkout; its databases up to detailed
 routing are T8's byte for byte, its det. route row is T8's, and it was
 stopped in its ECO.
+R5 is the first layout of the held sweep command (RTL 69fc47e), flow
+commit 2515932 from an empty build folder, whose stages before the spare
+cells ran at 69fc47e with the same flow files; its det. route row gives the
+ECO's first extraction with hold at FF, and it was stopped in its ECO once
+its clock tree stage had shown branches 410.5 ps late (``runs/run_r5.rst``).
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.

@@ -32,8 +32,8 @@ rest on abstract macro models and are estimates.
 | Clock slew, every tree pin, func and shift | <= 60 ps | 54.1 ps at SS, 47.0 ps at FF | `make clock_report` |
 | Hold buffers | <= 5% of cell area | 3.36% (2,676) | `make check-targets` |
 | Hold buffers serving scan inputs | <= 1,000 | 138 | `make check-targets` |
-| Standard-cell power, TT, full load | below 24.0068 mW | 23.7351 mW | `make check-power` |
-| Standard-cell power, TT, idle | <= 15% of full load | 13.14% | `make check-power` |
+| Standard-cell power, TT, full load | below 24.0068 mW | 23.7351 mW, placement parasitics | `make check-power` |
+| Standard-cell power, TT, idle | <= 15% of full load | 13.14%, placement parasitics | `make check-power` |
 | Static IR drop | <= 3% per rail | 2.20% on VDD, 2.15% on VSS | S17 |
 | Overflow, route violations, DRC, LVS | 0, clean | 0, clean | S17 |
 | SLVT cells | <= 35% | 0% | `make check-targets` |
@@ -42,9 +42,13 @@ rest on abstract macro models and are estimates.
 | LEF PIN sections | equal to release 1.0's | equal, 1,159 pins | `make pins-r1` |
 | Port arcs | within budget at SS and FF | every arc fits | `make port_budgets` |
 
-## Next release: 1.3, spare cells
+## Next release: 1.3
 
-Release 1.3 adds spare cells to the base layers and a metal-only ECO stage,
+Release 1.3 holds a `CTRL` sweep command that is written while the
+previous request's handshake is open, where release 1.2 dropped it
+(Boerne-UCF interface specification, sections 8 and 9; RTL commit
+69fc47e). The testbench's `sweep` run writes such commands in four rounds
+and fails on the RTL before that commit. Release 1.3 also adds spare cells to the base layers and a metal-only ECO stage,
 so that a change of a few tens of gates can be made in the metal layers
 alone (Boerne-UCF design specification, section 16). The flow places 50
 clusters of 27 or 29 spare cells after the placement repair, and every
@@ -56,10 +60,21 @@ the base. Sign-off of such a layout adds the command's `[frozen]` check
 (`signoff/ucf_eco.toml`); on T8's layout a trial patch that takes one
 spare buffer signed off so (run E4, sign-off run S23, `SIGNOFF PASS`).
 
-Release 1.3 has not been built. Its candidate is trial T8 (flow commit
-ede3350 on a checkout of 449a144, `runs/trial_t8.rst`), whose final layout
-passed every own check and every sign-off check but `rebuilt` (sign-off run
-S22, against release 1.2's views), beside R4:
+Release 1.3 has not been built, and no layout of the current RTL has
+reached its final database. Run R5 (`runs/run_r5.rst`) took the held
+sweep command through detailed routing and was stopped in its ECO: with
+the L1 flops beside their west pins, the clock tree builder's tree of the
+free registers put its east branches 410.5 ps late at SS, and every other
+branch was padded up to them. Commit 617f3b8 feeds those registers from
+the gate tree instead; on R5's placement its tree stage reads the latest
+register branch at 351.6 ps and an SRAM branch at 362.4 ps on placement
+parasitics, against the 350 ps limit, and it has not been routed.
+
+Trial T8 is the candidate of the RTL before 69fc47e (flow commit ede3350
+on a checkout of 449a144, rebuilt by `make gds` at commit b85b8b8,
+`runs/trial_t8.rst`). Its final layout passed every own check and every
+sign-off check but `rebuilt` (sign-off run S22, against release 1.2's
+views), beside R4:
 
 | Figure | Goal | T8 (S22, own checks) | R4 (S17) |
 |---|---|---|---|
@@ -74,12 +89,22 @@ S22, against release 1.2's views), beside R4:
 | Placed cells | about 50,000 | 56,750 (52,100 at detailed placement) | 55,743 (50,740) |
 | LEF PIN sections, port arcs | release 1.0's, within budget | equal, every arc fits | equal, every arc fits |
 
-The views under `views/` are T8's, written again as run R5 of flow
-ede3350, which the release run is to rebuild with `make signoff RUN=R5
-FLOW_COMMIT=ede3350 SIGNOFF_ARGS=--release` from a clean checkout and an
-empty build folder (about 5.3 hours at eight threads, estimated from T8).
-Run T9, the committed flow from an empty build folder, gave T8's databases
-byte for byte up to the ECO's repair session.
+The views under `views/` are T8's, written again under the name R5 of flow
+ede3350, so their RTL predates the held sweep command. Run T9, the flow of
+commit d7f6998 from an empty build folder, gave T8's databases byte for
+byte up to the ECO's repair session. The metal-only trial patches
+`tests/cases/eco/trial_rebuffer.patch` and `trial_slew.patch` name cells
+and nets of T7's and T8's layouts: they run on the layout that commit
+b85b8b8 builds (T8), and no other layout, build step or CI run uses them.
+
+`make check-power` reads a routed database with the extraction written
+beside it, and a placed one with placement estimates, and prints which it
+used (from commit 3ed2e5c). The power figures of R4 and T8 above were read
+on placement parasitics. On R5's detailed route the extracted figures are
+27.6574 mW at full load and 15.51% idle, against 26.0358 mW and 14.47% on
+placement parasitics of the same database, so both power targets are
+listed as misses in `signoff/pending`. That route carries R5's tree fault,
+and no final layout of the current RTL has been measured.
 
 ## Build, test and use
 
@@ -97,7 +122,7 @@ which is the project's sign-off and is needed by the tests.
 
 `build/` may be a link to a cache folder. Each stage saves a database and
 reruns only when the content of its inputs changes. The views under
-`views/` are release 1.3's candidate (above), and `doc/integration.rst`
+`views/` are T8's (above), and `doc/integration.rst`
 describes them with the pins, supply, clocks, spare table and port budgets.
 
 ## Releases
@@ -114,7 +139,18 @@ stage times and its figures.
 
 ## Open weaknesses
 
-Nothing is open in `signoff/pending`.
+`signoff/pending` lists idle power (15.51%) and full-load power
+(27.6574 mW), both read on extracted parasitics of R5's detailed route.
+
+- The held sweep command is in the RTL and the testbench but in no
+  finished layout. Release 1.2's layout and T8's drop such a command.
+- The clock tree change of commit 617f3b8 was run only to the end of the
+  tree stage, on R5's and on T8's placements (`runs/run_r5.rst`,
+  section 3). On R5's placement an SRAM branch reads 362.4 ps there,
+  above the 350 ps latency limit.
+- The sign-off command allows twelve bench runs, and the bench has twelve,
+  so the held-command rounds are part of the `sweep` run rather than a run
+  of their own.
 
 - Hold at FF has 5.0 ps of margin (R4, S17), the ECO's margin, against
   5.3 ps in R1 (S8) and 5.8 ps in R3 (S15).
@@ -132,12 +168,12 @@ Nothing is open in `signoff/pending`.
   only), and pin sides are checked on the placed database only.
 - SRAM timing, power and IR drop (2.20%, R4, S17) rest on abstract macro
   models and are estimates.
-- Release 1.3 is not built. Its run is expected to take about 5.3 hours
-  at eight threads, 170 minutes of them in the ECO (T8), since from flow
-  commit 2d5c9ae the ECO's repair session routes every net again (66
-  minutes on T8): the route of its touched nets alone had left 101 markers
-  on T8 (`runs/trial_t8.rst`, section 4). Why the router routes every net
-  once pin access is computed again was not read in its code.
+- A layout run takes about 5.3 hours at eight threads, 170 minutes of
+  them in the ECO (T8), since from flow commit 2d5c9ae the ECO's repair
+  session routes every net again (66 minutes on T8): the route of its
+  touched nets alone had left 101 markers on T8 (`runs/trial_t8.rst`,
+  section 4). Why the router routes every net once pin access is computed
+  again was not read in its code.
 - The ECO clock session on T8 undid its one resize, whose route left a
   short, and kept the routed database, with that net at 56.5 ps at SS.
 - The byte-for-byte GDS rebuild with zeroed dates (flow commit 6022491) has
