@@ -447,11 +447,17 @@ each other only coarsely. The tree is therefore built with the gates at its
 leaves. Each RTL gate is cloned into groups of at most 16 registers, found by
 bisecting its registers' positions (a group that spans more than 30 um in
 width plus height is bisected further), and each clone (ICGx5) stands at the
-middle of its group and drives it without a buffer. About 650 leaf gates and
-the free registers then hang on one tree of BUFx24, BUFx16f and BUFx12, with
-repeaters at least every 60 um and BUFx12 at the last level. The free
-registers are grouped in the same way, at most 12 to a leaf buffer (BUFx6f)
-at the middle of each group. The buffer nearest above each branch within
+middle of its group and drives it without a buffer. About 650 leaf gates then
+hang on one tree of BUFx24, BUFx16f and BUFx12, with repeaters at least
+every 60 um and BUFx12 at the last level, each last-level buffer at the
+middle of its gates. The free registers are grouped in the same way, at
+most 12 to a leaf buffer (BUFx6f) at the middle of each group, and each
+leaf buffer is fed from the nearest last-level net of that tree. The tree
+builder's own tree of the free registers is removed, because those
+registers span the die from the L1 flops at the west pins to the
+synchronizers at the east edge, and on run R5's placement that tree's east
+branches arrived at 410.5 ps at SS, against 351.6 ps for the latest branch
+with the free registers on the gate tree (placement parasitics). The buffer nearest above each branch within
 8 ps of the latest at SS is made one size larger, up to BUFx24 and up to
 three buffers above the branch, for up to three rounds; this lowers the
 latest arrival that the others are padded to. Branches that arrive early at
@@ -812,7 +818,9 @@ two indices have an even sum, so that every point of the core lies within
 is dropped. The cells of a cluster are placed in the free sites of the five
 rows nearest its point, within 15 um of it in y and 4 um in x, widest first.
 Taps, macros, macro halos and spares already placed are kept clear. Logic
-cells are not, since the legalizer that follows moves them aside. A point
+cells are not, since the legalizer that follows moves them aside. A logic
+cell that still lies over a macro or its halo is counted at the nearest
+point outside them along x or y, where the legalizer will move it. A point
 that finds no free sites moves a quarter or half pitch along x or y, and is
 dropped if it still finds none. After the lattice, any logic cell that is
 farther than 36 um from every cell of each complete cluster gets a cluster
