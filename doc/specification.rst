@@ -264,7 +264,8 @@ and an empty fill queue every gate is off, which is how idle standard-cell
 power is kept under 15% of full load. The gates and their enables are listed
 below. Every gate is also on while ``clk`` is in reset. In the cycle in which
 a sweep is armed, the F1, fill pipeline and fill queue gates are on, so that
-the flush clears their registers. A running sweep turns no gate on.
+the flush clears their registers. A running sweep turns no gate on. L1 runs
+on the free clock, so ``lk_valid`` reaches no gate enable.
 
 =================  ===========================  ==============================
 Gate               Registers                    Enabled while
