@@ -64,6 +64,7 @@ T9     e194b4d     det. route  +41.7     0.0         -7.7   0         0      -  
 R5     69fc47e     placement   +58.8     0.0         -      -         -      28,751      run_r5.rst
 R5     69fc47e     gl. route   +9.9      0.0         +10.1  0         -      29,738      run_r5.rst
 R5     69fc47e     det. route  -18.2     -0.076      +2.6   0         0      -           run_r5.rst
+R6     69fc47e     gl. route   +8.9      0.0         +10.1  0         -      29,648      run_r5.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -135,5 +136,7 @@ commit 2515932 from an empty build folder, whose stages before the spare
 cells ran at 69fc47e with the same flow files; its det. route row gives the
 ECO's first extraction with hold at FF, and it was stopped in its ECO once
 its clock tree stage had shown branches 410.5 ps late (``runs/run_r5.rst``).
+R6 is the tree stage of flow commit 617f3b8 and what follows it, on a copy
+of R5's databases up to detailed placement (``runs/run_r5.rst``, section 3).
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.

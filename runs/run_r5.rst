@@ -129,7 +129,17 @@ as above, only the last-level buffers moved      351.6 ps      -
 
 Commit 617f3b8 keeps the last row: 673 branch pads on R5's placement, 375
 of them shared, and an SRAM branch at 362.4 ps, so the 350 ps latency limit
-is still at risk on this placement. It has not been taken through routing.
+is still at risk on this placement.
+
+Run R6 took commit 617f3b8 from a copy of R5's databases up to detailed
+placement (``make views RUN=R6 FLOW_COMMIT=617f3b8 THREADS=8`` in a clean
+checkout, from 21:21). Its tree stage gave R5's placement the figures above
+and 847 pads below 571 gates, and ``make check-power`` on its tree stage's
+database, with placement parasitics, read 24.5897 mW at full load and
+13.38% idle (clock group 8.33 mW). Its global route read +8.9 ps of setup
+at SS and +10.1 ps of hold at FF, with no overflow and hold buffers at
+3.39% of the cell area. The setup path is that of R5, from the tag macro
+of way 2 to the replacement state, so the tree change did not move it.
 
 4. Power on extracted parasitics
 ================================
@@ -152,4 +162,4 @@ database. Both figures carry the tree fault of section 3.
 - The power check on a final layout with extracted parasitics, so neither
   the idle share nor the full-load figure of a layout of the current RTL
   is known.
-- Routing of commit 617f3b8's tree on any placement.
+- R6 after its global route.
