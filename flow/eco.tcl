@@ -687,7 +687,15 @@ if {$step eq "settle"} {
     keep_routed eco_repair eco
     exit
   }
-  set violations [repair_and_route {} 0]
+  # The resizer can stop on a net whose stored guides do not reach all of
+  # its pins (R6: RSZ-0074 on net6849, 1 of 24 pins, after the repair
+  # session's route of every net); this round's database is then left
+  # unsaved and the repair session's stands, with its figures above
+  if {[catch {repair_and_route {} 0} violations]} {
+    puts "eco settle: the repair stopped with an error, so the repair session's database is kept: $violations"
+    keep_routed eco_repair eco
+    exit
+  }
   if {$violations > 0} {
     puts "eco settle: $violations routing violations remain, so the repair session's database is kept"
     keep_routed eco_repair eco
