@@ -46,13 +46,16 @@ set quad_b [expr {-2.0 * $m * ($a + 1.0)}]
 set quad_c [expr {4.0 * $m * $m - $core_target}]
 set height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $a * $quad_c)) / (2.0 * $a)}]
 
-# Whole rows; with a 2.16 um margin the width then falls on the site grid
+# Whole rows, as many as release 1.0's outline has (settings); with a
+# 2.16 um margin the width then falls on the site grid
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site_name]
   if {$found ne "NULL"} { set site $found }
 }
 set row_step [expr {double([$site getHeight]) / $dbu}]
-set rows     [expr {round(($height - 2.0 * $m) / $row_step)}]
+set planned_rows [expr {round(($height - 2.0 * $m) / $row_step)}]
+puts "rows: $planned_rows from the synthesized area, $outline_rows kept (release 1.0's outline)"
+set rows     $outline_rows
 set height   [expr {2.0 * $m + $rows * $row_step}]
 set width    [expr {$a * $height}]
 

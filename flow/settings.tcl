@@ -42,6 +42,14 @@ set utilization_tolerance 0.005
 set aspect_ratio 2.0
 set core_margin  2.16
 
+# The outline and pins of release 1.0 (run R1, 333.18 x 166.59 um) are the
+# block's interface to the core, so the core keeps its 601 rows. Sized from
+# the netlist alone, the RTL of commit 69fc47e, 22 um2 smaller after
+# synthesis, fell to 600 rows (run R5: 332.64 x 166.32 um, 55,325 um2,
+# every pin moved); the floorplan check still holds the starting
+# utilization within utilization_tolerance of the plan's
+set outline_rows 601
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
