@@ -4,7 +4,7 @@
 
 DESIGN_JSON ?= design.json
 BUILD       ?= build/ucf
-THREADS     ?= 8
+THREADS     ?= 12
 FLOW_HOME   ?= /opt/orfs/flow
 
 SHELL       := bash
@@ -310,7 +310,7 @@ signoff: $(BUILD)/final.gds views
 	cat $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-# The flow to placement (eight threads) runs beside the RTL checks and the
+# The flow to placement (twelve threads) runs beside the RTL checks and the
 # simulations, two at a time; every part writes a folder of its own
 .PHONY: test test-parts
 test:

@@ -116,7 +116,9 @@ set scan_flop_map {
 # ----------------------------------------------------------------------------
 
 set place_density 0.60
-set threads       8
+# Every stage runs at this thread count, at which its result repeats byte
+# for byte; the release run has the machine's 15 cores alone
+set threads       12
 
 # ----------------------------------------------------------------------------
 # Routing
