@@ -87,6 +87,7 @@ $(eval $(call stage,floorplan,$(BUILD)/synth.v))
 $(eval $(call stage,macro_place,$(BUILD)/floorplan.odb))
 $(eval $(call stage,pin_place,$(BUILD)/macro_place.odb))
 $(eval $(call stage,tapcell,$(BUILD)/pin_place.odb))
+INPUTS_pin_place += flow/pins_release_1_0.csv
 $(eval $(call stage,power_grid,$(BUILD)/tapcell.odb))
 $(eval $(call stage,scan_insert,$(BUILD)/power_grid.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan_insert.odb))

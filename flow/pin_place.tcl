@@ -1,83 +1,58 @@
 # ============================================================================
-# pin_place.tcl : ports by interface edge
+# pin_place.tcl : ports where release 1.0's abstract has them
 # ============================================================================
 
 source flow/stage.tcl
 open_stage macro_place
 
+# The pins of release 1.0 (run R1) are the block's interface to the core,
+# so every signal port is placed on the layer and rectangle that release
+# 1.0's abstract gives it (flow/pins_release_1_0.csv, written by
+# flow/pin_table.py). Release 1.0's pin placer had put each port on the edge
+# of its interface and beside the logic that it reaches (Boerne-UCF design
+# specification, section 6), from the placement of that netlist; run again
+# on a later netlist it moves the pins, so the table stands in its place.
+# A port of the design missing from the table, a table row without a port,
+# or a line that does not parse stops the stage.
+
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set die_ux [expr {double([$die xMax]) / $dbu}]
-set die_uy [expr {double([$die yMax]) / $dbu}]
+set table flow/pins_release_1_0.csv
 
-proc ports {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+set handle [open $table]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+
+set placed {}
+foreach line $lines {
+  if {[string match "#*" $line] || [string match "port,*" $line]} continue
+  set fields [split $line ,]
+  if {[llength $fields] != 6} {
+    error "pin_place: $table: cannot read '$line'"
+  }
+  lassign $fields name layer x0 y0 x1 y1
+  foreach value [list $x0 $y0 $x1 $y1] {
+    if {![string is double -strict $value]} {
+      error "pin_place: $table: cannot read '$line'"
     }
   }
-  return $names
-}
-
-# ----------------------------------------------------------------------------
-# Clock
-# ----------------------------------------------------------------------------
-
-place_pin -pin_name clk -layer $pin_layer_vertical \
-  -location [list [expr {$die_ux / 2.0}] $die_uy] -pin_size {0.072 0.576} \
-  -force_to_die_boundary
-
-# ----------------------------------------------------------------------------
-# Edges by interface
-# ----------------------------------------------------------------------------
-
-set_io_pin_constraint -region top:*    -pin_names [concat [ports dg_*] [ports hint_*]]
-set_io_pin_constraint -region left:*   -pin_names [ports lk_*]
-set_io_pin_constraint -region right:*  -pin_names [concat \
-  [ports p*] [ports rst_n] [ports scan_*]]
-
-# Each chunk's line bits leave below that chunk: ln_uops slots 2c and 2c+1
-# under chunk c, the line fields under the middle chunk
-array set chunk_x {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  regexp {g_chunk\\?\[(\d+)} [$inst getName] -> chunk
-  set box [$inst getBBox]
-  lappend chunk_x($chunk) [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
-}
-for {set chunk 0} {$chunk < 3} {incr chunk} {
-  set low  [tcl::mathfunc::min {*}$chunk_x($chunk)]
-  set high [tcl::mathfunc::max {*}$chunk_x($chunk)]
-  set names {}
-  for {set bit [expr {128 * $chunk}]} {$bit < 128 * ($chunk + 1)} {incr bit} {
-    lappend names "ln_uops\[$bit\]"
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin_place: $table names $name, which the design does not have"
   }
-  if {$chunk == 1} {
-    foreach name [ports ln_*] {
-      if {![string match ln_uops* $name]} { lappend names $name }
-    }
-  }
-  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $low $high] -pin_names $names
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  lappend placed $name
 }
 
-# ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-
-# A first global placement without ports gives the pin placer the positions
-# of the logic that each port drives or receives
-global_placement -skip_io -density $place_density
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 2.16 -min_distance 2 -min_distance_in_tracks
-
-# The cells are placed again from scratch once taps, grid and scan are in
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus NONE
-  }
+set missing {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[lsearch -exact $placed $name] < 0} { lappend missing $name }
 }
+if {[llength $missing]} {
+  error "pin_place: [llength $missing] ports have no row in $table: [lrange $missing 0 9]"
+}
+puts "pin_place: [llength $placed] ports placed from $table"
 
 save_stage pin_place
