@@ -10,7 +10,7 @@ open_stage macro_place
 # 1.0's abstract gives it (flow/pins_release_1_0.csv, written by
 # flow/pin_table.py). Release 1.0's pin placer had put each port on the edge
 # of its interface and beside the logic that it reaches (Boerne-UCF design
-# specification, section 6), from the placement of that netlist; run again
+# specification, section 9), from the placement of that netlist; run again
 # on a later netlist it moves the pins, so the table stands in its place.
 # A port of the design missing from the table, a table row without a port,
 # or a line that does not parse stops the stage.
