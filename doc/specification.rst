@@ -396,7 +396,23 @@ area A and the die width w and height h are
    A = \frac{A_m + A_s}{u}, \qquad (w - 2m)(h - 2m) = A, \qquad w = 2h
 
 The core height is then rounded to whole rows of 0.27 um. The figures below
-come from the floorplan of run P8 at W = 10 (section 15).
+come from the floorplan of run P8 at W = 10 (section 15). Since release 1.0
+the outline and the pins are the block's interface to the core, so from
+flow commit 1be6404 on the core keeps release 1.0's 601 rows whatever the
+netlist, and the floorplan check holds the starting utilization within
+0.5% of u. The netlist of RTL commit 69fc47e is 22 um2 smaller after
+synthesis and would round to 600 rows (runs R5 to R7: 332.64 by 166.32 um,
+55,325 um2); at 601 rows it starts at 51.9% (run R8).
+
+From flow commit 05cb06b on, every signal port is placed on the layer and
+rectangle that release 1.0's abstract gives it, from the table
+``flow/pins_release_1_0.csv`` that ``flow/pin_table.py`` writes from that
+abstract (commit 4769115). Release 1.0's pins were placed by the pin
+placer on the edge of each port's interface and beside the logic that the
+port reaches, from a placement of the netlist without ports; run on the
+netlist of commit 69fc47e with release 1.0's outline, it moved 1,056 of
+the 1,157 signal pins. The stage stops on a port without a row, a row
+without a port and a line that it cannot read.
 
 ================================  =================================
 Quantity                          Value
@@ -538,7 +554,15 @@ against +58.6 ps that the repair had read before routing. The settle
 session, which repairs what that extraction reads short, routes its touched
 nets alone, so that the paths it did not touch keep the timing it read;
 what it cannot route clean is dropped, and the repair session's database
-stands. The clock session routes its touched nets alone too, and undoes
+stands. From flow commit 76c7acd on, the same holds where the resizer
+stops the settle session with an error. On runs R6 and R7 it stopped on
+a repair buffer's net of 24 loads whose stored guides, 67 boxes on M1 and
+M2 after the repair session's route of every net, gave it a tree to 1 of
+the 24 loads (RSZ-0074); why was not read in its code. R7's final layout
+is therefore its repair session's, at +21.9 ps of setup at SS and +4.2 ps
+of hold at FF by the flow's extraction, short of the 5 ps hold margin. On
+the release run R8 the settle session ran to its end: it read +43.6 ps and
++5.3 ps, changed 3 cells and routed 9 nets again with no marker left. The clock session routes its touched nets alone too, and undoes
 after one round a fix whose route leaves a
 short within 15 um of it or on one of its nets, since such shorts stood
 through every round on trials T5, T6 and T8; with every fix undone the

@@ -162,4 +162,4 @@ database. Both figures carry the tree fault of section 3.
 - The power check on a final layout with extracted parasitics, so neither
   the idle share nor the full-load figure of a layout of the current RTL
   is known.
-- R6 after its global route.
+- R6 after its global route, which ``runs/release_1_3.rst`` records.
