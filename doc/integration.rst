@@ -17,21 +17,23 @@ behaviour at the ports is defined in the Boerne-UCF interface specification
 and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
-slot between decode and rename. The figures below are those of release 1.2
-(commit cbe34a9). They come from its release run R4, whose RTL has the window
-depth W = 10 and whose layout was built from an empty build folder with the
-flow of commit dd5d957. The figures of the sign-off command come from the
-sign-off run S17 on the layout of R4. Release 1.2 differs from release 1.1
-(commit b30e1be, run R3) in two stages of the flow. Scan links and chain
-tails longer than 20 um get a buffer at their launching flop, and the ECO
-extracts its repaired layout and repairs it once more (Boerne-UCF design
-specification, sections 8 and 11). The clock figures and port budgets below
-therefore differ from those of release 1.1. Each table names the run and the
+slot between decode and rename. The figures below are those of the candidate of
+release 1.3, run R8: the RTL of commit 69fc47e, whose register block
+holds a ``CTRL`` sweep command written while the previous request's
+handshake is open, with the window depth W = 10, laid out from an empty
+build folder with the flow of commit 06d4189. The figures of the sign-off
+command come from the sign-off run S25 on the layout of R8, which failed on
+the slew of 29 pins at FF, so release 1.3 is not signed off. Against release
+1.2 (commit cbe34a9, run R4) the layout has spare cells (Boerne-UCF design
+specification, section 16), a clock tree whose free registers hang on the
+gate tree (section 11), and a new placement, so the clock figures and port
+budgets below differ from release 1.2's. Each table names the run and the
 script that wrote it, and the tables are written again on every run that is
 handed off. The outline, the pins and the straps are those of run P9, flow
-commit 4a0257b. P10, R1, R2 and R4 ran the same stages up to detailed
-placement and gave the same database, and the LEF's PIN sections of R4 equal
-those of release 1.0 (``make pins-r1``).
+commit 4a0257b: from flow commit 1be6404 the core keeps release 1.0's 601
+rows, and from 05cb06b every signal pin is placed where release 1.0's
+abstract has it, so the LEF's PIN sections of R8 equal those of release 1.0
+(``make pins-r1``).
 
 The outline of run P9 (flow commit 4a0257b) is given below.
 
@@ -68,8 +70,9 @@ south  M5     409   84.54 to 297.28   0.096 um
 east   M4     150   2.17 to 133.12    0.096 um
 =====  =====  ====  ================  ===========
 
-The pin placer put each bit beside the logic that it reaches, so no bus is
-in bit order within its span, and the abstract gives the place of every pin.
+Release 1.0's pin placer put each bit beside the logic that it reaches, and
+later layouts keep those places, so no bus is in bit order within its
+span, and the abstract gives the place of every pin.
 The table gives the span of each port and bus in run P9 (flow commit
 4a0257b).
 
@@ -131,8 +134,8 @@ VSS   M8     east-west    1.6    21.6   y = 5.36 + 21.6 k,  x 3.888 to
 The static drop limit of 3% per rail (21 mV of the 0.7 V supply that the
 static analysis uses) covers the core's grid
 and the block together, since their drops add. The block's own drop,
-measured from its M9 straps with every strap as a source, is 2.20% on VDD and
-2.15% on VSS (run R4, flow commit dd5d957, sign-off run S17, estimate). The
+measured from its M9 straps with every strap as a source, is at most 2.20%
+on either rail (run R8, flow commit 06d4189, sign-off run S25, estimate). The
 block therefore takes 2.2% of the limit, and the core's grid must bring each
 rail to the M9 straps within 0.8% (5.6 mV).
 
@@ -145,20 +148,18 @@ Item                             Power
 12 data macros (256x128)         36 mW, estimate
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
-standard cells, full load        23.7 mW at TT, estimate on placement
-                                 parasitics (run R4, flow commit dd5d957)
-standard cells, idle             3.1 mW at TT, estimate on placement
-                                 parasitics (run R4, flow commit dd5d957)
+standard cells, full load        25.3 mW at TT, estimate on extracted
+                                 parasitics (run R8, flow commit 06d4189)
+standard cells, idle             3.5 mW at TT, estimate on extracted
+                                 parasitics (run R8, flow commit 06d4189)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
-core runs from its loop buffer or waits on memory. In run R4 (flow commit
-dd5d957) the idle power of the standard cells is 13.14% of their full-load
-power on placement parasitics, within the specification's limit of 15%.
-The power check reads the extraction of a routed layout from flow commit
-3ed2e5c, and no final layout has been measured with it. On the detailed
-route of run R5 (flow commit 2515932), whose clock tree is padded to
-late branches, it reads 15.51%, over the limit.
+core runs from its loop buffer or waits on memory. In run R8 (flow commit
+06d4189) the idle power of the standard cells is 13.64% of their full-load
+power on the final layout's extraction, within the specification's limit of
+15%. The full-load figure, 25.3334 mW, misses the goal of below 24.0068 mW,
+release 1.0's figure on placement parasitics.
 
 4. Keep-outs
 ============
@@ -194,32 +195,30 @@ Its tables follow, written by ``flow/clock_table.py``.
 
 The table gives the late arrival of the rising clock edge at every register
 and SRAM clock pin (the sinks), the skew between them and the largest slew at
-any pin of the tree, in ps, from ``make clock_report`` on run R4, flow commit
-dd5d957.
+any pin of the tree, in ps, from ``make clock_report`` on run R8, flow commit
+06d4189.
 
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 Mode   Clock     Corner  Sinks  Min    Mean   Max    Skew  Slew
 =====  ========  ======  =====  =====  =====  =====  ====  ====
-func   ``clk``   SS      9,146  281.7  311.6  332.4  50.7  54.1
-func   ``clk``   FF      9,146  178.3  200.8  218.5  40.2  47.0
-func   ``pclk``  SS      76     73.0   75.2   77.5   4.5   28.1
-func   ``pclk``  FF      76     46.5   49.0   51.4   4.9   22.9
-shift  ``clk``   SS      9,146  281.7  311.6  332.4  50.7  54.1
-shift  ``clk``   FF      9,146  178.3  200.8  218.5  40.2  47.0
-shift  ``pclk``  SS      76     73.0   75.2   77.5   4.5   28.1
-shift  ``pclk``  FF      76     46.5   49.0   51.4   4.9   22.9
+func   ``clk``   SS      9,244  266.7  296.6  318.8  52.0  52.4
+func   ``clk``   FF      9,244  170.9  191.8  210.1  39.2  43.7
+func   ``pclk``  SS      84     72.2   84.2   91.2   19.0  48.5
+func   ``pclk``  FF      84     46.3   58.5   65.5   19.2  49.3
+shift  ``clk``   SS      9,244  266.7  296.6  318.8  52.0  52.4
+shift  ``clk``   FF      9,244  170.9  191.8  210.1  39.2  43.7
+shift  ``pclk``  SS      84     72.2   84.2   91.2   19.0  48.5
+shift  ``pclk``  FF      84     46.3   58.5   65.5   19.2  49.3
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 
 The report checks the slew at every pin of the clock tree against 60 ps, and
-counts a failure for each pin and corner over it. In run R4 no pin is over
-the limit in either mode. The largest slew is 54.1 ps at SS, at the output
-of the buffer that drives the clock pins of a fill queue macro
-(``clkbuf_u_fill_queue_g_slot_4__u_column_u_macro/Y``), and the largest at a
-register or SRAM clock pin is 49.2 ps at SS, at that macro
-(``u_fill_queue.g_slot[4].u_column.u_macro/wclk``).
+counts a failure for each pin and corner over it. In run R8 no pin is over
+the limit in either mode. The largest slew at any pin of the tree is 52.4 ps
+at SS, and the largest at a register or SRAM clock pin is 42.7 ps at SS, at
+a fill queue macro (``u_fill_queue.g_slot[2].u_column.u_macro/wclk``).
 
 The table gives the failures of the report by kind, from ``make clock_report``
-on run R4, flow commit dd5d957.
+on run R8, flow commit 06d4189.
 
 =========  ====  =====
 Failure    func  shift
@@ -232,63 +231,63 @@ structure  0     0
 =========  ====  =====
 
 The table gives the arrival at the port registers of each interface in ps, the
-same in func and shift, from ``make clock_report`` on run R4, flow commit
-dd5d957.
+same in func and shift, from ``make clock_report`` on run R8, flow commit
+06d4189.
 
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 Interface        Clock     Registers  SS min  SS mean  SS max  FF min  FF mean  FF max
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
-``dg_*`` inputs  ``clk``   439        285.5   293.7    300.2   178.3   192.0    199.1
-``dg_ready``     ``clk``   1          304.5   304.5    304.5   188.4   188.4    188.4
-``hint_*``       ``clk``   107        304.0   311.1    324.5   197.2   201.9    209.7
-``lk_*`` inputs  ``clk``   49         281.7   302.0    325.0   182.1   196.2    211.8
-``lk_ready``     ``clk``   1          304.5   304.5    304.5   188.4   188.4    188.4
-``ln_*``         ``clk``   409        299.6   315.3    329.1   191.7   205.0    218.5
-APB              ``pclk``  52         73.0    74.8     77.4    46.5    48.6     51.3
-``scan_*``       ``clk``   62         282.1   310.4    330.1   178.3   200.1    217.4
-``scan_*``       ``pclk``  2          74.3    75.6     76.8    47.8    49.3     50.8
+``dg_*`` inputs  ``clk``   439        266.7   284.0    295.0   170.9   185.3    195.0
+``dg_ready``     ``clk``   1          291.3   291.3    291.3   189.9   189.9    189.9
+``hint_*``       ``clk``   107        282.9   295.7    305.6   183.4   190.8    197.1
+``lk_*`` inputs  ``clk``   49         270.6   283.8    290.4   175.3   181.9    187.5
+``lk_ready``     ``clk``   1          291.3   291.3    291.3   189.9   189.9    189.9
+``ln_*``         ``clk``   409        283.7   297.9    307.5   182.9   192.2    199.3
+APB              ``pclk``  52         72.2    82.7     90.7    46.3    56.9     65.0
+``scan_*``       ``clk``   62         268.9   295.4    316.9   172.3   191.3    207.7
+``scan_*``       ``pclk``  2          74.4    82.8     91.2    48.6    57.1     65.5
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 
 The table gives the arrival at every SRAM clock pin in ps, the same in func
-and shift, from ``make clock_report`` on run R4, flow commit dd5d957.
+and shift, from ``make clock_report`` on run R8, flow commit 06d4189.
 
 ===================================================  ====  =====  =====
 Instance                                             Pin   SS     FF
 ===================================================  ====  =====  =====
-``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   295.0  189.1
-``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   299.2  191.3
-``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   317.3  198.0
-``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   294.8  188.5
-``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   318.0  202.4
-``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   313.2  198.8
-``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   313.8  198.2
-``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   308.6  193.2
-``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   311.4  196.9
-``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   317.4  201.5
-``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   303.7  191.4
-``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   312.2  207.5
-``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  297.8  192.1
-``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  297.8  192.0
-``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  300.3  195.1
-``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  301.1  195.9
-``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  298.3  193.8
-``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  297.4  193.0
-``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  297.8  195.4
-``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  297.2  194.8
-``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  301.8  199.9
-``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  301.8  200.0
-``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  299.6  196.8
-``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  300.4  197.6
-``u_tag_array.g_way[0].u_tag.u_macro``               clk   320.0  206.1
-``u_tag_array.g_way[1].u_tag.u_macro``               clk   310.3  204.7
-``u_tag_array.g_way[2].u_tag.u_macro``               clk   312.7  199.7
-``u_tag_array.g_way[3].u_tag.u_macro``               clk   309.8  197.5
+``u_data_array.g_way[0].g_chunk[0].u_data.u_macro``  clk   295.3  194.7
+``u_data_array.g_way[0].g_chunk[1].u_data.u_macro``  clk   309.3  198.9
+``u_data_array.g_way[0].g_chunk[2].u_data.u_macro``  clk   305.2  194.2
+``u_data_array.g_way[1].g_chunk[0].u_data.u_macro``  clk   311.2  201.2
+``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   308.9  199.7
+``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   297.2  189.5
+``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   304.2  194.3
+``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   312.1  199.6
+``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   302.0  194.3
+``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   303.4  194.1
+``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   294.7  188.8
+``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   306.7  199.0
+``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  287.8  182.7
+``u_fill_queue.g_slot[0].u_column.u_macro``          wclk  287.9  182.8
+``u_fill_queue.g_slot[1].u_column.u_macro``          rclk  288.5  184.4
+``u_fill_queue.g_slot[1].u_column.u_macro``          wclk  289.4  185.2
+``u_fill_queue.g_slot[2].u_column.u_macro``          rclk  312.9  198.2
+``u_fill_queue.g_slot[2].u_column.u_macro``          wclk  313.8  199.1
+``u_fill_queue.g_slot[3].u_column.u_macro``          rclk  294.3  187.7
+``u_fill_queue.g_slot[3].u_column.u_macro``          wclk  294.9  188.2
+``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  294.8  188.6
+``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  295.8  189.4
+``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  293.4  192.3
+``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  294.3  193.1
+``u_tag_array.g_way[0].u_tag.u_macro``               clk   292.9  190.7
+``u_tag_array.g_way[1].u_tag.u_macro``               clk   287.0  186.4
+``u_tag_array.g_way[2].u_tag.u_macro``               clk   299.8  197.1
+``u_tag_array.g_way[3].u_tag.u_macro``               clk   285.5  186.9
 ===================================================  ====  =====  =====
 
 The timing models count from the clock port instead, driven ideally and
 without derate. In them the mean arrival of the rising edge at the
-registers is 275.8 ps for ``clk`` and 61.7 ps for ``pclk`` at SS, and
-181.8 ps and 41.8 ps at FF (run R4, flow commit dd5d957), as each model's
+registers is 262.5 ps for ``clk`` and 70.3 ps for ``pclk`` at SS, and
+173.5 ps and 50.5 ps at FF (run R8, flow commit 06d4189), as each model's
 opening comment gives; section 8 counts from it.
 
 6. Resets
@@ -319,9 +318,9 @@ in the Boerne-UCF interface specification, sections 9 and 10.
 =======
 
 The block has 32 scan chains of at most 320 flops each. Chains 0 to 30 are
-clocked by ``clk`` and chain 31 by ``pclk``. In run R4 the ``clk`` chains
-hold 292 to 296 flops and chain 31 holds 74, so a full load or unload takes
-296 shift cycles; the chains follow the clock tree's order (Boerne-UCF
+clocked by ``clk`` and chain 31 by ``pclk``. In run R8 the ``clk`` chains
+hold 293 or 294 flops and chain 31 holds 75, so a full load or unload
+takes 294 shift cycles; the chains follow the clock tree's order (Boerne-UCF
 design specification, section 8). The scan ports are listed below.
 
 ================  =====  ======  =============================================
@@ -339,7 +338,7 @@ In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. In ``shift`` both
 are 1 and both clocks run at 100 MHz. The block's constraints hold both
 constant in each mode, and the core must do the same: ``scan_en`` reaches
 every flop and clock gate through a buffer tree, and the timing models give
-it up to 2,039.7 ps of setup to ``clk`` at SS (run R4, flow commit dd5d957),
+it up to 2,128.8 ps of setup to ``clk`` at SS (run R8, flow commit 06d4189),
 which no mode times.
 
 8. Port timing
@@ -384,39 +383,38 @@ core's own timing applies. Clock-to-output is read at the load of section
 port_budgets``).
 
 The table gives the worst arc of each interface in the timing models of run
-R4, flow commit dd5d957, the budget that it must fit and the margin, in ps.
+R8, flow commit 06d4189, the budget that it must fit and the margin, in ps.
 The budgets count from the clock port, with the mean arrival at the registers
-that the models give (275.8 ps for clk and 61.7 ps for pclk at SS and 181.8 ps
-for clk and 41.8 ps for pclk at FF).
+that the models give (262.5 ps for clk and 70.3 ps for pclk at SS and 173.5 ps
+for clk and 50.5 ps for pclk at FF).
 
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 Interface        Check            Ports  SS     SS      SS      FF     FF      FF
                                          model  budget  margin  model  budget  margin
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
-``dg_*`` inputs  setup            439    64.4   380.2   315.8   11.0   474.2   463.3
-``dg_*`` inputs  hold             439    180.2  265.8   85.6    133.9  171.8   37.9
-``dg_ready``     clock to output  1      484.2  901.8   417.6   283.0  807.8   524.8
-``hint_*``       clock to output  107    442.7  901.8   459.1   266.3  807.8   541.4
-``lk_*`` inputs  setup            49     -77.5  245.2   322.7   -76.1  339.2   415.3
-``lk_*`` inputs  hold             49     213.5  265.8   52.3    141.6  171.8   30.1
-``lk_ready``     clock to output  1      610.0  851.8   241.8   351.9  757.8   405.9
-``ln_*``         clock to output  409    571.8  851.8   280.0   360.7  757.8   397.0
-APB              setup            18     89.0   5903.3  5814.4  34.6   5923.2  5888.6
-APB              hold             18     -15.5  51.7    67.2    4.2    31.8    27.6
-APB              clock to output  34     210.1  6026.7  5816.6  116.9  6006.8  5890.0
-``scan_*``       setup            32     7.0    5689.2  5682.2  -14.6  5783.2  5797.8
-``scan_*``       hold             32     17.1   51.7    34.5    11.3   31.8    20.6
-``scan_*``       clock to output  32     635.3  6240.8  5605.5  389.1  6146.8  5757.7
+``dg_*`` inputs  setup            439    75.6   393.5   317.9   14.4   482.5   468.1
+``dg_*`` inputs  hold             439    173.6  252.5   78.9    128.3  163.5   35.3
+``dg_ready``     clock to output  1      468.8  888.5   419.8   281.9  799.5   517.6
+``hint_*``       clock to output  107    419.8  888.5   468.8   254.1  799.5   545.5
+``lk_*`` inputs  setup            49     -76.0  258.5   334.4   -66.6  347.5   414.1
+``lk_*`` inputs  hold             49     208.2  252.5   44.3    138.7  163.5   24.9
+``lk_ready``     clock to output  1      592.0  838.5   246.6   352.6  749.5   396.9
+``ln_*``         clock to output  409    594.5  838.5   244.0   371.5  749.5   378.0
+APB              setup            18     71.8   5894.7  5822.9  19.5   5914.5  5895.0
+APB              hold             18     -2.7   60.3    63.1    17.9   40.5    22.6
+APB              clock to output  34     220.0  6035.3  5815.3  128.5  6015.5  5887.0
+``scan_*``       setup            32     -12.2  5702.5  5714.6  11.1   5791.5  5780.4
+``scan_*``       hold             32     209.9  252.5   42.6    133.0  163.5   30.6
+``scan_*``       clock to output  32     612.5  6227.5  5615.1  383.6  6138.5  5755.0
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 
 Every arc of every port fits its budget at both corners.
 
 The sign-off command times the same ports on the block itself, with 5% OCV
 and the drivers of section 8.1, and every port meets its budget there at
-every corner, the scan ports in ``shift`` included (run R4, flow commit
-dd5d957, sign-off run S17). The smallest hold margin of the layout at FF,
-5.0 ps, is at a data macro input (``u_fill_queue.b_data[128]`` to
-``wd_in[0]``), so every port path has at least that much; the models'
+every corner, the scan ports in ``shift`` included (run R8, flow commit
+06d4189, sign-off run S25). The smallest hold margin of the layout at FF
+is 2.8 ps, so every port path has at least that much; the models'
 nominal margins above have neither the derate nor the uncertainty.
 
 9. Hand-off views
@@ -464,12 +462,11 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 from which section 8.2 counts. The abstract opens with the same comment.
 
 The LEF, the two Liberty files and the spare table now under ``views/``
-are trial T8's, written again under the name R5 of flow commit ede3350.
-T8's RTL predates the held sweep command (commit 69fc47e), and no layout of
-the current RTL has been finished, so the figures of this document stay
-those of release 1.2. The LEF and the two Liberty files of release 1.2 (run
-R4, flow commit dd5d957) are committed under ``views/`` at commit cbe34a9,
-and those of release 1.1 (run R3, flow commit 877f2a7) at commit b30e1be.
+are run R8's (flow commit 06d4189). R8 is not signed off: its sign-off run
+S25 failed on the slew of 29 pins at FF (``signoff/pending``). The LEF and
+the two Liberty files of release 1.2 (run R4, flow commit dd5d957) are
+committed under ``views/`` at commit cbe34a9, and those of release 1.1 (run
+R3, flow commit 877f2a7) at commit b30e1be.
 Every whole sign-off run requires them to equal the ones that ``make views``
 has just built, so they are copied from ``build/ucf/views`` and committed
 with each run that is handed off.

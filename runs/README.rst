@@ -65,6 +65,11 @@ R5     69fc47e     placement   +58.8     0.0         -      -         -      28,
 R5     69fc47e     gl. route   +9.9      0.0         +10.1  0         -      29,738      run_r5.rst
 R5     69fc47e     det. route  -18.2     -0.076      +2.6   0         0      -           run_r5.rst
 R6     69fc47e     gl. route   +8.9      0.0         +10.1  0         -      29,648      run_r5.rst
+R6     69fc47e     det. route  +1.7      0.0         -3.6   0         0      -           release_1_3.rst
+R7     69fc47e     GDS         +22.0     0.0         +4.2   0         0      -           release_1_3.rst
+R8     69fc47e     gl. route   +10.2     0.0         +10.0  0         -      -           release_1_3.rst
+R8     69fc47e     det. route  +15.1     0.0         +1.1   0         0      -           release_1_3.rst
+R8     69fc47e     GDS         +39.8     0.0         +2.8   0         0      -           release_1_3.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -138,5 +143,13 @@ ECO's first extraction with hold at FF, and it was stopped in its ECO once
 its clock tree stage had shown branches 410.5 ps late (``runs/run_r5.rst``).
 R6 is the tree stage of flow commit 617f3b8 and what follows it, on a copy
 of R5's databases up to detailed placement (``runs/run_r5.rst``, section 3).
+Its det. route row gives the ECO's first extraction with hold at FF. R7
+is R6's repaired database taken on by the settle session of flow commit
+76c7acd, and its GDS row gives sign-off run S24. R8 is flow commit 05cb06b
+(06d4189 for the views) from an empty build folder at twelve threads, with
+release 1.0's outline and pins; its gl. route row gives the flow's figures
+with hold at FF, its det. route row the ECO's first extraction and its GDS
+row sign-off run S25 (``runs/release_1_3.rst``). The area of these rows
+was not read.
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.
