@@ -17,13 +17,15 @@ behaviour at the ports is defined in the Boerne-UCF interface specification
 and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
-slot between decode and rename. The figures below are those of the candidate of
-release 1.3, run R8: the RTL of commit 69fc47e, whose register block
+slot between decode and rename. The figures below are those of release 1.3, run
+R8 with the metal-only change E5 (``tests/cases/eco/r8_slew.patch``): the RTL of commit 69fc47e, whose register block
 holds a ``CTRL`` sweep command written while the previous request's
 handshake is open, with the window depth W = 10, laid out from an empty
 build folder with the flow of commit 06d4189. The figures of the sign-off
-command come from the sign-off run S25 on the layout of R8, which failed on
-the slew of 29 pins at FF, so release 1.3 is not signed off. Against release
+command come from the sign-off run S25 on the layout of R8 and S26 on E5's,
+which passed with ``--release``; E5 puts 49 far loads of one net behind a
+spare buffer in metal, which mended the slew of 29 pins at FF that S25
+had failed. Against release
 1.2 (commit cbe34a9, run R4) the layout has spare cells (Boerne-UCF design
 specification, section 16), a clock tree whose free registers hang on the
 gate tree (section 11), and a new placement, so the clock figures and port
@@ -462,8 +464,9 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 from which section 8.2 counts. The abstract opens with the same comment.
 
 The LEF, the two Liberty files and the spare table now under ``views/``
-are run R8's (flow commit 06d4189). R8 is not signed off: its sign-off run
-S25 failed on the slew of 29 pins at FF (``signoff/pending``). The LEF and
+are run R8's (flow commit 06d4189), written before E5, which changes no
+port, cell or pin of the base layers; E5's own views were not written, and
+its spare table would mark ``spare_c38_bufx4f_0`` taken. The LEF and
 the two Liberty files of release 1.2 (run R4, flow commit dd5d957) are
 committed under ``views/`` at commit cbe34a9, and those of release 1.1 (run
 R3, flow commit 877f2a7) at commit b30e1be.

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release_1_3.rst    release 1.3: runs R6 to R8
+.. release_1_3.rst    release 1.3: runs R6 to R8 and the metal-only change E5
 .. ============================================================================
 
-=====================================
-Release 1.3: runs R6, R7 and R8
-=====================================
+==========================================
+Release 1.3: runs R6, R7, R8 and E5
+==========================================
 
 1. Runs
 =======
@@ -33,7 +33,9 @@ R8      clean clone of main, empty build folder, ``make     every stage, own che
 
 R6 and R7 ran at eight threads, R8 at twelve, the flow's count from commit
 f10c27c. R7's layout failed its sign-off on the die area and every pin
-(section 2.2), so R8 is release 1.3's candidate.
+(section 2.2), so R8 is release 1.3's layout. Its sign-off run S25
+failed on the slew of 29 pins at FF, which the metal-only change E5 mends
+(section 5); E5's sign-off run S26 is ``SIGNOFF PASS`` with ``--release``.
 
 R8's stages, from the modification times of its databases: synthesis to
 detailed placement 03:12 to 03:31, clock tree to 03:45, global route to
@@ -170,7 +172,45 @@ Both pins are AO222 inputs at (21.9, 0.8) and (21.9, 0.5) um on
 check of S25 passed, and every own check but the full-load power goal
 (``make signoff: failed: check-power signoff``).
 
-4. Layout
+5. Metal-only change E5
+=======================
+
+E5 ran ``make eco_metal BASE=build/ucf PATCH=tests/cases/eco/r8_slew.patch
+ECO_BUILD=<its own folder> THREADS=12`` on R8's final database (07:55 to
+08:13), then ``signoff run signoff/ucf_eco.toml -D base=build/ucf -D
+eco=build/e5 --release`` (sign-off run S26, 08:15 to 08:33). The patch keeps
+the function: the 49 loads of ``net13353`` more than 25 um from its driver
+(by the patch's Manhattan distance between pin centres) go behind the
+spare BUFx4f of cluster c38, which stands among them at (91.8, 2.4) um. A
+first draft with a 6.5 um bound and cluster c03 took 114 loads and was
+stopped in its patch session.
+
+==================================  ================================================
+Figure                              E5
+==================================  ================================================
+Nets routed again                   3 (``eco_net13353_far``, ``net13353``,
+                                    ``spare_c38_tie_0``), 0 violations
+Flow timing after the change        setup +43.0 ps at SS, hold +5.3 ps at FF
+S26 ``electrical``                  PASS, 13 of 13
+S26 ``[frozen]``                    PASS, 3 of 3: base layers, pins and outline
+S26 setup, func, SS                 +43.0 ps
+S26 hold, FF, func and shift        +2.8 ps
+S26 ``record``                      PASS, 18 of 18 against S25's figures
+S26 verdict                         SIGNOFF PASS ucf: 30 passed; not applicable:
+                                    antenna, rebuilt, levels, faults
+``make check-power`` on E5          25.3334 mW full load (goal missed), 13.64%
+                                    idle, extracted, the same as R8 to four places
+``make check-targets`` on E5        passed: hold buffers 3.14%, 139 on scan
+                                    inputs, SLVT 0%
+``flow/clock_report.tcl`` on E5     PASS in func and shift
+==================================  ================================================
+
+The power check's figures equal R8's to four places; whether the activity
+that it reads covers the new net was not read. The other own checks (scan
+shift, spares, port budgets, pins, cell breakdown, gate and reset runs)
+ran on R8 only; E5 changes no cell of the base layers and no port.
+
+6. Layout
 =========
 
 .. image:: images/layout_r8.png
@@ -178,16 +218,17 @@ check of S25 passed, and every own check but the full-load power goal
 Drawn by ``make layout_image`` on R8's final database
 (``images/layout_r8_small.png`` is the smaller copy).
 
-5. Failed, not run or not met
+7. Failed, not run or not met
 =============================
 
-- S25 failed ``electrical`` (section 3). The slew repair of the ECO has
-  not been read against the FF limit; no fix has been tried.
+- S25 failed ``electrical`` on R8 (section 3); E5 mends it in metal
+  (section 5). The ECO's slew repair, which works on the flow's
+  extraction, was not changed.
 - Full-load power is 25.3334 mW against the goal of below 24.0068 mW,
   which release 1.0 read on placement parasitics; release 1.0's layout has
   not been measured on its extraction.
 - Hold at FF is +2.8 ps by the sign-off extraction, against +5.3 ps by
   the flow's.
-- Not run: the sign-off with ``--release``; DRC draws of seeds 1 and 2;
-  a metal-only trial on R8; a rebuild of R8 from its commit.
+- Not run: DRC draws of seeds 1 and 2; E5's views (LEF, Liberty, spare
+  table); a rebuild of R8 and E5 from their commit.
 

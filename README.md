@@ -16,18 +16,20 @@ clock routing in black, the M8 and M9 power mesh left out.*
 
 ## Targets of release 1.3
 
-Release 1.3 is laid out by run R8, `make views` of flow commit 06d4189 from
-a clean checkout with an empty build folder at twelve threads, then `make
-signoff` (`runs/release_1_3.rst`). Sign-off figures come from its sign-off
-run S25, the others from the own checks of R8's `make signoff`
-(sign-off run S25 beside them). SRAM timing, power and IR drop rest on
+Release 1.3 is run R8's layout, `make views` of flow commit 06d4189 from a
+clean checkout with an empty build folder at twelve threads, with the
+metal-only change E5 (`tests/cases/eco/r8_slew.patch`, one spare buffer for
+the far loads of one net) on top (`runs/release_1_3.rst`). Sign-off figures
+come from E5's sign-off run S26 (`signoff/ucf_eco.toml`, `SIGNOFF PASS`
+with `--release`), the others from the own checks of R8's `make signoff`,
+and power, hold buffers and the clock report also on E5. SRAM timing, power and IR drop rest on
 abstract macro models and are estimates.
 
-| Target | Limit | R8 (release 1.3) | Source |
+| Target | Limit | R8 with E5 (release 1.3) | Source |
 |---|---|---|---|
-| Decode groups, lines out per cycle | 1.0, 1.0 | 1.0, 1.0 | S25 bench |
-| Setup, func, SS | WNS >= 0 | +39.8 ps | S25 |
-| Hold, func and shift | >= 0 | +2.8 ps at FF in func and shift; at SS +11.4 ps (func), +8.5 ps (shift) | S25 |
+| Decode groups, lines out per cycle | 1.0, 1.0 | 1.0, 1.0 | S26 bench |
+| Setup, func, SS | WNS >= 0 | +43.0 ps | S26 |
+| Hold, func and shift | >= 0 | +2.8 ps at FF in func and shift; at SS +11.4 ps (func), +8.5 ps (shift) | S26 |
 | Clock latency, clk, func and shift | <= 350 ps | 266.7 to 318.8 ps at SS, 170.9 to 210.1 ps at FF | `make clock_report` |
 | Clock skew, clk, func and shift | <= 80 ps | 52.0 ps at SS, 39.2 ps at FF | `make clock_report` |
 | Clock slew, every tree pin, func and shift | <= 60 ps | 52.4 ps at SS, 43.7 ps at FF | `make clock_report` |
@@ -35,25 +37,24 @@ abstract macro models and are estimates.
 | Hold buffers serving scan inputs | <= 1,000 | 139 | `make check-targets` |
 | Standard-cell power, TT, full load | below 24.0068 mW | **25.3334 mW, extracted: miss** | `make check-power` |
 | Standard-cell power, TT, idle | <= 15% of full load | 13.64%, extracted | `make check-power` |
-| Static IR drop | <= 3% per rail | 2.20% | S25 |
-| Overflow, route violations, DRC, LVS | 0, clean | 0, clean (116 of 578 DRC windows) | S25 |
+| Static IR drop | <= 3% per rail | 2.20% | S26 |
+| Overflow, route violations, DRC, LVS | 0, clean | 0, clean (116 of 578 DRC windows) | S26 |
 | SLVT cells | <= 35% | 0% | `make check-targets` |
-| Die | 55,400 to 55,610 um2, 2:1 | 55,504 um2, 2.000 | S25 goals |
+| Die | 55,400 to 55,610 um2, 2:1 | 55,504 um2, 2.000 | S26 goals |
 | Placed cells | about 50,000 | 56,594 | `make check-targets` |
 | Spare cells | 1% to 3% of cell area, logic within 40 um | 1,331, 1.74%, farthest logic cell 34.9 um | `make check-spares` |
 | LEF PIN sections | equal to release 1.0's | equal, 1,157 signal pins (`PINS EQUAL`) | `make pins-r1` |
 | Port arcs | within budget at SS and FF | every arc fits | `make port_budgets` |
 
-**Release 1.3 is not signed off.** S25 (`--record`) ended `SIGNOFF FAIL`
-on `electrical` alone, 28 passed: at FF, 29 loads of `net13353`, a
-placement repair net of 128 loads behind the BUFx24 `wire13388`, read up to
-336.9 ps of slew against 320 ps (`_50119_/B1`, an AO222 near the die's
-south-west corner), in func and shift. The flow's extracted slew repair in
-the ECO had read every pin within its limit. The release sign-off with
-`--release` has not been run. `make check-power` misses the full-load goal
-(25.3334 mW against below 24.0068 mW, which release 1.0 read on placement
-parasitics), and hold at FF has 2.8 ps by the sign-off extraction against
-the flow's 5.3 ps. Both misses stand in `signoff/pending`.
+Sign-off run S25 of R8 before E5 failed `electrical` alone: at FF, 29
+far loads of `net13353`, a placement repair net of 128 loads behind the
+BUFx24 `wire13388`, read up to 336.9 ps of slew against 320 ps. E5 puts 49
+of them behind the spare BUFx4f of cluster c38, routes 3
+nets again and changes no cell of the base layers (`[frozen]` PASS). The
+full-load power misses its goal (25.3334 mW on E5 and R8 against below
+24.0068 mW, which release 1.0 read on placement parasitics) and stands in
+`signoff/pending`; hold at FF has 2.8 ps by the sign-off extraction
+against the flow's 5.3 ps.
 
 ## Release 1.3
 
@@ -80,8 +81,8 @@ The metal-only trial patches `tests/cases/eco/trial_rebuffer.patch` and
 `trial_slew.patch` name cells and nets of trials T7 and T8: they run on the
 layout that commit b85b8b8 builds (T8), and no other layout, build step or
 CI run uses them. On T8's layout the first signed off so (run E4, sign-off
-run S23, `SIGNOFF PASS`); no metal-only change has been made on R8's
-layout.
+run S23, `SIGNOFF PASS`). `tests/cases/eco/r8_slew.patch` is release 1.3's
+own change, made on R8's layout.
 
 ## Build, test and use
 
@@ -115,13 +116,23 @@ before the release sign-off.
 | 1.0 | 4769115 | R1 | first release (`runs/release.rst`) | `make signoff RUN=R1 FLOW_COMMIT=735a3d1 SIGNOFF_ARGS=--release` |
 | 1.1 | b30e1be | R3 | scan chains stitched in tree order, 139 scan hold buffers (R3) against 4,444 (R1) (`runs/release_1_1.rst`) | `make signoff RUN=R3 FLOW_COMMIT=877f2a7 SIGNOFF_ARGS=--release` |
 | 1.2 | cbe34a9 | R4 | a buffer on every scan link over 20 um and a settle round in the ECO, setup at SS back to +51.8 ps (R4, S17) from +12.3 ps (R3, S15) (`runs/release_1_2.rst`) | `make signoff RUN=R4 FLOW_COMMIT=dd5d957 SIGNOFF_ARGS=--release` |
-| 1.3 | not released | R8 | held `CTRL` sweep command, spare cells and a metal-only ECO stage, power read on the extracted layout, release 1.0's outline and pins kept (`runs/release_1_3.rst`) | `make views RUN=R8 FLOW_COMMIT=06d4189`, then `make signoff RUN=R8 FLOW_COMMIT=06d4189 SIGNOFF_ARGS=--release` |
+| 1.3 | af5e408 | R8, E5 | held `CTRL` sweep command, spare cells and a metal-only ECO stage, power read on the extracted layout, release 1.0's outline and pins kept (`runs/release_1_3.rst`) | `make views RUN=R8 FLOW_COMMIT=06d4189`, then `make eco_metal BASE=build/ucf PATCH=tests/cases/eco/r8_slew.patch ECO_BUILD=build/e5` and `signoff run signoff/ucf_eco.toml -D base=build/ucf -D eco=build/e5 --release` |
 
 ## Open weaknesses
 
-`signoff/pending` lists R8's slew miss at FF (`ucf:electrical`, 336.9 ps
-against 320 ps on 29 pins) and its full-load power (25.3334 mW against the
-goal of below 24.0068 mW).
+`signoff/pending` lists the full-load power (25.3334 mW against the goal of
+below 24.0068 mW).
+
+- Hold at FF is +2.8 ps by the sign-off extraction (S26), against +5.3 ps
+  by the flow's, the ECO's 5 ps margin.
+- The ECO's slew repair works on the flow's extraction with a 5% margin
+  and left 29 pins over 320 ps at FF by the sign-off command's (R8, S25);
+  E5 mended them in metal. The flow itself was not changed for it.
+- The views under `views/` are R8's, written before E5; E5's LEF, Liberty
+  and spare table were not written, and its spare table would mark
+  `spare_c38_bufx4f_0` taken.
+- `make check-power` on E5 read the same figures as on R8 to four places;
+  whether its activity covers the new net was not read.
 
 - On runs R6 and R7 the ECO's settle session stopped with a resizer error
   (RSZ-0074) on a net whose stored guides gave a tree to 1 of its 24
@@ -133,9 +144,8 @@ goal of below 24.0068 mW).
   of their own.
 - Sign-off mutant 14 is caught only by the own gate check (R4: S17; the
   RTL's mutant draws were last run at commit 9131f70).
-- The DRC deck ran on one draw of 116 of the die's 578 windows on R8's
-  layout (the default draw of the sign-off runs); the draws of seeds 1 and
-  2 that R4 had were not run on R8.
+- The DRC deck ran on the default draw of 116 of the die's 578 windows on
+  R8 (S25) and E5 (S26); the draws of seeds 1 and 2 were not run.
 - The clock report and the port budgets were not run at TT (SS and FF
   only), and pin sides are checked on the placed database only.
 - SRAM timing, power and IR drop rest on abstract macro models and are
@@ -145,7 +155,5 @@ goal of below 24.0068 mW).
   in its code.
 - The byte-for-byte GDS rebuild with zeroed dates (flow commit 6022491) has
   not been shown, and R8 has not been rebuilt from its commit.
-- The metal-only stage has signed off on trial T8 (run E4, S23) and on T7
-  (E3, S21), not on R8's layout.
 - CI takes more than 20 minutes: `.ci/run` on a clean clone of 05cb06b
   passed in 23.1 minutes at the lowest priority beside R8's first stages.
