@@ -311,6 +311,16 @@ signoff: $(BUILD)/final.gds views
 	cat $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
+# The slew report reader of flow/slew_check.tcl on a written report: it
+# must read the good one and stop on a line that it cannot read
+.PHONY: slew-check-case
+slew-check-case:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -no_init -exit -threads 1 tests/cases/slew/report_lines.tcl \
+	  > $(LOGS)/slew_check_case.log 2>&1 || (tail -5 $(LOGS)/slew_check_case.log; exit 1)
+	grep -q 'slew check case: written report read as 2 pins' $(LOGS)/slew_check_case.log
+	grep -q 'slew check case: slew check: unread line of report_check_types: u_a/_50125_/B1' $(LOGS)/slew_check_case.log
+
 # The flow to placement (twelve threads) runs beside the RTL checks and the
 # simulations, two at a time; every part writes a folder of its own
 .PHONY: test test-parts
@@ -318,7 +328,8 @@ test:
 	$(MAKE) --no-print-directory -j3 test-parts
 	$(MAKE) --no-print-directory check-spares check-spares-case SPARES_LAST=detail_place
 
-test-parts: early rtl-checks four-state gate-idle gate-idle-case reset-random reset-random-case check-floorplan
+test-parts: early rtl-checks four-state gate-idle gate-idle-case reset-random reset-random-case check-floorplan \
+            slew-check-case
 
 clean:
 	rm -rf $(BUILD)

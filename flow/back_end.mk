@@ -11,7 +11,7 @@ PLATFORM   := $(FLOW_HOME)/platforms/asap7
 
 BACK_END_SETUP := flow/back_end.tcl $(STAGE_SETUP)
 
-.PHONY: cts global_route detail_route eco finish gds layout_image clock_report clock_report_case views
+.PHONY: cts global_route detail_route eco eco_slew finish gds layout_image clock_report clock_report_case views
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -59,7 +59,7 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.md5
 # again after the clock slew repair when that changed anything, so that the
 # setup and hold repair reads the clock as routed; and once more after that
 # repair, for a settling round on its routed nets.
-INPUTS_eco := flow/eco.tcl $(BACK_END_SETUP)
+INPUTS_eco := flow/eco.tcl flow/eco_route.tcl $(BACK_END_SETUP)
 
 eco: $(BUILD)/eco.odb
 
@@ -74,15 +74,30 @@ $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.md5
 	    || { tail -30 $(LOGS)/eco_$$step.log; exit 1; }; \
 	done
 
+# Slew of the data nets at SS and FF on the extracted ECO result: a session
+# that extracts it, and one that puts far loads behind a new buffer
+INPUTS_eco_slew := flow/eco_slew.tcl flow/eco_route.tcl flow/slew_check.tcl $(BACK_END_SETUP)
+
+eco_slew: $(BUILD)/eco_slew.odb
+
+$(BUILD)/eco_slew.odb: $(BUILD)/eco.odb $(STAMPS)/eco_slew.md5
+	@mkdir -p $(LOGS)
+	@for step in slew_extract slew; do \
+	  echo "eco_slew step $$step"; \
+	  UCF_BUILD=$(BUILD) UCF_ECO_STEP=$$step UCF_ECO_LOG=$(LOGS)/eco_$$step.log \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_slew.tcl > $(LOGS)/eco_$$step.log 2>&1 \
+	    || { tail -30 $(LOGS)/eco_$$step.log; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------------
 
-INPUTS_finish := flow/finish.tcl $(BACK_END_SETUP)
+INPUTS_finish := flow/finish.tcl flow/slew_check.tcl $(BACK_END_SETUP)
 
 finish: $(BUILD)/final.odb
 
-$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco.odb $(STAMPS)/finish.md5
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco_slew.odb $(STAMPS)/finish.md5
 	@mkdir -p $(LOGS)
 	UCF_BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl \
 	  > $(LOGS)/finish.log 2>&1 || (tail -30 $(LOGS)/finish.log; exit 1)

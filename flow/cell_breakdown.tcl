@@ -19,6 +19,7 @@ set stages {
   eco_shift      ECO
   eco_repair     ECO
   eco            ECO
+  eco_slew       ECO
 }
 set columns {Placement {Clock tree} {Global route} {Detailed route} ECO}
 
@@ -104,6 +105,7 @@ set added_names {
   {^(clkbuf_|clkload\d+$|delaybuf_\d+_$|eco_clock_repeat_)} tree_buffer
   {^(hold\d+$|eco_scan_hold_)}                              hold
   {^(place|wire|input|output|load_slew|max_length|rebuffer|split)\d+$} repair
+  {^eco_slew_}                                              repair
   {^clone\d+$}                                              clone
 }
 

@@ -8,7 +8,7 @@ set last  final
 if {[info exists ::env(UCF_SPARES_LAST)]} { set last $::env(UCF_SPARES_LAST) }
 
 set stages {spares detail_place cts_registers cts_tree cts global_route detail_route
-            eco_clock eco_shift eco_repair eco final}
+            eco_clock eco_shift eco_repair eco eco_slew final}
 set index [lsearch -exact $stages $last]
 if {$index < 0} { error "check spares: no stage $last" }
 set stages [lrange $stages 0 $index]

@@ -3,8 +3,9 @@
 # ============================================================================
 
 source flow/back_end.tcl
+source flow/slew_check.tcl
 set ::clock_tree_built 1
-open_back_end eco
+open_back_end eco_slew
 set_propagated_clock [all_clocks]
 
 proc count_taps {} {
@@ -57,4 +58,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef
 }
 report_corners final
+report_slew final
 report_hold_buffers

@@ -23,3 +23,7 @@ starts with a comment naming the generator. The testbench reads them with
 The patches change a copy of the RTL for the failing cases of the own checks:
 `fill_busy_stuck.patch` for `make gate-idle-case` and
 `reset_late_inverted.patch` for `make reset-random-case`.
+
+`slew/report_lines.tcl` gives the slew report reader of `flow/slew_check.tcl`
+a written report for `make slew-check-case`: one that it must read into its
+two pins, and one with a line that it must stop on.
