@@ -17,15 +17,16 @@ behaviour at the ports is defined in the Boerne-UCF interface specification
 and its plan in the Boerne-UCF design specification.
 
 The block is one flat ASAP7 layout with 22 SRAM macros, placed in the core's
-slot between decode and rename. The figures below are those of release 1.3, run
-R8 with the metal-only change E5 (``tests/cases/eco/r8_slew.patch``): the RTL of commit 69fc47e, whose register block
+slot between decode and rename. The figures below are those of release 1.4, run
+R9: the RTL of commit 69fc47e, whose register block
 holds a ``CTRL`` sweep command written while the previous request's
 handshake is open, with the window depth W = 10, laid out from an empty
-build folder with the flow of commit 06d4189. The figures of the sign-off
-command come from the sign-off run S25 on the layout of R8 and S26 on E5's,
-which passed with ``--release``; E5 puts 49 far loads of one net behind a
-spare buffer in metal, which mended the slew of 29 pins at FF that S25
-had failed. Against release
+build folder with the flow of commit 61098ed. The figures of the sign-off
+command come from the sign-off run S27 on the layout of R9, which passed.
+R9 is release 1.3's flow with the ECO slew stage (Boerne-UCF design
+specification, section 11), which puts the far loads of three data nets
+behind new buffers, where release 1.3 mended one of them in metal
+(run E5). Against release
 1.2 (commit cbe34a9, run R4) the layout has spare cells (Boerne-UCF design
 specification, section 16), a clock tree whose free registers hang on the
 gate tree (section 11), and a new placement, so the clock figures and port
@@ -34,7 +35,7 @@ script that wrote it, and the tables are written again on every run that is
 handed off. The outline, the pins and the straps are those of run P9, flow
 commit 4a0257b: from flow commit 1be6404 the core keeps release 1.0's 601
 rows, and from 05cb06b every signal pin is placed where release 1.0's
-abstract has it, so the LEF's PIN sections of R8 equal those of release 1.0
+abstract has it, so the LEF's PIN sections of R9 equal those of release 1.0
 (``make pins-r1``).
 
 The outline of run P9 (flow commit 4a0257b) is given below.
@@ -137,7 +138,7 @@ The static drop limit of 3% per rail (21 mV of the 0.7 V supply that the
 static analysis uses) covers the core's grid
 and the block together, since their drops add. The block's own drop,
 measured from its M9 straps with every strap as a source, is at most 2.20%
-on either rail (run R8, flow commit 06d4189, sign-off run S25, estimate). The
+on either rail (run R9, flow commit 61098ed, sign-off run S27, estimate). The
 block therefore takes 2.2% of the limit, and the core's grid must bring each
 rail to the M9 straps within 0.8% (5.6 mV).
 
@@ -151,16 +152,16 @@ Item                             Power
 4 tag macros (256x64)            4 mW, estimate
 6 fill queue macros (64x64)      6 mW, estimate
 standard cells, full load        25.3 mW at TT, estimate on extracted
-                                 parasitics (run R8, flow commit 06d4189)
+                                 parasitics (run R9, flow commit 61098ed)
 standard cells, idle             3.5 mW at TT, estimate on extracted
-                                 parasitics (run R8, flow commit 06d4189)
+                                 parasitics (run R9, flow commit 61098ed)
 ===============================  ============================================
 
 Idle means ``clk`` running with no decode groups and no lookups, as when the
-core runs from its loop buffer or waits on memory. In run R8 (flow commit
-06d4189) the idle power of the standard cells is 13.64% of their full-load
+core runs from its loop buffer or waits on memory. In run R9 (flow commit
+61098ed) the idle power of the standard cells is 13.64% of their full-load
 power on the final layout's extraction, within the specification's limit of
-15%. The full-load figure, 25.3334 mW, misses the goal of below 24.0068 mW,
+15%. The full-load figure, 25.3332 mW, misses the goal of below 24.0068 mW,
 release 1.0's figure on placement parasitics.
 
 4. Keep-outs
@@ -197,30 +198,30 @@ Its tables follow, written by ``flow/clock_table.py``.
 
 The table gives the late arrival of the rising clock edge at every register
 and SRAM clock pin (the sinks), the skew between them and the largest slew at
-any pin of the tree, in ps, from ``make clock_report`` on run R8, flow commit
-06d4189.
+any pin of the tree, in ps, from ``make clock_report`` on run R9, flow commit
+61098ed.
 
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 Mode   Clock     Corner  Sinks  Min    Mean   Max    Skew  Slew
 =====  ========  ======  =====  =====  =====  =====  ====  ====
-func   ``clk``   SS      9,244  266.7  296.6  318.8  52.0  52.4
-func   ``clk``   FF      9,244  170.9  191.8  210.1  39.2  43.7
+func   ``clk``   SS      9,244  266.7  296.6  318.4  51.7  52.4
+func   ``clk``   FF      9,244  170.9  191.8  209.9  39.0  43.7
 func   ``pclk``  SS      84     72.2   84.2   91.2   19.0  48.5
 func   ``pclk``  FF      84     46.3   58.5   65.5   19.2  49.3
-shift  ``clk``   SS      9,244  266.7  296.6  318.8  52.0  52.4
-shift  ``clk``   FF      9,244  170.9  191.8  210.1  39.2  43.7
+shift  ``clk``   SS      9,244  266.7  296.6  318.4  51.7  52.4
+shift  ``clk``   FF      9,244  170.9  191.8  209.9  39.0  43.7
 shift  ``pclk``  SS      84     72.2   84.2   91.2   19.0  48.5
 shift  ``pclk``  FF      84     46.3   58.5   65.5   19.2  49.3
 =====  ========  ======  =====  =====  =====  =====  ====  ====
 
 The report checks the slew at every pin of the clock tree against 60 ps, and
-counts a failure for each pin and corner over it. In run R8 no pin is over
+counts a failure for each pin and corner over it. In run R9 no pin is over
 the limit in either mode. The largest slew at any pin of the tree is 52.4 ps
 at SS, and the largest at a register or SRAM clock pin is 42.7 ps at SS, at
 a fill queue macro (``u_fill_queue.g_slot[2].u_column.u_macro/wclk``).
 
 The table gives the failures of the report by kind, from ``make clock_report``
-on run R8, flow commit 06d4189.
+on run R9, flow commit 61098ed.
 
 =========  ====  =====
 Failure    func  shift
@@ -233,16 +234,16 @@ structure  0     0
 =========  ====  =====
 
 The table gives the arrival at the port registers of each interface in ps, the
-same in func and shift, from ``make clock_report`` on run R8, flow commit
-06d4189.
+same in func and shift, from ``make clock_report`` on run R9, flow commit
+61098ed.
 
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 Interface        Clock     Registers  SS min  SS mean  SS max  FF min  FF mean  FF max
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 ``dg_*`` inputs  ``clk``   439        266.7   284.0    295.0   170.9   185.3    195.0
 ``dg_ready``     ``clk``   1          291.3   291.3    291.3   189.9   189.9    189.9
-``hint_*``       ``clk``   107        282.9   295.7    305.6   183.4   190.8    197.1
-``lk_*`` inputs  ``clk``   49         270.6   283.8    290.4   175.3   181.9    187.5
+``hint_*``       ``clk``   107        282.9   295.7    305.6   183.4   190.9    197.1
+``lk_*`` inputs  ``clk``   49         270.6   283.8    290.4   175.3   181.9    187.6
 ``lk_ready``     ``clk``   1          291.3   291.3    291.3   189.9   189.9    189.9
 ``ln_*``         ``clk``   409        283.7   297.9    307.5   182.9   192.2    199.3
 APB              ``pclk``  52         72.2    82.7     90.7    46.3    56.9     65.0
@@ -251,7 +252,7 @@ APB              ``pclk``  52         72.2    82.7     90.7    46.3    56.9     
 ===============  ========  =========  ======  =======  ======  ======  =======  ======
 
 The table gives the arrival at every SRAM clock pin in ps, the same in func
-and shift, from ``make clock_report`` on run R8, flow commit 06d4189.
+and shift, from ``make clock_report`` on run R9, flow commit 61098ed.
 
 ===================================================  ====  =====  =====
 Instance                                             Pin   SS     FF
@@ -263,9 +264,9 @@ Instance                                             Pin   SS     FF
 ``u_data_array.g_way[1].g_chunk[1].u_data.u_macro``  clk   308.9  199.7
 ``u_data_array.g_way[1].g_chunk[2].u_data.u_macro``  clk   297.2  189.5
 ``u_data_array.g_way[2].g_chunk[0].u_data.u_macro``  clk   304.2  194.3
-``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   312.1  199.6
+``u_data_array.g_way[2].g_chunk[1].u_data.u_macro``  clk   312.1  199.7
 ``u_data_array.g_way[2].g_chunk[2].u_data.u_macro``  clk   302.0  194.3
-``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   303.4  194.1
+``u_data_array.g_way[3].g_chunk[0].u_data.u_macro``  clk   303.4  194.2
 ``u_data_array.g_way[3].g_chunk[1].u_data.u_macro``  clk   294.7  188.8
 ``u_data_array.g_way[3].g_chunk[2].u_data.u_macro``  clk   306.7  199.0
 ``u_fill_queue.g_slot[0].u_column.u_macro``          rclk  287.8  182.7
@@ -279,8 +280,8 @@ Instance                                             Pin   SS     FF
 ``u_fill_queue.g_slot[4].u_column.u_macro``          rclk  294.8  188.6
 ``u_fill_queue.g_slot[4].u_column.u_macro``          wclk  295.8  189.4
 ``u_fill_queue.g_slot[5].u_column.u_macro``          rclk  293.4  192.3
-``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  294.3  193.1
-``u_tag_array.g_way[0].u_tag.u_macro``               clk   292.9  190.7
+``u_fill_queue.g_slot[5].u_column.u_macro``          wclk  294.3  193.2
+``u_tag_array.g_way[0].u_tag.u_macro``               clk   292.8  190.7
 ``u_tag_array.g_way[1].u_tag.u_macro``               clk   287.0  186.4
 ``u_tag_array.g_way[2].u_tag.u_macro``               clk   299.8  197.1
 ``u_tag_array.g_way[3].u_tag.u_macro``               clk   285.5  186.9
@@ -288,8 +289,8 @@ Instance                                             Pin   SS     FF
 
 The timing models count from the clock port instead, driven ideally and
 without derate. In them the mean arrival of the rising edge at the
-registers is 262.5 ps for ``clk`` and 70.3 ps for ``pclk`` at SS, and
-173.5 ps and 50.5 ps at FF (run R8, flow commit 06d4189), as each model's
+registers is 262.6 ps for ``clk`` and 70.3 ps for ``pclk`` at SS, and
+173.5 ps and 50.5 ps at FF (run R9, flow commit 61098ed), as each model's
 opening comment gives; section 8 counts from it.
 
 6. Resets
@@ -320,8 +321,8 @@ in the Boerne-UCF interface specification, sections 9 and 10.
 =======
 
 The block has 32 scan chains of at most 320 flops each. Chains 0 to 30 are
-clocked by ``clk`` and chain 31 by ``pclk``. In run R8 the ``clk`` chains
-hold 293 or 294 flops and chain 31 holds 75, so a full load or unload
+clocked by ``clk`` and chain 31 by ``pclk``. In run R9 ``clk`` chains 0
+to 29 hold 294 flops each, chain 30 holds 282 and chain 31 holds 75, so a full load or unload
 takes 294 shift cycles; the chains follow the clock tree's order (Boerne-UCF
 design specification, section 8). The scan ports are listed below.
 
@@ -340,7 +341,7 @@ In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. In ``shift`` both
 are 1 and both clocks run at 100 MHz. The block's constraints hold both
 constant in each mode, and the core must do the same: ``scan_en`` reaches
 every flop and clock gate through a buffer tree, and the timing models give
-it up to 2,128.8 ps of setup to ``clk`` at SS (run R8, flow commit 06d4189),
+it up to 2,128.8 ps of setup to ``clk`` at SS (run R9, flow commit 61098ed),
 which no mode times.
 
 8. Port timing
@@ -385,38 +386,38 @@ core's own timing applies. Clock-to-output is read at the load of section
 port_budgets``).
 
 The table gives the worst arc of each interface in the timing models of run
-R8, flow commit 06d4189, the budget that it must fit and the margin, in ps.
+R9, flow commit 61098ed, the budget that it must fit and the margin, in ps.
 The budgets count from the clock port, with the mean arrival at the registers
-that the models give (262.5 ps for clk and 70.3 ps for pclk at SS and 173.5 ps
+that the models give (262.6 ps for clk and 70.3 ps for pclk at SS and 173.5 ps
 for clk and 50.5 ps for pclk at FF).
 
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 Interface        Check            Ports  SS     SS      SS      FF     FF      FF
                                          model  budget  margin  model  budget  margin
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
-``dg_*`` inputs  setup            439    75.6   393.5   317.9   14.4   482.5   468.1
-``dg_*`` inputs  hold             439    173.6  252.5   78.9    128.3  163.5   35.3
-``dg_ready``     clock to output  1      468.8  888.5   419.8   281.9  799.5   517.6
+``dg_*`` inputs  setup            439    75.5   393.4   317.9   14.4   482.5   468.1
+``dg_*`` inputs  hold             439    173.6  252.6   78.9    128.3  163.5   35.3
+``dg_ready``     clock to output  1      468.8  888.5   419.8   282.0  799.5   517.6
 ``hint_*``       clock to output  107    419.8  888.5   468.8   254.1  799.5   545.5
-``lk_*`` inputs  setup            49     -76.0  258.5   334.4   -66.6  347.5   414.1
-``lk_*`` inputs  hold             49     208.2  252.5   44.3    138.7  163.5   24.9
+``lk_*`` inputs  setup            49     -76.0  258.4   334.4   -66.6  347.5   414.1
+``lk_*`` inputs  hold             49     208.2  252.6   44.3    138.7  163.5   24.9
 ``lk_ready``     clock to output  1      592.0  838.5   246.6   352.6  749.5   396.9
-``ln_*``         clock to output  409    594.5  838.5   244.0   371.5  749.5   378.0
+``ln_*``         clock to output  409    594.6  838.5   244.0   371.5  749.5   378.0
 APB              setup            18     71.8   5894.7  5822.9  19.5   5914.5  5895.0
 APB              hold             18     -2.7   60.3    63.1    17.9   40.5    22.6
 APB              clock to output  34     220.0  6035.3  5815.3  128.5  6015.5  5887.0
-``scan_*``       setup            32     -12.2  5702.5  5714.6  11.1   5791.5  5780.4
-``scan_*``       hold             32     209.9  252.5   42.6    133.0  163.5   30.6
-``scan_*``       clock to output  32     612.5  6227.5  5615.1  383.6  6138.5  5755.0
+``scan_*``       setup            32     -12.2  5702.4  5714.6  11.1   5791.5  5780.4
+``scan_*``       hold             32     210.0  252.6   42.6    133.0  163.5   30.6
+``scan_*``       clock to output  32     612.5  6227.6  5615.1  383.6  6138.5  5755.0
 ===============  ===============  =====  =====  ======  ======  =====  ======  ======
 
 Every arc of every port fits its budget at both corners.
 
 The sign-off command times the same ports on the block itself, with 5% OCV
 and the drivers of section 8.1, and every port meets its budget there at
-every corner, the scan ports in ``shift`` included (run R8, flow commit
-06d4189, sign-off run S25). The smallest hold margin of the layout at FF
-is 2.8 ps, so every port path has at least that much; the models'
+every corner, the scan ports in ``shift`` included (run R9, flow commit
+61098ed, sign-off run S27). The smallest hold margin of the layout at FF
+is 3.4 ps, so every port path has at least that much; the models'
 nominal margins above have neither the derate nor the uncertainty.
 
 9. Hand-off views
@@ -464,9 +465,9 @@ counted into their arcs. They carry the arcs of the scan chain ends, which
 from which section 8.2 counts. The abstract opens with the same comment.
 
 The LEF, the two Liberty files and the spare table now under ``views/``
-are run R8's (flow commit 06d4189), written before E5, which changes no
-port, cell or pin of the base layers; E5's own views were not written, and
-its spare table would mark ``spare_c38_bufx4f_0`` taken. The LEF and
+are run R9's (flow commit 61098ed). Release 1.3's views, run R8's
+(flow commit 06d4189, written before its metal-only change E5), are
+committed at commit af5e408. The LEF and
 the two Liberty files of release 1.2 (run R4, flow commit dd5d957) are
 committed under ``views/`` at commit cbe34a9, and those of release 1.1 (run
 R3, flow commit 877f2a7) at commit b30e1be.

@@ -71,6 +71,9 @@ R8     69fc47e     gl. route   +10.2     0.0         +10.0  0         -      -  
 R8     69fc47e     det. route  +15.1     0.0         +1.1   0         0      -           release_1_3.rst
 R8     69fc47e     GDS         +39.8     0.0         +2.8   0         0      -           release_1_3.rst
 E5     69fc47e     GDS         +43.0     0.0         +2.8   0         0      -           release_1_3.rst
+R9     69fc47e     gl. route   +10.2     0.0         +10.0  0         -      -           release_1_4.rst
+R9     69fc47e     det. route  +15.1     0.0         +1.1   0         0      -           release_1_4.rst
+R9     69fc47e     GDS         +56.6     0.0         +3.4   0         0      -           release_1_4.rst
 =====  ==========  ==========  ========  ==========  =====  ========  =====  ==========  =============
 
 P1 and P2 were made at W = 12, P3 to P7 at W = 8 and P8 to P10 at W = 10
@@ -152,6 +155,9 @@ release 1.0's outline and pins; its gl. route row gives the flow's figures
 with hold at FF, its det. route row the ECO's first extraction and its GDS
 row sign-off run S25 (``runs/release_1_3.rst``). E5 is the metal-only
 change of release 1.3 on R8's final layout, and its GDS row gives its
-sign-off run S26. The area of these rows was not read.
+sign-off run S26. R9 is flow commit 61098ed, R8's flow with the ECO slew
+stage, from an empty build folder at twelve threads; its rows read as
+R8's, and its GDS row gives sign-off run S27 (``runs/release_1_4.rst``).
+The area of these rows was not read.
 P4's hold is the FF figure after the tree's repair, before
 the repair at global route ended, and its area is read after the tree.
