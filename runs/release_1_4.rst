@@ -100,6 +100,15 @@ DRC                                 clean on the default draw of 116 of 578
 full-load power goal, listed in ``signoff/pending``. Every other own check
 passed.
 
+The release sign-off, ``signoff run signoff/ucf.toml --release`` on the
+same build folder after S27 had written ``runs/signoff.csv`` (sign-off run
+S28, 23:35 to 23:53), gave ``SIGNOFF PASS ucf: 30 passed; not applicable:
+frozen, antenna, levels, faults``, with ``record`` 18 of 18 and ``rebuilt``
+4 of 4.
+
+CI (``.ci/run`` on a clean clone of fb30e78, empty HOME) passed in 21.0
+minutes, its first part beside S28; ``make slew-check-case`` ran in it.
+
 4. Layout
 =========
 

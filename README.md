@@ -18,7 +18,8 @@ clock routing in black, the M8 and M9 power mesh left out.*
 
 Release 1.4 is run R9, flow commit 61098ed built from an empty build folder
 at twelve threads, views committed, then `make signoff` (`runs/release_1_4.rst`).
-Sign-off figures come from its sign-off run S27 (`SIGNOFF PASS`), the
+Sign-off figures come from its sign-off run S27 (`SIGNOFF PASS`; the
+release run S28 with `--release` passed too), the
 others from the own checks that `make signoff` runs beside it. SRAM timing,
 power and IR drop rest on abstract macro models and are estimates.
 
@@ -165,5 +166,5 @@ below 24.0068 mW).
   in its code.
 - The byte-for-byte GDS rebuild with zeroed dates (flow commit 6022491) has
   not been shown, and R9 has not been rebuilt from its commit.
-- CI takes more than 20 minutes: `.ci/run` on a clean clone of 05cb06b
-  passed in 23.1 minutes at the lowest priority beside R8's first stages.
+- CI takes more than 20 minutes: `.ci/run` on a clean clone of fb30e78
+  passed in 21.0 minutes, its first part beside sign-off run S28.
