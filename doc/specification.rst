@@ -569,25 +569,24 @@ through every round on trials T5, T6 and T8; with every fix undone the
 routed database is kept (flow commit 1bed8a4). The slew that the fix was
 to mend then stands: on T8, 56.5 ps at SS, under the limit.
 
-The settle session's own changes are never extracted by it. On R8 its slew
-repair, which sees its new nets without parasitics, put the BUFx24
-``wire13388`` ahead of the 128 loads of ``net13353``, and the sign-off
-command read 29 of them at up to 336.9 ps at FF
-against the 320 ps limit (sign-off run S25). From flow commit 61098ed on,
-the ECO slew stage (``flow/eco_slew.tcl``) extracts the settle result in a
-session of its own and reads every data pin at SS and FF against its limit
-less 10%, by the timer's own report. For each net with such a pin, the
-loads at least 0.8 times as far from the driver as the nearest listed load
-go behind a new buffer at their median place: a BUFx4f for up to 49 loads,
-the count that the metal-only change E5 held within the limit behind one,
-and a BUFx8 for more. A net whose every load is that far is left as it is,
-and its miss stands. The changed nets are routed alone, as in the settle
-session, and where markers stand the ECO's database is kept. On run R9
-(R8's flow with this stage) the extraction of the settle result read the
-same 29 pins at 336.9 ps as S25; the stage put 69 loads of ``net13353``,
-31 of ``net7917`` and 4 of ``u_replace_gate.enable`` behind new buffers and
-routed 6 nets with no marker left, and the final extraction read no pin
-over its limit, +56.6 ps of setup at SS and +5.3 ps of hold at FF.
+The settle session saves its changes without extracting them, and its
+slew repair sees its new nets without parasitics: on run R9 it puts the
+BUFx24 ``wire13388`` ahead of the 128 loads of ``net13353``, and the
+extraction of its result reads 29 of them at up to 336.9 ps at FF against
+the 320 ps limit. The ECO slew stage (``flow/eco_slew.tcl``) therefore
+extracts the settle result in a session of its own and reads every data
+pin at SS and FF against its limit less 10%, by the timer's own report.
+For each net with such a pin, the loads at least 0.8 times as far from the
+driver as the nearest listed load go behind a new buffer at their median
+place: a BUFx4f for up to 49 loads, the count that the metal-only change
+E5 holds within the limit behind one on R8, and a BUFx8 for more. A net
+whose every load is that far is left as it is, and its miss stands. The
+changed nets are routed alone, as in the settle session, and where markers
+stand the ECO's database is kept. On R9 the stage puts 69 loads of
+``net13353``, 31 of ``net7917`` and 4 of ``u_replace_gate.enable`` behind
+new buffers and routes 6 nets with no marker left; the final extraction
+reads no pin over its limit, +56.6 ps of setup at SS and +5.3 ps of hold at
+FF.
 
 The SRAM clock pins are taken off the register tree and hung on it again
 after the tree is built, each macro through one buffer at its clock pin fed

@@ -8,16 +8,12 @@
 #                 net with a pin within eco_far_share of its slew limit go
 #                 behind a new buffer, the changed nets are routed again,
 #                 and eco_slew.odb is saved
-# The ECO's repair and settle sessions repair slew on the extraction of the
-# session before them, and the settle session's own changes are never
-# extracted. On run R8 the settle session read every pin at least 0.5% under
-# its limit, and the sign-off command read 29 loads of net13353 (a
-# placement repair net of 128 loads behind the BUFx24 wire13388) at up to
-# 336.9 ps at FF against 320 ps (sign-off run S25). The metal-only change
-# E5 put the 49 loads of that net more than 25 um from the driver behind a
-# BUFx4f standing among them, and sign-off run S26 read every pin within
-# its limit. This stage makes such a change wherever the extracted result
-# calls for it.
+# The ECO's settle session saves its changes without extracting them, and
+# its slew repair sees its new nets without parasitics: on run R9 it put the
+# BUFx24 wire13388 ahead of the 128 loads of net13353, 29 of which the
+# extraction of its result reads at up to 336.9 ps at FF against 320 ps.
+# This stage reads that extraction at both corners and splits such nets,
+# as the metal-only change E5 split net13353 in metal on run R8.
 
 source flow/back_end.tcl
 source flow/eco_route.tcl
