@@ -69,6 +69,11 @@ settle session +43.6 and +5.3 ps with 3 cells changed and 9 nets routed.
 3. Figures
 ==========
 
+Every figure below is run R9's (flow commit 61098ed): those marked S27 come
+from sign-off run S27, the others from the own checks that its ``make
+signoff`` ran (``make clock_report``, ``check-power``, ``check-targets``,
+``check-spares``, ``pins-r1``, ``port_budgets``).
+
 ==================================  ================================================
 Figure                              R9
 ==================================  ================================================

@@ -45,11 +45,12 @@ power and IR drop rest on abstract macro models and are estimates.
 | LEF PIN sections | equal to release 1.0's | equal, 1,157 signal pins (`PINS EQUAL`) | `make pins-r1` |
 | Port arcs | within budget at SS and FF | every arc fits | `make port_budgets` |
 
-The full-load power misses its goal (25.3332 mW against below 24.0068 mW,
-which release 1.0 read on placement parasitics) and stands in
+The full-load power misses its goal (25.3332 mW on R9, flow commit
+61098ed, against below 24.0068 mW, which release 1.0 read on placement
+parasitics of R1) and stands in
 `signoff/pending`, so `make signoff` ends with `failed: check-power` while
-the sign-off command passes. Hold at FF has 3.4 ps by the sign-off
-extraction against the flow's 5.3 ps.
+the sign-off command passes. Hold at FF on R9 has 3.4 ps by the sign-off
+extraction (S27) against the flow's 5.3 ps.
 
 ## Release 1.4
 
@@ -61,8 +62,8 @@ had put a BUFx24 ahead of 128 loads and saved its result unextracted, and
 at FF against 320 ps (sign-off run S25); release 1.3 mended them only in
 metal (E5). The ECO slew stage (`flow/eco_slew.tcl`) reads every data pin
 at SS and FF on the extracted result, and each net with a pin within 10%
-of its limit gets its far loads behind a new buffer. On R9 it took three
-nets, and the final extraction read no pin over its limit, with setup at
+of its limit gets its far loads behind a new buffer. On R9 (flow commit
+61098ed) it took three nets, and the final extraction read no pin over its limit, with setup at
 SS from +39.8 ps (R8, S25) to +56.6 ps (S27).
 
 ## Release 1.3
@@ -130,11 +131,11 @@ figures had to be written before the release sign-off.
 
 ## Open weaknesses
 
-`signoff/pending` lists the full-load power (25.3332 mW against the goal of
-below 24.0068 mW).
+`signoff/pending` lists the full-load power (25.3332 mW on R9, flow commit
+61098ed, against the goal of below 24.0068 mW).
 
-- Hold at FF is +3.4 ps by the sign-off extraction (S27), against +5.3 ps
-  by the flow's, the ECO's 5 ps margin.
+- Hold at FF on R9 is +3.4 ps by the sign-off extraction (S27), against
+  +5.3 ps by the flow's (flow commit 61098ed), the ECO's 5 ps margin.
 - The ECO slew stage places and sizes its buffers by a rule (Boerne-UCF
   design specification, section 11), and only the final extraction reads
   their result; a net whose every load is as far as its listed ones is
